@@ -1,0 +1,180 @@
+Nemesia-ECAP plan
+=================
+
+Nemesia-ECAP takes eight ADC channels at 80 MHz, delays each one in its own SRAM, cuts windows
+around trigger events, and packs the windowed samples into CRC-protected records that leave over a
+64-bit valid/ready link. It is one flat sky130hd block, ``nemesia_ecap``, with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. What is seen at the ports and registers is in
+``interface.rst``. This page explains how the block is built, and derives its sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (func)
+     - period (shift)
+     - domain
+   * - ``clk``
+     - 12.5 ns
+     - 50 ns
+     - samples, delay lines, windows, packers, record buffer, link, trigger bus
+   * - ``hclk``
+     - 20 ns
+     - 50 ns
+     - AHB-Lite slave and register file
+
+The two clocks are asynchronous. The only paths between them are the configuration and status
+handshakes in ``ecap_cfg_cdc`` and the reset indication, each behind an ``ecap_sync``.
+
+``rst_n`` is asserted asynchronously and released through ``ecap_reset_sync``. ``hresetn`` is used as
+delivered, since AHB-Lite releases it synchronously and a master may start a transfer in the first
+cycle after it. In test mode the ``rst_n`` synchronizer is bypassed.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``nemesia_ecap``
+     - top: port registers for ADC, trigger bus and link, wiring
+   * - ``ecap_timebase``
+     - central 48-bit time for the late check, sync reload, sequence count
+   * - ``ecap_trigger_rx``
+     - trigger bus decode, late check, distribution registers per channel group, local time copies,
+       ``trig_busy``
+   * - ``ecap_channel``
+     - one channel: holds the units below
+   * - ``ecap_sample_in``
+     - pairs two flagged samples into one 32-bit word
+   * - ``ecap_delay_line``
+     - write pointer, output position, port-0 scheduling of the SRAM
+   * - ``ecap_window``
+     - one window: arm, 48-bit open compare, descriptor
+   * - ``ecap_gate``
+     - window allocation, retirement at a sync, open order, sample age and loss
+   * - ``ecap_packer``
+     - reads the window's samples back, builds labelled 64-bit words, CRC-32
+   * - ``ecap_commit``
+     - round-robin grant over the packers, block allocation, record buffer write
+   * - ``ecap_record_buffer``
+     - two SRAMs as 512 x 64, block completion, in-order release, free count
+   * - ``ecap_link_out``
+     - read capture, skid buffer, ``rec_*`` port registers
+   * - ``ecap_ahb_regs``
+     - AHB-Lite slave, registers
+   * - ``ecap_cfg_cdc``
+     - configuration to ``clk`` and status to ``hclk``
+   * - ``ecap_sram_512x32``, ``ecap_clock_gate``, ``ecap_sync``, ``ecap_reset_sync``
+     - wrappers for the SRAM macro, the clock gate cell, the synchronizer and the reset synchronizer
+
+Unit boundaries
+---------------
+
+Cycle numbers here count from the pin cycle of the input concerned.
+
+Channel inputs from the top:
+
+* ``sample_data[13:0]``, ``sample_ovr``, ``sample_sync``: the sample of pin cycle c, in cycle c + 2.
+  ``sample_sync`` is high for the sample of a sync's pin cycle.
+* ``dist_arm``, ``dist_time[47:0]``, ``dist_tag[15:0]``, ``dist_seq[31:0]``: a trigger of pin cycle m
+  that is synced, not late, and selected by mask and enable for this channel, in cycle m + 3.
+* ``dist_sync``: a sync of pin cycle s, in cycle s + 3.
+* ``now[47:0]``: the window time. In cycle c it is the time of cycle c, except that after a sync in
+  pin cycle s it keeps counting in the old time base up to cycle s + 3 and holds the new one from
+  cycle s + 4 on.
+* ``cfg_depth[9:0]``, ``cfg_length[11:0]``, ``cfg_envelope``: configuration in the ``clk`` domain.
+
+Channel outputs to the commit arbiter, all from registers:
+
+* ``pk_valid``, ``pk_word[63:0]``: a record word, held until granted.
+* ``pk_first``: the word is the first of a block (it carries the label).
+* ``pk_index[2:0]``: the word's place in its block.
+* ``pk_record_last``, ``pk_truncated``: the word is the record's last, and the record lost samples.
+* ``pk_grant`` (input): a one-cycle pulse, from a register in the arbiter, meaning that the word
+  presented in this cycle is taken at this edge. The arbiter never grants one packer in two
+  consecutive cycles.
+
+Channel status outputs: ``ev_no_window`` (one pulse per refused arm), ``ev_retired[2:0]`` (windows
+retired in this cycle) and ``lag[10:0]`` (samples by which the packer trails the output position,
+0 when idle).
+
+A window opens in the cycle in which ``now`` equals its open time. Its first sample is the one of
+pin cycle c - D - 4, which reached the channel in cycle c - D - 2.
+
+Data flow
+---------
+
+Each channel writes its flagged samples into its delay line, two to a 32-bit word, so port 0 of the
+SRAM writes in every second cycle and serves the packer's reads in the other. Port 1 is tied off.
+Nothing is read out at the output position itself. The output position is an index, the sample that
+entered D + 4 cycles ago, and a window that opens there only records where its samples start. The
+packer then reads them back by address, up to two samples per read, so it can trail the output
+position by up to about 1024 - D - 4 samples before a sample is overwritten.
+
+Triggers and syncs pass one pipeline in bus order: a port register at the north edge, a central
+stage with the late check and the sequence count, and a distribution register for each group of
+four channels, which delivers them to the channels in the third cycle after the pin cycle. The window
+time ``now`` is kept as one counter copy per channel group, next to its windows, and a sync reloads
+each copy when it passes that group's distribution register. Because a sync and the triggers ahead
+of it reach the windows in bus order, the windows of those triggers are still in the old time base
+when the sync retires them, and the triggers behind it are judged in the new one.
+
+Each packer builds the halfword stream of one record at a time (header, samples, trailer, padding),
+puts a label at the start of every 64-byte block and offers 64-bit words to the commit arbiter. The
+arbiter grants one word per cycle round-robin, allocates record-buffer blocks in grant order, and
+writes the word through a register next to the two record-buffer SRAMs. The link reader releases
+blocks strictly in allocation order, once complete.
+
+Sizes and margins
+-----------------
+
+The macro is 683.1 by 416.54 um (0.2845 mm2), so the ten SRAMs take 2.845 mm2. The floorplan rule
+is 46% utilization, defined as the standard-cell area of the scan-inserted netlist, before taps,
+clock tree and repair buffers, plus the macro area, over the core area. With about 0.48 mm2 of cells
+the core is (0.48 + 2.845) / 0.46 = 7.23 mm2, which at 1.5:1 is 3,290 by 2,195 um. The outline is
+computed again from each synthesis until RTL freeze, and fixed from the freeze netlist.
+
+In height the core holds the 60 um trigger strip, the north macro row (416.5 um), the central band,
+the south row and a 20 um margin below it, which leaves a band of about 1,280 um. In width a row
+of four macros with 60 um gaps is 2,912 um, and with the 60 um west strip it leaves about 320 um at
+the east edge for the link registers and the AHB slave. The record buffer pair (833 um tall) stands
+in the band's east end under the last macro of each row.
+
+Timing budgets at ``ss_100C_1v60``, from the locked port delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - left after uncertainty
+   * - trigger bus to its port register
+     - 12.5 - 8.1 = 4.4 ns
+     - 4.0 ns
+   * - ``trig_busy`` from its register
+     - 4.4 ns
+     - 4.0 ns
+   * - ADC inputs to their port registers
+     - 12.5 - 5.0 = 7.5 ns
+     - 7.1 ns
+   * - ``rec_ready`` to the link load enables, ``rec_data`` and ``rec_valid`` out
+     - 12.5 - 5.6 = 6.9 ns
+     - 6.5 ns
+   * - AHB-Lite inputs and outputs
+     - 20 - 10 = 10 ns
+     - 9.4 ns
+   * - SRAM read data to its capture register
+     - 6.25 ns less up to 0.53 ns of macro delay, with 10% derate
+     - about 5.2 ns
+
+The SRAM gives read data after the falling edge of its clock, so its capture register sits at the
+macro's pins with no logic in front. The SRAM view is typical only, so the SDC derates it by 10%
+in place of the 5% that the cells get.
