@@ -22,25 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "nemesia_ecap_tb",
-    "files": ["model/ecap_model.sv", "tb/nemesia_ecap_tb.sv"],
+    "files": [
+      "model/ecap_model.sv",
+      "tb/nemesia_ecap_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=resets",
+      "+test=triggers",
+      "+test=random +seed=1",
+      "+test=depth",
+      "+test=sync",
+      "+test=late",
+      "+test=overlap",
+      "+test=backpressure +seed=1",
+      "+test=envelope",
+      "+test=ahb",
+      "+test=reset_cdc +seed=1",
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ecap_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/nemesia_ecap/setup.tcl", "sdc": ["constraints/nemesia_ecap.func.sdc"]},
-  "goal": {"figure": "bench_open_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/nemesia_ecap/setup.tcl",
+    "sdc": [
+      "constraints/nemesia_ecap.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_open_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -145,7 +145,7 @@ and mask M is handled as follows, in order.
    ``CNT_NO_WINDOW``. The other channels of the message are not affected.
 
 A window is in use from its arming until its record is started by the channel's packer, which is no
-earlier than the window's opening cycle. The block has ``WINDOWS`` windows per channel (4 in this
+earlier than the window's opening cycle. The block has ``WINDOWS`` windows per channel (2 in this
 build).
 
 A window opens in the first cycle, from cycle m + 4 on, whose time equals T. It then covers
@@ -246,7 +246,8 @@ sample reaches the link intact when
 
     D + 4 + L + 2 * ceil((L + 12) / 31) + C <= 1024
 
-with C given in the plan from the pipeline. ``STATUS.envelope`` flags each channel whose depth and
+with C = 8, which the plan derives from the pipeline. A window of 512 samples is therefore lossless up
+to a depth of 466, and the workload's depth of 256 leaves 210 samples of margin. ``STATUS.envelope`` flags each channel whose depth and
 length break a conservative form of this bound. A packer that is still committing an earlier window
 when a window opens adds its backlog to the left-hand side, and ``trig_busy`` then rises when
 ``BUSY_CFG.lag`` is set to match.
@@ -387,13 +388,13 @@ Each domain has its own reset, asserted asynchronously.
      - what it clears
      - what the other domain sees
    * - ``rst_n``
-     - 8 ``clk`` cycles and 100 ns
+     - 8 ``clk`` cycles and 5 ``hclk`` cycles
      - time, sequence count, windows, packers, record buffer, link, counters, the ``clk`` copy of
        the configuration; the block becomes unsynced
      - register values are kept and sent again once the ``clk`` domain is out of reset;
        ``STATUS`` bit 0 is low while it is in reset
    * - ``hresetn``
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles and 6 ``clk`` cycles
      - register values, the received status copy
      - capture goes on; the reset register values take effect in the ``clk`` domain as after a write
 
@@ -402,6 +403,9 @@ after the pin rises. ``hresetn`` is used as delivered: a transfer in the first `
 its release is served. The minimum low times let a configuration or status transfer already under
 way finish while its source is held, so a reset of one domain alone never leaves a mixed value in
 the other. In test mode (``test_mode`` high) ``rst_n`` drives the ``clk`` domain's reset directly.
+
+Samples that entered before the ``clk`` domain left reset are not defined, so a window that opens
+within D + 6 cycles after the release records undefined values in its first samples.
 
 No port takes a transfer while the logic behind it is in reset: during ``rst_n`` the trigger bus,
 the ADC inputs and ``rec_ready`` are ignored, ``rec_valid`` is low and ``trig_busy`` is high; during

@@ -178,3 +178,32 @@ Timing budgets at ``ss_100C_1v60``, from the locked port delays:
 The SRAM gives read data after the falling edge of its clock, so its capture register sits at the
 macro's pins with no logic in front. The SRAM view is typical only, so the SDC derates it by 10%
 in place of the 5% that the cells get.
+
+Lossless envelope
+-----------------
+
+When one trigger opens a window of L samples on all eight channels, every packer has a record to
+build and the arbiter gives each one word in eight cycles. A block carries 31 halfwords of the
+record and a label, so a packer commits 31 halfwords in 64 cycles: two cycles per sample and two
+more per block. Sample i is read shortly before its word is committed, about 2i + 16 cycles after
+the window opened, and is then D + 4 + i plus a few cycles old. It survives if it is read before
+its place in the 1,024-sample delay line is written again, so the last sample bounds the window:
+
+    D + 4 + L + 2 * ceil((L + 12) / 31) + C <= 1024
+
+The constant C covers the header, the read-ahead of the packer and the grant phase. Sweeping the
+depth with all eight channels triggered at once gave the smallest lossless C as 7 for L = 16, 5 for
+L = 64 and 200, and 7 for L = 512 (bench run ``envelope``). The specification takes C = 8. At the
+workload's L = 512 the edge is D = 466, and D = 600 loses the tail of every record, as the design
+review found.
+
+The bound assumes idle packers at the opening. A packer that still owes B samples of an earlier
+record when the window opens starts the new record late. With all eight channels busy it works at
+half the sample rate, so the delay is about 2B cycles and 2B joins the left-hand side (B alone when
+its channel is the only one active). ``trig_busy`` reports this through ``BUSY_CFG.lag``, which
+compares each packer's backlog with a threshold. Setting the threshold to half the envelope's
+margin, (1024 - D - 4 - L - 2 * ceil((L + 12) / 31) - C) / 2, makes ``trig_busy`` rise whenever one
+more window on a busy channel could lose samples.
+
+The status flag uses D + L + L / 16 + 40 > 1024, which is
+stricter than the bound for every length up to 4,095.
