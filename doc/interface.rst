@@ -262,6 +262,10 @@ arrives while it is high, except during reset. It is high when any of these hold
 * fewer than ``BUSY_CFG.blocks`` blocks of the record buffer are free;
 * some channel's packer is more than ``BUSY_CFG.lag`` samples behind its delay line's output.
 
+A packer that is sending the lost tail of a record counts as 2047 samples behind until it has sent
+that record's last sample, so ``trig_busy`` stays high while any channel is losing samples, whatever
+the lag threshold.
+
 After ``rst_n`` the first cycle with ``trig_busy`` low is the first one in which a message is
 taken. The block is then still unsynced, so the trigger source must send a sync once
 ``trig_busy`` has fallen and before any trigger.

@@ -193,6 +193,15 @@ module nemesia_ecap_tb;
   longint words_total = 0;
   int unsigned trigger_count_history [$];
 
+  // Mask-0 late triggers in every free cycle, generated at the pins to keep long streams cheap
+  longint stream_left = 0;
+  longint stream_sent = 0;
+
+  // A sync driven in the first cycle after rst_n in which trig_busy is low
+  bit sync_on_busy_fall = 0;
+  logic [47:0] sync_on_busy_fall_value = '0;
+  longint sync_on_busy_fall_cycle = 0;
+
   task automatic cycle_loop();
     forever begin
       @(posedge clk);
@@ -206,10 +215,35 @@ module nemesia_ecap_tb;
     end
   endtask
 
+  function automatic logic [47:0] stream_lead(longint index);
+    case (index % 5)
+      0: return 48'd3;
+      1: return 48'd0;
+      2: return '1;
+      3: return -48'd5000;
+      default: return 48'h8000_0000_0000;
+    endcase
+  endfunction
+
   function automatic void drive_cycle();
     for (int ch = 0; ch < CHANNELS; ch++) begin
       adc_data[14 * ch +: 14] = sample_data(ch, cyc);
       adc_ovr[ch] = sample_ovr(ch, cyc);
+    end
+
+    // trig_busy of this pin cycle is already at the port, so the source can answer its fall at once
+    if (sync_on_busy_fall && rst_n && !accepting && trig_busy === 1'b0) begin
+      sync_on_busy_fall = 0;
+      sync_on_busy_fall_cycle = cyc;
+      schedule_kind.delete(cyc);
+      schedule_data.delete(cyc);
+      sched_sync(cyc, sync_on_busy_fall_value);
+    end
+    if (!schedule_kind.exists(cyc) && stream_left > 0) begin
+      schedule_kind[cyc] = 2'd1;
+      schedule_data[cyc] = {time_of(cyc) + stream_lead(stream_sent), 16'(stream_sent), 8'h00};
+      stream_left--;
+      stream_sent++;
     end
     if (schedule_kind.exists(cyc)) begin
       trig_valid = 1'b1;
@@ -251,7 +285,7 @@ module nemesia_ecap_tb;
         sync_values.delete();
       end
       reset_cycles++;
-      if (reset_cycles >= 2) begin
+      if (reset_cycles >= 1) begin
         if (trig_busy !== 1'b1)
           fail("trig_busy is low during rst_n");
         if (rec_valid !== 1'b0)
@@ -295,6 +329,8 @@ module nemesia_ecap_tb;
     end
     if (trig_busy === 1'b1)
       busy_seen_high = 1;
+    if (busy_trace && trig_busy === 1'b1)
+      busy_cycles.push_back(cyc);
 
     // with every owed record on the link and nothing in flight, nothing holds trig_busy high
     if (rst_n && accepting && model.pending_records() == 0 && word_index == 0 && rec_valid !== 1'b1 &&
@@ -309,6 +345,53 @@ module nemesia_ecap_tb;
     drain_model_messages();
   endfunction
 
+  // rst_n acts asynchronously: the link and trig_busy follow it within 1 ns
+  always @(negedge rst_n) begin
+    if (cyc > 4 && !test_mode) begin
+      #1;
+      if (!rst_n && rec_valid !== 1'b0)
+        fail("rec_valid is still high 1 ns after rst_n fell");
+      if (!rst_n && trig_busy !== 1'b1)
+        fail("trig_busy is still low 1 ns after rst_n fell");
+    end
+  end
+
+  // While traced, each cycle with trig_busy high gets the largest number of samples by which some
+  // packer may trail its output position. A packer is never behind the samples already on the link,
+  // so the bound for a record is its output position less the last sample index on the link. While
+  // a packer sends a lost tail its backlog reads full scale; the tail is taken to start up to
+  // TAIL_LEAD cycles before its first lost sample reaches the link.
+  localparam int LAG_FULL_SCALE = 2047;
+  localparam int TAIL_LEAD = 64;
+  bit busy_trace = 0;
+  longint busy_cycles [$];
+  longint busy_bound [longint];
+
+  function automatic void trail_bounds(int ch, int length);
+    logic [47:0] open_time;
+    longint open_cycle;
+    longint last_cycle;
+    longint bound;
+    int index;
+    int first_lost;
+    first_lost = int'(record_stream[ch][length + 8]);
+    open_time = {record_stream[ch][4], record_stream[ch][3], record_stream[ch][2]};
+    open_cycle = sync_cycles[sync_cycles.size() - 1] + longint'(open_time - sync_values[sync_values.size() - 1]);
+    last_cycle = length > 0 ? record_cycles[ch][HEADER_HALFWORDS + length - 1] : open_cycle;
+    index = -1;
+    foreach (busy_cycles[k]) begin
+      if (busy_cycles[k] < open_cycle || busy_cycles[k] > last_cycle)
+        continue;
+      while (index + 1 < length && record_cycles[ch][HEADER_HALFWORDS + index + 1] <= busy_cycles[k])
+        index++;
+      bound = busy_cycles[k] - open_cycle - (index < 0 ? 0 : index);
+      if (first_lost < length && busy_cycles[k] >= record_cycles[ch][HEADER_HALFWORDS + first_lost] - TAIL_LEAD)
+        bound = LAG_FULL_SCALE;
+      if (!busy_bound.exists(busy_cycles[k]) || busy_bound[busy_cycles[k]] < bound)
+        busy_bound[busy_cycles[k]] = bound;
+    end
+  endfunction
+
   // Link monitor: blocks by label, records by channel
 
   int word_index = 0;
@@ -321,6 +404,7 @@ module nemesia_ecap_tb;
   longint record_cycles [CHANNELS][$];
   int blocks_received = 0;
   int records_cut = 0;
+  int first_lost_by_tag [logic [18:0]];
 
   function automatic void monitor_reset();
     if (word_index != 0)
@@ -415,6 +499,9 @@ module nemesia_ecap_tb;
         break;
       end
     end
+    first_lost_by_tag[{3'(ch), record_stream[ch][0]}] = int'(record_stream[ch][length + 8]);
+    if (busy_trace)
+      trail_bounds(ch, length);
     model.check_record(ch, record_stream[ch], record_cycles[ch]);
     drain_model_messages();
   endfunction
@@ -1076,12 +1163,25 @@ module nemesia_ecap_tb;
     model.drop_optional();
   endtask
 
-  // Tests
+  // Tests, one line per run
+  // resets: each reset alone, first accesses after them, rst_n mid-word, a sync as trig_busy falls
+  // triggers: masks, enables and consecutive messages, sequence carry past 0xFFFF, counter wrap
+  // random: random traffic, configuration and rec_ready, counters read during traffic
+  // depth: record shift by depth per channel, the clamp at 1000
+  // sync: syncs forward, backward and near the wrap, triggers just before and after them
+  // late: the late boundary and sign, every window in use, borrows across each 6-bit group
+  // overlap: windows on one sample and overlapping windows
+  // backpressure: random rec_ready, busy thresholds, long stalls, one with a backward sync
+  // envelope: its edge and past it, windows over 1,024 samples, uneven windows against BUSY_CFG.lag
+  // ahb: every register, byte lanes, back-to-back and IDLE transfers, two writes crossing
+  // reset_cdc: resets in mid-traffic and in each cycle of a configuration transfer
+  // workload: sustained throughput at depth 256 with 512-sample windows
 
   task automatic test_resets();
     logic [31:0] value;
     logic [7:0] lengths [CHANNELS];
     longint m;
+    longint words_before;
     int busy_low_count;
     rst_n = 1'b1;
     hresetn = 1'b1;
@@ -1214,6 +1314,61 @@ module nemesia_ecap_tb;
     drain();
     check_counters();
     check_status_idle();
+
+    // rst_n falls mid-cycle while a word is offered and rec_ready is high
+    set_all(5, 300);
+    settle();
+    trigger_in(8, 16'h0600, 8'hFF);
+    wait_cycles(150);
+    while (!(rec_valid === 1'b1 && word_index >= 2 && word_index <= 5))
+      @(cycle_done);
+    @(posedge clk);
+    #5;
+    words_before = words_total;
+    if (rec_valid !== 1'b1 || rec_ready !== 1'b1)
+      fail("bench: no word offered when rst_n falls");
+    rst_n = 1'b0;
+    #1;
+    if (rec_valid !== 1'b0 || trig_busy !== 1'b1)
+      fail($sformatf("1 ns after rst_n fell mid-word: rec_valid %b trig_busy %b", rec_valid, trig_busy));
+    wait_cycles(1);
+    if (words_total != words_before)
+      fail("a word was counted as transferred at the edge after rst_n fell");
+
+    // a sync in the first cycle with trig_busy low is taken; triggers in every cycle before it are not
+    sync_on_busy_fall = 1;
+    sync_on_busy_fall_value = 48'h0000_0ABC_DE00;
+    fork
+      begin
+        #(8.0 * period_ns);
+        @(posedge clk);
+        #(3.1);
+        rst_n = 1'b1;
+      end
+      begin
+        while (!accepting || !rst_n) begin
+          m = next_slot();
+          sched_trigger(m, random48(), 16'h0700, 8'hFF);
+          @(cycle_done);
+        end
+      end
+    join
+    if (sync_on_busy_fall)
+      fail("trig_busy did not fall after rst_n");
+    else if (sync_on_busy_fall_cycle != busy_fall_cycle)
+      fail($sformatf("sync driven in cycle %0d, first cycle with trig_busy low %0d", sync_on_busy_fall_cycle, busy_fall_cycle));
+    else
+      note($sformatf("sync in the first cycle with trig_busy low, %0d cycles after rst_n rose", busy_fall_cycle - reset_release_cycle));
+    @(cycle_done);
+    m = next_slot();
+    sched_trigger(m, time_of(m) + 48'd12, 16'h0701, 8'hFF);
+    sched_trigger(m + 1, time_of(m + 1) + 48'd30, 16'h0702, 8'h0F);
+    wait_sampled(m + 1);
+    drain();
+    if (model.count_unsynced != 0 || model.count_syncs != 1)
+      fail("bench: a message before the first cycle with trig_busy low was counted");
+    check_counters();
+    check_status_idle();
   endtask
 
   task automatic test_triggers();
@@ -1274,6 +1429,43 @@ module nemesia_ecap_tb;
     sched_trigger(m, time_of(m) + 20, 16'h5001, 8'hFF);
     sched_trigger(m + 1, time_of(m + 1) + 20, 16'h5002, 8'hFF);
     wait_sampled(m + 1);
+    drain();
+    check_counters();
+
+    // sequence numbers across 0xFFFF: 65,533 late mask-0 triggers back to back from a sync,
+    // then triggers with a mask around the carry, with and without idle cycles between them
+    sync_now(48'h0000_00AB_0000);
+    wait_cycles(4);
+    stream_sent = 0;
+    stream_left = 65533;
+    while (stream_left > 0)
+      @(cycle_done);
+    m = next_slot();
+    sched_trigger(m, time_of(m) + 20, 16'h6001, 8'h01);
+    sched_trigger(m + 3, time_of(m + 3) + 20, 16'h6002, 8'h02);
+    sched_trigger(m + 4, time_of(m + 4) + 20, 16'h6003, 8'h04);
+    sched_trigger(m + 9, time_of(m + 9) + 20, 16'h6004, 8'h08);
+    sched_trigger(m + 10, time_of(m + 10) + 20, 16'h6005, 8'h10);
+    sched_trigger(m + 11, time_of(m + 11) - 1, 16'h6006, 8'h40);
+    sched_trigger(m + 15, time_of(m + 15) + 20, 16'h6007, 8'h20);
+    wait_sampled(m + 15);
+    stream_left = 12;
+    while (stream_left > 0)
+      @(cycle_done);
+    m = next_slot();
+    sched_trigger(m, time_of(m) + 20, 16'h6008, 8'h40);
+    sched_trigger(m + 1, time_of(m + 1) + 20, 16'h6009, 8'h80);
+    wait_sampled(m + 1);
+    drain();
+    if (model.sequence_count != 32'h0001_0012)
+      fail($sformatf("bench: sequence count %08h after the carry test", model.sequence_count));
+    note($sformatf("sequence carry: counts since rst_n triggers %0d late %0d, CNT_* read modulo 2^16", model.count_triggers,
+                   model.count_late));
+    check_counters();
+
+    // a sync clears the count again
+    sync_now(48'h0000_00CD_0000);
+    trigger_in(20, 16'h600A, 8'h01);
     drain();
     check_counters();
     check_status_idle();
@@ -1474,6 +1666,10 @@ module nemesia_ecap_tb;
 
   task automatic test_late();
     longint m;
+    int bits [9];
+    logic [47:0] leads [8];
+    logic [47:0] boundary;
+    int gap;
     bring_up();
     set_all(10, 8);
     settle();
@@ -1518,6 +1714,26 @@ module nemesia_ecap_tb;
     sched_sync(m, 48'h0000_0000_2000);
     sched_trigger(m + 1, 48'h0000_0000_2000 + 48'd1 + 48'd10, 16'h6400, 8'h06);
     wait_sampled(m + 1);
+    drain();
+    check_counters();
+
+    // late boundary at times 2^k - 1 and 2^k, so that the 48-bit difference borrows across
+    // each 6-bit group; a sync sets the time one or nine cycles ahead of the first of the two
+    bits = '{6, 12, 18, 24, 30, 36, 42, 47, 48};
+    leads = '{48'd3, 48'd4, 48'd0, '1, 48'h7FFF_FFFF_FFFF, 48'h8000_0000_0000, -48'd100000, 48'd1000000};
+    foreach (bits[b]) begin
+      foreach (leads[l]) begin
+        gap = ((b + l) % 2 == 0) ? 1 : 9;
+        boundary = (bits[b] == 48) ? 48'd0 : 48'd1 << bits[b];
+        @(cycle_done);
+        m = next_slot();
+        sched_sync(m, boundary - 48'd1 - 48'(gap));
+        sched_trigger(m + gap, boundary - 48'd1 + leads[l], 16'h6500 + 16'(16 * b + l), 8'h01);
+        sched_trigger(m + gap + 1, boundary + leads[l], 16'h6600 + 16'(16 * b + l), 8'h02);
+        wait_sampled(m + gap + 1);
+        wait_cycles(6);
+      end
+    end
     drain();
     check_counters();
     check_status_idle();
@@ -1674,6 +1890,47 @@ module nemesia_ecap_tb;
       fail("trig_busy is high with the packers idle and BUSY_CFG.lag 20");
     ahb_write(ADDR_BUSY_CFG, BUSY_CFG_RESET);
 
+    // a stall of 5,000 cycles with a sync during it that sets the time back by 4,500, so that by
+    // timestamp the waiting windows look younger than the delay line; their overwritten samples
+    // must come out lost, never as good data. Channels 0 to 3 fill the buffer part way through
+    // their records, and channels 4 to 7 open one window before the sync and one after it.
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_channel(ch, 100, ch < 4 ? 600 : 200);
+    settle();
+    ready_mode = READY_LOW;
+    stall_start = cyc;
+    trigger_in(10, 16'h8401, 8'h0F);
+    wait_cycles(200);
+    trigger_in(10, 16'h8402, 8'hF0);
+    wait_sampled(stall_start + 1500);
+    sync_now(time_of(next_slot()) - 48'd4500);
+    wait_cycles(100);
+    trigger_in(10, 16'h8403, 8'hF0);
+    wait_sampled(stall_start + 5000);
+    ready_mode = READY_HIGH;
+    drain(12000);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [15:0] tag;
+        int length;
+        tag = (ch < 4) ? 16'h8401 : 16'h8402 + 16'(k);
+        length = (ch < 4) ? 600 : 200;
+        if (ch < 4 && k == 1)
+          continue;
+        if (!first_lost_by_tag.exists({3'(ch), tag}))
+          fail($sformatf("stall with a backward sync: no record of tag %04h on channel %0d", tag, ch));
+        else if (first_lost_by_tag[{3'(ch), tag}] >= length)
+          fail($sformatf("stall with a backward sync: record of tag %04h on channel %0d lost no sample after waiting through the stall",
+                         tag, ch));
+        else if (ch < 4 && first_lost_by_tag[{3'(ch), tag}] == 0)
+          fail($sformatf("stall with a backward sync: record of tag %04h on channel %0d lost even the samples committed before the stall",
+                         tag, ch));
+        else
+          note($sformatf("stall with a backward sync: channel %0d tag %04h first lost sample %0d of %0d", ch, tag,
+                         first_lost_by_tag[{3'(ch), tag}], length));
+      end
+    end
+
     // framing and samples intact after it
     set_all(100, 40);
     settle();
@@ -1742,9 +1999,106 @@ module nemesia_ecap_tb;
     settle();
     trigger_in(8, 16'hE005, 8'h04);
     drain(6000);
+
+    // windows of 1,024 samples and more on two channels, each packer alone at about a sample a cycle
+    set_channel(0, 3, 1100);
+    set_channel(1, 9, 2100);
+    settle();
+    trigger_in(8, 16'hE006, 8'h03);
+    drain(6000);
+    set_channel(0, 2, 2100);
+    set_channel(1, 6, 1100);
+    settle();
+    trigger_in(8, 16'hE007, 8'h03);
+    drain(6000);
     model.forbid_loss = 0;
     check_counters();
+
+    // uneven windows at the workload's settings, 0 and 600 cycles into each period of 2,275
+    set_all(256, 512);
+    uneven_windows(1, 3);
+    uneven_windows(0, 2);
+    ahb_write(ADDR_BUSY_CFG, BUSY_CFG_RESET);
+    settle();
+    check_counters();
     check_status_idle();
+  endtask
+
+  // With hold set, BUSY_CFG.lag is half the envelope's margin and the source holds each trigger
+  // while trig_busy is high; without it, the lag threshold is 1023 and the triggers go out on time.
+  task automatic uneven_windows(bit hold, int periods);
+    int lag;
+    longint start;
+    longint planned;
+    longint sent;
+    longint rise;
+    longint opened;
+    longint lost_before;
+    longint damaged_before;
+    longint bound;
+    int unjustified;
+    int held_total;
+    lag = (DELAY_SAMPLES - 256 - DELAY_LATENCY - 512 - 2 * blocks_for(512) - ENVELOPE_C) / 2;
+    ahb_write(ADDR_BUSY_CFG, {6'd0, hold ? 10'(lag) : 10'h3FF, 9'd0, 7'd0});
+    settle();
+    drain();
+    lost_before = model.samples_lost;
+    damaged_before = model.samples_damaged;
+    model.forbid_loss = hold;
+    busy_trace = !hold;
+    busy_cycles.delete();
+    busy_bound.delete();
+    held_total = 0;
+    start = cyc + 16;
+    for (int k = 0; k < 2 * periods; k++) begin
+      planned = start + longint'(k / 2) * 2275 + ((k % 2) ? 600 : 0) - 8;
+      rise = 0;
+      while (sampled_cycle < planned - 1) begin
+        @(cycle_done);
+        if (trig_busy === 1'b1 && rise == 0)
+          rise = cyc;
+      end
+      if (hold && k % 2 == 1) begin
+        if (trig_busy !== 1'b1)
+          fail($sformatf("uneven windows, lag %0d: trig_busy is low when the trigger of the window at 600 is due", lag));
+        else
+          note($sformatf("uneven windows, lag %0d: trig_busy rose %0d cycles after the window at 0 opened", lag, rise - opened));
+      end
+      while (hold && trig_busy === 1'b1)
+        @(cycle_done);
+      sent = next_slot();
+      held_total += int'(sent - planned);
+      trigger_in(8, 16'hE100 + 16'(k), 8'hFF);
+      opened = sent + 8;
+    end
+    drain(4000);
+    if (hold) begin
+      if (model.samples_lost != lost_before || model.samples_damaged != damaged_before)
+        fail($sformatf("uneven windows with the source holding back: %0d samples lost", model.samples_lost - lost_before));
+      note($sformatf("uneven windows, lag %0d, source holding back: no sample lost, triggers held %0d cycles in all", lag, held_total));
+    end else begin
+      if (model.samples_lost == lost_before)
+        fail("uneven windows without holding back lost no sample");
+      note($sformatf("uneven windows, lag 1023, triggers on time: %0d samples lost in %0d records, trig_busy high in %0d cycles",
+                     model.samples_lost - lost_before, 2 * periods * CHANNELS, busy_cycles.size()));
+
+      // a few cycles of slack cover the lag register and the busy pipeline
+      unjustified = 0;
+      foreach (busy_cycles[k]) begin
+        bound = busy_bound.exists(busy_cycles[k]) ? busy_bound[busy_cycles[k]] : 0;
+        if (bound < 1000) begin
+          if (unjustified == 0)
+            fail($sformatf("uneven windows: trig_busy high in cycle %0d with BUSY_CFG.lag 1023, while no packer trails its output position by more than %0d samples",
+                           busy_cycles[k], bound));
+          unjustified++;
+        end
+      end
+      if (busy_cycles.size() > 0)
+        note($sformatf("uneven windows, lag 1023: trig_busy high from cycle %0d, %0d cycles of it with every packer at most 999 samples behind",
+                       busy_cycles[0], unjustified));
+    end
+    busy_trace = 0;
+    model.forbid_loss = 0;
   endtask
 
   task automatic test_ahb();
@@ -1973,6 +2327,8 @@ module nemesia_ecap_tb;
     longint release_cycle;
     int first_low;
     int first_high;
+    int transfer_cycles;
+    int sweep_last;
     bring_up();
     set_all(20, 30);
     settle();
@@ -2053,12 +2409,33 @@ module nemesia_ecap_tb;
     drain();
     check_counters();
 
-    // hresetn over each cycle of a configuration transfer: only old, new or reset value in force
+    // hresetn over each cycle of a configuration transfer: only old, new or reset value in force.
+    // The transfer is timed first by STATUS bit 2 in back-to-back reads. Step j asserts hresetn
+    // from the (j + 2)th hclk cycle after the write's data phase, and the steps run from the
+    // first cycle to three cycles past the last read that still showed bit 2.
     ready_mode = READY_HIGH;
     set_all(0, 0);
     sync_now(48'h0000_0033_0000);
     drain();
-    for (int j = 0; j <= 10; j++) begin
+    transfer_cycles = 0;
+    for (int k = 0; k < 4; k++) begin
+      set_enable(8'h00);
+      settle();
+      repeat (k)
+        @(posedge hclk);
+      ahb_acquire();
+      ahb_ops.push_back(op_write(ADDR_CTRL, 32'h0000_000F));
+      for (int r = 0; r < 24; r++)
+        ahb_ops.push_back(op_read(ADDR_STATUS));
+      ahb_run(0, 1);
+      for (int r = 1; r <= 24 && ahb_read_data[r][2]; r++)
+        if (r > transfer_cycles)
+          transfer_cycles = r;
+    end
+    sweep_last = (transfer_cycles + 1 > 10) ? transfer_cycles + 1 : 10;
+    note($sformatf("configuration transfer: STATUS bit 2 seen in up to %0d back-to-back reads after the write; hresetn sweep over hclk cycles 1 to %0d after its data phase",
+                   transfer_cycles, sweep_last + 2));
+    for (int j = -1; j <= sweep_last; j++) begin
       set_enable(8'h00);
       settle();
       write_cycle = 0;
@@ -2069,35 +2446,40 @@ module nemesia_ecap_tb;
           wait_cycles(8);
           ahb_write(ADDR_CTRL, 32'h0000_000F);
           write_cycle = ahb_data_cycle[0];
-          repeat (j)
+          repeat (j + 1)
             @(posedge hclk);
-          hreset_pulse(4);
+          #1;
+          hreset_assert();
+          repeat (4)
+            @(posedge hclk);
+          #1;
+          hresetn = 1'b1;
           release_cycle = cyc;
         end
       join
-      probe_collect($sformatf("hresetn %0d hclk cycles after a CTRL write", j));
+      probe_collect($sformatf("hresetn from hclk cycle %0d after a CTRL write", j + 2));
       first_low = probe_first[0];
       first_high = probe_first[4];
       for (int ch = 1; ch < 4; ch++)
         if (probe_first[ch] != first_low)
-          fail($sformatf("hresetn %0d cycles after a write: channels 0 and %0d enabled from probe triggers %0d and %0d (mixed value)",
-                         j, ch, first_low, probe_first[ch]));
+          fail($sformatf("hresetn from hclk cycle %0d after a write: channels 0 and %0d enabled from probe triggers %0d and %0d (mixed value)",
+                         j + 2, ch, first_low, probe_first[ch]));
       for (int ch = 5; ch < CHANNELS; ch++)
         if (probe_first[ch] != first_high)
-          fail($sformatf("hresetn %0d cycles after a write: channels 4 and %0d enabled from probe triggers %0d and %0d (mixed value)",
-                         j, ch, first_high, probe_first[ch]));
+          fail($sformatf("hresetn from hclk cycle %0d after a write: channels 4 and %0d enabled from probe triggers %0d and %0d (mixed value)",
+                         j + 2, ch, first_high, probe_first[ch]));
       if (first_high < 0)
-        fail($sformatf("hresetn %0d cycles after a write: the reset value of CTRL never came into force", j));
+        fail($sformatf("hresetn from hclk cycle %0d after a write: the reset value of CTRL never came into force", j + 2));
       else begin
         if (first_low > first_high)
-          fail($sformatf("hresetn %0d cycles after a write: channels 4 to 7 enabled before channels 0 to 3", j));
+          fail($sformatf("hresetn from hclk cycle %0d after a write: channels 4 to 7 enabled before channels 0 to 3", j + 2));
         if (first_low >= 0 && probe_cycles[first_low] < write_cycle - 1)
-          fail($sformatf("hresetn %0d cycles after a write: the new value was in force before its write", j));
+          fail($sformatf("hresetn from hclk cycle %0d after a write: the new value was in force before its write", j + 2));
         if (probe_cycles[first_high] > release_cycle + model.config_latency)
-          fail($sformatf("hresetn %0d cycles after a write: reset value in force %0d cycles after hresetn rose", j,
+          fail($sformatf("hresetn from hclk cycle %0d after a write: reset value in force %0d cycles after hresetn rose", j + 2,
                          probe_cycles[first_high] - release_cycle));
-        note($sformatf("hresetn %0d hclk cycles after the write: new value %s, reset value in force %0d cycles after release",
-                       j, first_low == first_high ? "skipped" : "taken", probe_cycles[first_high] - release_cycle));
+        note($sformatf("hresetn from hclk cycle %0d after the write: new value %s, reset value in force %0d cycles after release",
+                       j + 2, first_low == first_high ? "skipped" : "taken", probe_cycles[first_high] - release_cycle));
       end
     end
     check_counters();
@@ -2317,7 +2699,9 @@ module nemesia_ecap_tb;
       "random":       begin hclk_period_ns = 19.87; hclk_offset_ns = 5.9; watchdog_cycles = 30000; end
       "ahb":          begin hclk_period_ns = 20.13; hclk_offset_ns = 1.7; watchdog_cycles = 30000; end
       "reset_cdc":    begin hclk_period_ns = 20.13; hclk_offset_ns = 8.2; watchdog_cycles = 40000; end
-      "backpressure": begin hclk_period_ns = 19.91; hclk_offset_ns = 4.4; watchdog_cycles = 30000; end
+      "backpressure": begin hclk_period_ns = 19.91; hclk_offset_ns = 4.4; watchdog_cycles = 40000; end
+      "triggers":     begin hclk_period_ns = 20.0;  hclk_offset_ns = 3.3 + real'(seed % 7); watchdog_cycles = 90000; end
+      "envelope":     begin hclk_period_ns = 20.0;  hclk_offset_ns = 3.3 + real'(seed % 7); watchdog_cycles = 60000; end
       "workload":     begin hclk_period_ns = 20.0;  hclk_offset_ns = 3.3; watchdog_cycles = 45000; end
       default:        begin hclk_period_ns = 20.0;  hclk_offset_ns = 3.3 + real'(seed % 7); watchdog_cycles = 30000; end
     endcase
