@@ -1,0 +1,53 @@
+# Nemesia-ECAP placement: scan flops, global placement and chains, then repair and legalization
+source [file dirname [info script]]/setup.tcl
+foreach file [glob $root_dir/flow/lib/*.tcl] {
+    source $file
+}
+source $flow_dir/scan.tcl
+set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "global"}]
+
+switch $step {
+    global {
+        open_stage global_place pdn
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        replace_scan_flops
+        stage_step "scan flops in"
+
+        global_placement -timing_driven -density $place_density
+        stage_step "global placement done"
+
+        stitch_scan_chains
+        save_stage
+    }
+    detail {
+        open_stage place global_place
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+
+        # ports and electrical repair
+        buffer_ports -buffer_cell $port_buffer
+        estimate_parasitics -placement
+        repair_design -max_wire_length $max_wire_length
+        stage_step "repair done"
+
+        # legalization
+        # conb_1 next to some cells breaks npc.2, so ties keep a site of space on each side.
+        set_placement_padding -masters $pad_masters -left 1 -right 1
+        detailed_placement
+        optimize_mirroring
+        capture $report_dir/place.check_placement.txt {check_placement -verbose}
+        global_connect
+        save_stage
+    }
+    check {
+        # One mode at both corners, on the database that the previous step saved
+        set database $::env(PLACE_DB)
+        open_stage $database $database $::env(PLACE_MODE)
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        estimate_parasitics -placement
+        report_stage_timing
+        if {$database eq "place" && $::env(PLACE_MODE) eq "func"} {
+            save_layout_image $report_dir/place.png
+        }
+        check_flow [expr {$database eq "place"}]
+    }
+}

@@ -1,0 +1,87 @@
+# Nemesia-ECAP flow settings, by stage
+
+# design
+set design nemesia_ecap
+set windows [expr {[info exists ::env(WINDOWS)] ? $::env(WINDOWS) : 2}]
+set root_dir [file normalize [file dirname [info script]]/../..]
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? [file normalize $::env(RTL_DIR)] : "$root_dir/rtl"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? [file normalize $::env(BUILD_DIR)] : "$root_dir/build/$design"}]
+set report_dir $build_dir/reports
+set flow_dir $root_dir/flow/$design
+set placeholder_dir $root_dir/build/flow
+
+# kit
+set pdk_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set site unithd
+set cell_prefix sky130_fd_sc_hd__
+set corners {slow fast}
+set corner_lib(slow) $pdk_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(fast) $pdk_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# SRAM views: run-time copies from the Makefile, typical Liberty only
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $root_dir/build/kit/$sram.lef
+set sram_lib $root_dir/build/kit/$sram.lib
+
+# constraints
+foreach mode {func shift} {
+    set sdc($mode) $root_dir/constraints/$design.$mode.sdc
+    if {![file exists $sdc($mode)]} {
+        set sdc($mode) $placeholder_dir/constraints/$design.$mode.sdc
+    }
+}
+set clocks {clk hclk}
+
+# synthesis
+# ABC maps for 10 ns at ss, leaving 2.5 ns of the period for wires, uncertainty and derates.
+set abc_target_ps 10000
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+set prefix_adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# floorplan
+set utilization 0.46
+set utilization_tolerance 0.005
+set aspect_ratio 1.5
+set core_margin 10.0
+set north_strip 60.0
+set south_gap 20.0
+set west_strip 60.0
+set east_strip 100.0
+set macro_spacing 60.0
+set buffer_gap 60.0
+set macro_halo 10.0
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+set macro_top_tolerance 0.05
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_layers {met4 met5}
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+set sram_supply_pins {vccd1 vssd1}
+
+# placement
+set place_density 0.55
+set max_wire_length 1000
+set port_buffer sky130_fd_sc_hd__buf_4
+set pad_masters {sky130_fd_sc_hd__conb_1}
+
+# scan
+set scan_chain_count 8
+set scan_strip_height 60.0
+set scan_out_gate sky130_fd_sc_hd__and2_2
+set sync_first_stage {*.stage1 *.stage1$*}
