@@ -1,0 +1,37 @@
+Nemesia-ECAP runs
+=================
+
+One row per flow run that decided something. Slack is at ``ss_100C_1v60`` for setup and at
+``ff_n40C_1v95`` for hold, mode ``func``, with OCV derates and uncertainty, ideal clocks before the
+clock tree. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS clk / hclk (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - die (um), utilization
+   * - `run01 <run01_sizing.rst>`_
+     - ba65f07
+     - synthesis, WINDOWS 2 to 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 36,676 to 56,752 cells
+   * - `run02 <run02_place.rst>`_
+     - 99a8376
+     - detailed placement
+     - +1.879 / +2.732
+     - 0
+     - +0.059 (clk), -0.121 (asynchronous removal, 3 endpoints)
+     - -
+     - -
+     - 3268.30 x 2178.72, 46.05%

@@ -1,0 +1,73 @@
+# Nemesia-ECAP
+
+Nemesia-ECAP is an eight-channel event-tagged capture block for sky130hd. It writes a 14-bit sample
+from each channel into its own SRAM delay line every cycle at 80 MHz, opens per-channel windows on
+the exact sample named by a 72-bit trigger message, packs the windowed samples into records with a
+CRC-32, and sends them out in labelled 64-byte blocks over a 64-bit valid/ready link. Configuration
+and status are on AHB-Lite at 50 MHz. It is one flat block, `nemesia_ecap`, with about 37,000
+standard cells and ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
+
+![placed layout, run 02](runs/run02_place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst), and
+the review table is [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The design is **not signed off**. It is placed and meets timing at placement; the clock tree,
+routing, GDS and the full sign-off run have not been done yet. Figures below come from commit
+99a8376 (flow) and b5be221 (bench), on the runs named in [runs/index.rst](runs/index.rst).
+
+| target | specification | measured | state |
+|---|---|---|---|
+| `clk` setup at `ss_100C_1v60`, OCV 5% (SRAM 10%), 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +1.879 ns after placement, ideal clocks (run 02) | placement bar met; not signed off |
+| `hclk` setup, 0.6 ns uncertainty | 20 ns, slack >= 0 | +2.732 ns after placement (run 02) | placement bar met; not signed off |
+| hold at `ff_n40C_1v95`, 50 ps | slack >= 0 | +0.059 ns (clk), -0.121 ns on 3 removal checks before the tree (run 02) | open |
+| scan shift mode, both clocks 50 ns | slack >= 0 | setup +21.8 ns after placement (run 02) | not signed off |
+| outline | 1.5:1 at 46% utilization | 3268.30 x 2178.72 um, 1.5001:1, 46.05% (run 02) | met; fixed at RTL freeze |
+| pin edges, macro rows, south edge pinless | as planned | floorplan check passes (run 02) | met |
+| cells (ceiling) | at most 76,000; planned near 38,000 | 36,733 at `WINDOWS = 2` (run 01) | met |
+| workload open share | `bench_open_pct >= 45` | 45.3 (bench run `workload`) | met |
+| workload loss | `bench_lost_samples <= 0` | 0 (bench run `workload`) | met |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; pass; 30 of 30 and 20 of 20 | met |
+| static IR drop, 6 mW per SRAM | 3% per rail | not run | open |
+| RC correlation | global-route wire capacitance within 10% of extracted | not run | open |
+| stage margins | each stage within 0.3 ns of routed slack | not run | open |
+| signals met1 to met4, grid met4 and met5 | as stated | flow settings checked; not routed | open |
+
+There is one level, so flat timing across a hierarchy does not apply.
+
+## Closed and open
+
+Closed: specification and review table, reference model, RTL of every unit at full size, the
+self-checking bench (twelve runs, about 8 s on RTL) with coverage and mutants, SDC for `func` and
+`shift`, generated cell lists, and the flow through detailed placement with its floorplan check.
+
+Open: clock tree, routing, antennas, fill and GDS; the sign-off run in both modes at every corner;
+IR drop; the RC and stage-margin tables; the scan shift simulation of the layout netlist; the
+four-state reset simulation; RTL freeze. A window that opens within D + 6 cycles after `rst_n`
+records undefined values in its first samples (stated in the interface, not a fault).
+
+## Tools
+
+Required: the machine's `signoff` command (sign-off; only SIGNOFF PASS counts), Yosys 0.69 with
+ABC, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, the sky130A kit in `$PDK_ROOT` with
+`sky130_fd_sc_hd` and `sky130_sram_macros`, and the sky130hd platform files of OpenROAD-flow-scripts
+in `$FLOW_HOME`, which the flow reads in place.
+
+The SRAM has only a typical Liberty view, so every figure on a path through an SRAM is an estimate.
+The bench and gate-level runs use `tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v`, which keeps the
+macro's timing (inputs registered at the rising edge, data 3 ns after the falling edge) without the
+kit model's per-access messages.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the CI test: `make ci` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make synth`, `floorplan`, `pdn`, `place` | flow stages, each restarting from the previous database in `build/nemesia_ecap/` |
+| `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan chains and routing layers of a placed database |
+| `signoff run signoff/nemesia_ecap.toml --only bench` | the bench alone |
+
+`build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
