@@ -16,7 +16,7 @@ TIME     = /usr/bin/time -f '$@: %e s, %M kB'
 export WINDOWS RTL_DIR
 export BUILD_DIR = $(BUILD)
 
-FLOW_LIB   := $(wildcard flow/lib/*.tcl) $(FLOW)/setup.tcl
+FLOW_LIB   := $(wildcard flow/lib/*.tcl) $(FLOW)/setup.tcl $(wildcard flow/cells/*.txt)
 KIT_VIEWS  := $(KIT)/$(SRAM).lib $(KIT)/$(SRAM).lef
 CONSTRAINTS := $(wildcard constraints/$(DESIGN).*.sdc)
 
@@ -68,15 +68,15 @@ $(BUILD)/reports/%.timing.txt: $(BUILD)/%.odb
 	cat $(BUILD)/reports/$*.func.timing.txt $(BUILD)/reports/$*.shift.timing.txt > $@
 
 # CI: function checks with coverage and mutants, the flow through global placement with its
-# checks, early sign-off on the placed database and the floorplan and scan check
+# checks, then legalization, early sign-off and the floorplan and scan check on the placed database.
+# Halos bind only at legalization, so the keep-out check needs the legalized database.
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early
-	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/global_place.odb
+ci: ci-function ci-flow ci-early check-floorplan
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci-early: $(BUILD)/global_place.odb
-	$(SIGNOFF) --early $(BUILD)/global_place.odb --out build/signoff/ci-early
+ci-early: $(BUILD)/place.odb
+	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/ci-early

@@ -98,7 +98,8 @@ Time base
 The block keeps a 48-bit time, which advances by one in every ``clk`` cycle and wraps at 2\ :sup:`48`.
 A sync message (``trig_valid`` and ``trig_sync`` high) with timestamp V in pin cycle m sets the time
 of cycle m to V, so cycle m + j has time V + j until the next sync. Tag and mask of a sync are not
-used. The sample that is at ``adc_data`` in the sync's own pin cycle carries the sync marker.
+used. A trigger and a sync cannot share a cycle, since ``trig_sync`` selects which of the two a
+cycle carries, and ``trig_sync`` alone, without ``trig_valid``, is no message. The sample that is at ``adc_data`` in the sync's own pin cycle carries the sync marker.
 
 Until the first sync after ``rst_n`` the block is *unsynced*: trigger messages are refused and
 counted in ``CNT_UNSYNCED``, and make no record.
@@ -222,8 +223,11 @@ of length L takes ceil((L + 12) / 31) blocks, so a 512-sample record takes 17.
 Halfword k of a block (the label is k = 0) is in ``rec_data[16j+15:16j]`` of the block's word
 k / 4, with j = k mod 4. So the first byte of a block is ``rec_data[7:0]`` of its first word.
 
-Blocks of different records interleave on the link, but a block's eight words are sent in order with
-no other word between them, and a record's blocks are sent in order. Records of one channel are sent
+When several packers have a word ready in the same cycle, a round-robin arbiter takes one word a
+cycle, and record-buffer blocks are given out in the order in which their first words are taken.
+Blocks leave in that order, each only once it is complete. Blocks of different records interleave
+on the link, but a block's eight words are sent in order with no other word between them, and a
+record's blocks are sent in order. Records of one channel are sent
 in the order in which their windows opened, apart from windows that opened on one sample.
 
 Record link

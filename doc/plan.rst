@@ -207,3 +207,36 @@ more window on a busy channel could lose samples.
 
 The status flag uses D + L + L / 16 + 40 > 1024, which is
 stricter than the bound for every length up to 4,095.
+
+Floorplan
+---------
+
+The floorplan script places every macro and pin group by query, from the data flow. Run 02 of
+``runs/`` gives the built outline: a die of 3,268.30 by 2,178.72 um (1.5:1) with 46.05%
+utilization.
+
+* The eight delay-line SRAMs stand in two rows of four, 60 um apart: the north row (channels 0 to
+  3) in R0 under a 62.5 um trigger strip, the south row (channels 4 to 7) in MX 21.9 um above the
+  core edge, so the tied-off port-1 pins that face south can still be reached. Each row's port-0
+  pins face the central band, which is 1,239 um tall.
+* The record buffer pair stands at the east end of the band, ``rb0`` in R0 above ``rb1`` in MX, 60 um
+  apart, so both write ports face the channel between them.
+* Each macro's top edge is 0.8 um above a multiple of 6.9 um, which routed cleanly for these SRAMs
+  on sky130hd, and each has a 10 um halo kept free of standard cells.
+* Pins: ADC inputs on the west edge in channel order beside their rows, ``clk`` and ``rst_n`` at the
+  west centre, the trigger bus centred on the north edge, the record link, AHB-Lite and ``hclk`` on
+  the east edge with the test ports at its south end. The south edge has no pins.
+* The grid has met1 rails, met4 vertical straps and met5 horizontal straps, with block pins
+  ``VDD`` and ``VSS`` on met5. The met5 straps cross every SRAM and join its met4 ``vccd1`` and
+  ``vssd1`` rings.
+
+Clock structure
+---------------
+
+``clk`` enters at the west centre and feeds the port registers on the west, north and east edges,
+the ten SRAM clock pins and the channel logic in the band. The clock gates (``ecap_clock_gate``) sit
+in front of the window banks, the configuration shadows and the packer staging registers, with
+their test enable on ``scan_en``. ``hclk`` serves only the AHB slave, the register file and the
+``hclk`` half of the crossings, all in the east strip. The tree is built at the slow corner, with the
+SRAM clock pins and the port registers balanced against the rest, and the SDC is read again after
+the tree so that the port budgets count from the built clock arrival.

@@ -29,12 +29,8 @@ proc read_kit_scenes {modes} {
 }
 
 proc cell_list {name} {
-    set path $::root_dir/flow/cells/$name.txt
-    if {![file exists $path]} {
-        set path $::placeholder_dir/cells/$name.txt
-    }
     set cells {}
-    set file [open $path]
+    set file [open $::root_dir/flow/cells/$name.txt]
     foreach line [split [read $file] "\n"] {
         set line [string trim [lindex [split $line "#"] 0]]
         if {$line ne ""} {

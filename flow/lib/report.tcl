@@ -172,7 +172,7 @@ proc endpoint_slacks {scene group type} {
 proc report_stage_timing {} {
     set summary $::report_dir/$::stage.[join $::modes +].timing.txt
     set file [open $summary w]
-    puts $file [format "%-12s %-12s %-5s %9s %11s %9s" scene group check wns_ns tns_ns violations]
+    puts $file [format "%-12s %-12s %-8s %9s %11s %9s" scene group check wns_ns tns_ns violations]
     foreach mode $::modes {
         foreach corner $::corners {
             set scene ${mode}_$corner
@@ -188,8 +188,9 @@ proc report_stage_timing {} {
                     }
                 }
                 set wns [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
-                puts $file [format "%-12s %-12s %-5s %9s %11.3f %9d" $scene $group \
-                    [expr {$type eq "max" ? "setup" : "hold"}] $wns $tns $violations]
+                set check [expr {$group eq "asynchronous" ? ($type eq "max" ? "recovery" : "removal")
+                    : ($type eq "max" ? "setup" : "hold")}]
+                puts $file [format "%-12s %-12s %-8s %9s %11.3f %9d" $scene $group $check $wns $tns $violations]
             }
             if {$corner eq "slow"} {
                 capture $::report_dir/$::stage.$scene.paths.txt {

@@ -87,14 +87,9 @@ place_sram [dict get $roles rb0] $buffer_x $rb0_y R0
 place_sram [dict get $roles rb1] $buffer_x $rb1_y MX
 
 # keep-outs
-# Rows are cut and placement is blocked over each halo, so the global placer keeps out of it too.
+# The halos have no rows, so legalization clears them; the global placer may still leave a few
+# cells at the SRAM pins inside them.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-foreach inst [sram_insts] {
-    set box [$inst getBBox]
-    set halo [expr {round($macro_halo * $dbu)}]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-}
 
 # The strip under the south row is left to the routes of its tied port-1 pins, so its rows end
 # east of the row.

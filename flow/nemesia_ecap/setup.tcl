@@ -8,7 +8,6 @@ set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? [file normalize $::env(RTL_DIR
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? [file normalize $::env(BUILD_DIR)] : "$root_dir/build/$design"}]
 set report_dir $build_dir/reports
 set flow_dir $root_dir/flow/$design
-set placeholder_dir $root_dir/build/flow
 
 # kit
 set pdk_dir $::env(PDK_ROOT)/sky130A/libs.ref
@@ -30,9 +29,6 @@ set sram_lib $root_dir/build/kit/$sram.lib
 # constraints
 foreach mode {func shift} {
     set sdc($mode) $root_dir/constraints/$design.$mode.sdc
-    if {![file exists $sdc($mode)]} {
-        set sdc($mode) $placeholder_dir/constraints/$design.$mode.sdc
-    }
 }
 set clocks {clk hclk}
 
