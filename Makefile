@@ -73,10 +73,39 @@ $(BUILD)/reports/%.timing.txt: $(BUILD)/%.odb
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early check-floorplan
+ci: ci-function ci-flow ci-early check-floorplan xprop scan-sim
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-early: $(BUILD)/place.odb
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/ci-early
+
+# Scan shift through every chain of a layout database, and a four-state run through both resets on
+# the RTL and a netlist, in Icarus with the kit's functional cell models
+DFT           := build/dft
+CELL_MODELS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+GATE_MODELS   := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/$(SRAM).v
+ICARUS        := iverilog -g2005 -DFUNCTIONAL -DUNIT_DELAY=\#1
+SCAN_DB       ?= $(BUILD)/place.odb
+SCAN_CHAINS   ?= $(dir $(SCAN_DB))reports/scan_chains.txt
+XPROP_NETLIST ?= $(BUILD)/synth.v
+
+.PHONY: scan-sim xprop
+
+scan-sim: $(SCAN_DB)
+	mkdir -p $(DFT)/scan
+	$(TIME) env SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(DFT)/scan/netlist.v \
+	    $(OPENROAD) -log $(DFT)/scan/netlist.log tests/scan/write_netlist.tcl
+	$(TIME) $(ICARUS) -s scan_shift_tb -o $(DFT)/scan/scan_shift.vvp tests/scan/scan_shift_tb.v \
+	    $(GATE_MODELS) $(DFT)/scan/netlist.v
+	$(TIME) vvp -n -l $(DFT)/scan/scan_shift.log $(DFT)/scan/scan_shift.vvp +chains=$(SCAN_CHAINS)
+
+xprop: $(XPROP_NETLIST)
+	mkdir -p $(DFT)/xprop
+	$(TIME) $(ICARUS) -s xprop_tb -o $(DFT)/xprop/rtl.vvp tests/xprop/xprop_tb.v \
+	    $(wildcard $(RTL_DIR)/*.v) $(GATE_MODELS)
+	$(TIME) vvp -n -l $(DFT)/xprop/rtl.log $(DFT)/xprop/rtl.vvp
+	$(TIME) $(ICARUS) -s xprop_tb -o $(DFT)/xprop/netlist.vvp tests/xprop/xprop_tb.v \
+	    $(GATE_MODELS) $(XPROP_NETLIST)
+	$(TIME) vvp -n -l $(DFT)/xprop/netlist.log $(DFT)/xprop/netlist.vvp
