@@ -9,7 +9,8 @@ FLOW     := flow/$(DESIGN)
 SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+THREADS  ?= 4
+OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 YOSYS    := env TMPDIR=/tmp yosys -q
 TIME     = /usr/bin/time -f '$@: %e s, %M kB'
 
@@ -20,13 +21,15 @@ FLOW_LIB   := $(wildcard flow/lib/*.tcl) $(FLOW)/setup.tcl $(wildcard flow/cells
 KIT_VIEWS  := $(KIT)/$(SRAM).lib $(KIT)/$(SRAM).lef
 CONSTRAINTS := $(wildcard constraints/$(DESIGN).*.sdc)
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan
+.PHONY: synth floorplan pdn place cts groute ci-flow check-floorplan
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/reports/place.timing.txt
+cts: $(BUILD)/reports/cts.timing.txt
+groute: $(BUILD)/reports/groute.timing.txt
 ci-flow: $(BUILD)/reports/global_place.timing.txt
 
 CHECK_DB ?= $(BUILD)/place.odb
@@ -66,6 +69,30 @@ $(BUILD)/reports/%.timing.txt: $(BUILD)/%.odb
 	        $(OPENROAD) -log $(BUILD)/logs/$*.$$mode.check.log $(FLOW)/place.tcl || exit 1; \
 	done
 	cat $(BUILD)/reports/$*.func.timing.txt $(BUILD)/reports/$*.shift.timing.txt > $@
+
+$(BUILD)/clock_tree.odb: $(BUILD)/place.odb $(FLOW)/cts.tcl $(FLOW_LIB) $(CONSTRAINTS)
+	$(TIME) env CTS_STEP=tree $(OPENROAD) -log $(BUILD)/logs/clock_tree.log $(FLOW)/cts.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
+	$(TIME) env CTS_STEP=shift $(OPENROAD) -log $(BUILD)/logs/cts.log $(FLOW)/cts.tcl
+
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(FLOW)/route.tcl $(FLOW_LIB)
+	$(TIME) env ROUTE_STEP=global $(OPENROAD) -log $(BUILD)/logs/groute.log $(FLOW)/route.tcl
+
+# timing, clock tree and flow checks after the tree and after global route, each mode at both corners
+$(BUILD)/reports/cts.timing.txt: $(BUILD)/cts.odb
+	for mode in func shift; do \
+	    $(TIME) env CTS_STEP=check CTS_MODE=$$mode \
+	        $(OPENROAD) -log $(BUILD)/logs/cts.$$mode.check.log $(FLOW)/cts.tcl || exit 1; \
+	done
+	cat $(BUILD)/reports/cts.func.timing.txt $(BUILD)/reports/cts.shift.timing.txt > $@
+
+$(BUILD)/reports/groute.timing.txt: $(BUILD)/groute.odb
+	for mode in func shift; do \
+	    $(TIME) env ROUTE_STEP=check ROUTE_MODE=$$mode \
+	        $(OPENROAD) -log $(BUILD)/logs/groute.$$mode.check.log $(FLOW)/route.tcl || exit 1; \
+	done
+	cat $(BUILD)/reports/groute.func.timing.txt $(BUILD)/reports/groute.shift.timing.txt > $@
 
 # CI: function checks with coverage and mutants, the flow through global placement with its
 # checks, then legalization, early sign-off and the floorplan and scan check on the placed database.

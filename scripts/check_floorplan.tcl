@@ -274,9 +274,24 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     if {[is_sync_first_stage $last]} {
         lappend problems "chain $index ends on synchronizer stage [$last getName]"
     }
-    if {$end eq "" || [driving_port [$end findITerm A]] ne "test_mode"
-        || [lindex [[[output_iterm $end] getNet] getBTerms] 0] eq ""
-        || [[lindex [[[output_iterm $end] getNet] getBTerms] 0] getName] ne "scan_out\[$index\]"} {
+    set port ""
+    if {$end ne ""} {
+        set net [[output_iterm $end] getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL" && $net ne ""} {incr depth} {
+            if {[llength [$net getBTerms]] > 0} {
+                set port [[lindex [$net getBTerms] 0] getName]
+                break
+            }
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [passing_input [$iterm getInst]] ne ""} {
+                    set next [[output_iterm [$iterm getInst]] getNet]
+                }
+            }
+            set net $next
+        }
+    }
+    if {$end eq "" || [driving_port [$end findITerm A]] ne "test_mode" || $port ne "scan_out\[$index\]"} {
         lappend problems "chain $index does not end in the test_mode gate of scan_out\[$index\]"
     }
     dict lappend lengths $domain [llength $members]

@@ -191,6 +191,33 @@ proc driving_port {iterm} {
     return ""
 }
 
+proc behind_clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[$driver findITerm GCLK] ne "NULL"} {
+            return 1
+        }
+        set next [passing_input $driver]
+        if {$next eq ""} {
+            return 0
+        }
+        set net [$next getNet]
+    }
+    return 0
+}
+
 proc clock_domain {inst} {
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} {

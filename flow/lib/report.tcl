@@ -26,6 +26,19 @@ proc read_mode_sdc {mode} {
     }
 }
 
+# Once the tree stands, port delays count from a register near the mean clock arrival, which the
+# SDC finds only when read into a defined scene. A session then holds one mode. Clock nets get wire
+# parasitics only while their clocks are propagated, so clocks are propagated before the estimate.
+proc read_tree_sdc {parasitics} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics $parasitics
+    set ::clock_tree_built 1
+    foreach mode $::modes {
+        sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $::corners 0]]
+        read_mode_sdc $mode
+    }
+}
+
 proc macro_placement_errors {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -235,4 +248,260 @@ view.save_image(png_path, 1600, 1100)}
         -rd lefs=[join [list $::tech_lef $::cell_lef $::sram_lef] " "] 2>@1
     file delete $def
     puts "layout image: $png"
+}
+
+# Registers on timed paths from input ports or to output ports, by instance name, with the port.
+proc port_registers {} {
+    set found {}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni $::clocks} {
+            lappend inputs [get_name $port]
+        }
+    }
+    foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay min_max -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $path_end endpoint]
+        if {![$pin is_top_level_port]} {
+            dict set found [get_full_name [$pin instance]] [get_full_name [get_property $path_end startpoint]]
+        }
+    }
+    foreach path_end [find_timing_paths -to [all_outputs] -path_delay min_max -group_path_count 1000000 \
+        -endpoint_path_count 64 -unique_paths_to_endpoint] {
+        set pin [get_property $path_end startpoint]
+        if {![$pin is_top_level_port]} {
+            dict set found [get_full_name [$pin instance]] [get_full_name [get_property $path_end endpoint]]
+        }
+    }
+    return $found
+}
+
+# Insertion delay, skew, port register spread and clock-pin slew of each clock, per corner. Latency
+# is the mean of early and late at each register's active edge, as the port budgets count it.
+proc report_clock_tree {} {
+    set path $::report_dir/$::stage.[join $::modes +].clock.txt
+    set file [open $path w]
+    set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+    set everything [::clock_arrival::latencies]
+    set ports [port_registers]
+    foreach clock $::clocks {
+        if {![dict exists $registers $clock]} continue
+        set times {}
+        set port_times {}
+        set sram_times {}
+        dict for {pin corners} [dict get $everything $clock] {
+            set instance [get_full_name [$pin instance]]
+            set is_register [dict exists $registers $clock $pin]
+            dict for {corner seconds} $corners {
+                set ns [sta::time_sta_ui $seconds]
+                if {!$is_register} {
+                    dict lappend sram_times $corner [list $ns [get_full_name $pin]]
+                } else {
+                    dict lappend times $corner $ns
+                    if {[dict exists $ports $instance]} {
+                        dict lappend port_times $corner [list $ns $instance [dict get $ports $instance]]
+                    }
+                }
+            }
+        }
+        dict for {corner values} $times {
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            puts $file [format "%-5s %-24s registers %5d  insertion min %.3f mean %.3f max %.3f ns  spread %.3f ns" \
+                $clock $corner [llength $values] [tcl::mathfunc::min {*}$values] $mean \
+                [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+            if {[dict exists $port_times $corner]} {
+                set offsets {}
+                foreach entry [dict get $port_times $corner] {
+                    lassign $entry ns instance port
+                    lappend offsets [list [expr {$ns - $mean}] $instance $port]
+                }
+                set offsets [lsort -real -index 0 $offsets]
+                lassign [lindex $offsets 0] early early_instance early_port
+                lassign [lindex $offsets end] late late_instance late_port
+                puts $file [format "      port registers %5d  from mean %+.3f to %+.3f ns" [llength $offsets] $early $late]
+                puts $file [format "      earliest %s (%s)" $early_instance $early_port]
+                puts $file [format "      latest   %s (%s)" $late_instance $late_port]
+            }
+            if {[dict exists $sram_times $corner]} {
+                set offsets {}
+                foreach entry [dict get $sram_times $corner] {
+                    lappend offsets [expr {[lindex $entry 0] - $mean}]
+                }
+                puts $file [format "      SRAM clock pins %3d  from mean %+.3f to %+.3f ns" [llength $offsets] \
+                    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+            }
+        }
+    }
+
+    # clock-pin slew at every register and SRAM clock pin, the worst over the loaded corners
+    set worst 0.0
+    set worst_pin ""
+    foreach clock $::clocks {
+        if {![dict exists $everything $clock]} continue
+        foreach pin [dict keys [dict get $everything $clock]] {
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+    }
+    puts $file [format "worst clock-pin slew %.3f ns at %s" $worst $worst_pin]
+    close $file
+    capture $::report_dir/$::stage.[join $::modes +].skew.txt {
+        foreach corner $::corners {
+            set scene [lindex $::modes 0]_$corner
+            report_clock_skew -scenes $scene -digits 3
+            report_clock_latency -scenes $scene -digits 3
+        }
+    } 0
+    puts [exec cat $path]
+}
+
+# A PNG of global-route congestion: each gcell coloured by the highest usage over capacity among
+# the signal layers, with the macros outlined and greyed, drawn by KLayout. Also counts the full
+# gcells of each layer outside the macros. Usage includes the layer adjustments and the supply
+# rails, so an empty gcell of met1 already reads about half full.
+proc save_congestion_image {png} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set columns [llength $xs]
+    set rows [llength $ys]
+    set pitch [expr {([lindex $xs 1] - [lindex $xs 0]) / double($dbu)}]
+    lassign [split $::signal_layers -] bottom top
+    set layers {}
+    set found 0
+    foreach layer [$tech getLayers] {
+        if {[$layer getName] eq $bottom} {
+            set found 1
+        }
+        if {$found && [$layer getType] eq "ROUTING"} {
+            lappend layers $layer
+        }
+        if {[$layer getName] eq $top} break
+    }
+    set values {}
+    foreach layer $layers {
+        set name [$layer getName]
+        set full($name) 0
+        set over($name) 0
+        set sum($name) 0.0
+        set worst($name) {0.0 0 0}
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set half [expr {([lindex $xs 1] - [lindex $xs 0]) / 2}]
+    set open 0
+    for {set row 0} {$row < $rows} {incr row} {
+        set y [expr {[lindex $ys $row] + $half}]
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {[lindex $xs $column] + $half}]
+            set covered 0
+            foreach box $macros {
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    set covered 1
+                    break
+                }
+            }
+            if {$covered} {
+                lappend values -0.1
+                continue
+            }
+            incr open
+            set highest 0.0
+            foreach layer $layers {
+                set capacity [$grid getCapacity $layer $column $row]
+                if {$capacity <= 0} continue
+                set ratio [expr {[$grid getUsage $layer $column $row] / double($capacity)}]
+                set name [$layer getName]
+                set sum($name) [expr {$sum($name) + $ratio}]
+                if {$ratio >= 0.9} {
+                    incr full($name)
+                }
+                if {$ratio > 1.0} {
+                    incr over($name)
+                }
+                if {$ratio > [lindex $worst($name) 0]} {
+                    set worst($name) [list $ratio [expr {$column * $pitch}] [expr {$row * $pitch}]]
+                }
+                set highest [expr {max($highest, $ratio)}]
+            }
+            lappend values [format %.3f $highest]
+        }
+    }
+    set file [open [file rootname $png].txt w]
+    puts $file [format "%d x %d gcells of %.2f um, %d outside the macros" $columns $rows $pitch $open]
+    puts $file [format "%-6s %8s %12s %12s %10s %s" layer mean "gcells>=90%" "gcells>100%" highest "at (um)"]
+    foreach layer $layers {
+        set name [$layer getName]
+        lassign $worst($name) ratio x y
+        puts $file [format "%-6s %7.0f%% %12d %12d %9.0f%% (%.0f %.0f)" $name [expr {100 * $sum($name) / $open}] \
+            $full($name) $over($name) [expr {100 * $ratio}] $x $y]
+    }
+    close $file
+    puts [exec cat [file rootname $png].txt]
+
+    set data [file rootname $png].data
+    set file [open $data w]
+    puts $file "$columns $rows $pitch"
+    puts $file [join $values " "]
+    close $file
+    set def [file rootname $png].def
+    write_def $def
+    set script $::build_dir/congestion_image.py
+    set file [open $script w]
+    puts $file {import pya
+with open(data_path) as data_file:
+    columns, rows, pitch = data_file.readline().split()
+    values = [float(value) for value in data_file.readline().split()]
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1
+view = pya.LayoutView()
+index = view.load_layout(def_path, options, True)
+layout = view.cellview(index).layout()
+top = view.cellview(index).cell
+outline = layout.layer(1000, 0)
+for instance in top.each_inst():
+    box = instance.bbox()
+    if box.width() > 100 * layout.dbu ** -1 and box.height() > 100 * layout.dbu ** -1:
+        top.shapes(outline).insert(box)
+top.shapes(outline).insert(top.bbox())
+view.add_missing_layers()
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    properties.visible = properties.source_layer == 1000
+    properties.frame_color = 0xffffff
+    properties.fill_color = 0xffffff
+    properties.dither_pattern = 1
+    layers.next()
+image = pya.Image(int(columns), int(rows), values)
+image.trans = pya.DCplxTrans(float(pitch), 0, False, pya.DVector(0, 0))
+mapping = pya.ImageDataMapping()
+mapping.clear_colormap()
+for value, color in ((-0.1, 0x505050), (0.0, 0x000030), (0.4, 0x0040c0), (0.6, 0x00c060), (0.8, 0xe0e000), (0.9, 0xff8000), (1.0, 0xff0000), (1.2, 0xff00ff)):
+    mapping.add_colormap_entry((value + 0.1) / 1.3, color)
+image.data_mapping = mapping
+image.min_value = -0.1
+image.max_value = 1.2
+view.insert_image(image)
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_path, 1600, 1100)}
+    close $file
+    exec klayout -zz -r $script -rd def_path=$def -rd png_path=$png -rd data_path=$data \
+        -rd lefs=[join [list $::tech_lef $::cell_lef $::sram_lef] " "] 2>@1
+    file delete $def $data
+    puts "congestion image: $png"
 }

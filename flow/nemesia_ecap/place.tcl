@@ -24,6 +24,10 @@ switch $step {
         set_routing_layers -signal $signal_layers -clock $clock_layers
 
         # ports and electrical repair
+        # Case analysis holds the scan ports in both modes, so the resizer would leave them, and
+        # the scan enable that reaches every flop, without buffers. They are released here; the
+        # checking sessions read the SDC afresh.
+        unset_case_analysis [get_ports $scan_ports]
         buffer_ports -buffer_cell $port_buffer
         estimate_parasitics -placement
         repair_design -max_wire_length $max_wire_length

@@ -56,8 +56,8 @@ proc centre {inst} {
 }
 
 # Eight chains, each in one clock domain, shared out by flop count and cut from a serpentine
-# through the core that starts beside the test ports, so that each chain stays local and the
-# chains of a domain differ by a flop or two. A synchronizer's first stage is followed directly by
+# through the core in 60 um bands, so that each chain stays local and the chains of a domain
+# differ by a flop or two. A synchronizer's first stage is followed directly by
 # its second, so no chain ends on it and its output feeds nothing but that flop.
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]

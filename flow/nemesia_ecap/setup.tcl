@@ -76,7 +76,29 @@ set max_wire_length 1000
 set port_buffer sky130_fd_sc_hd__buf_4
 set pad_masters {sky130_fd_sc_hd__conb_1}
 
+# clock tree, built at the slow corner
+set cts_scene func_slow
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set sram_clock_pins {clk0 clk1}
+
+# repair on the built tree
+set setup_margin 0.1
+# Hold is repaired 50 ps beyond the SDC's own 50 ps of uncertainty, to cover the change in clock
+# and data wire delay from placement estimates to routed wires.
+set hold_margin 0.05
+
+# global route
+# Derating met1 and met2 by almost half keeps room for pin access in the dense channel cluster.
+set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set congestion_iterations 100
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
 # scan
+set scan_ports {scan_en test_mode scan_in*}
 set scan_chain_count 8
 set scan_strip_height 60.0
 set scan_out_gate sky130_fd_sc_hd__and2_2

@@ -41,11 +41,14 @@ There is one level, so flat timing across a hierarchy does not apply.
 
 Closed: specification and review table, reference model, RTL of every unit at full size, the
 self-checking bench (twelve runs, about 8 s on RTL) with coverage and mutants, SDC for `func` and
-`shift`, generated cell lists, and the flow through detailed placement with its floorplan check.
+`shift`, generated cell lists, the flow through detailed placement with its floorplan check, the
+scan shift simulation of the placed netlist (all eight chains return a 1,267-bit pattern after
+exactly their length) and the four-state reset simulation on RTL and the synthesized netlist. A
+clean clone passed `bash .ci/run` with an empty HOME in about 29 minutes.
 
 Open: clock tree, routing, antennas, fill and GDS; the sign-off run in both modes at every corner;
-IR drop; the RC and stage-margin tables; the scan shift simulation of the layout netlist; the
-four-state reset simulation; RTL freeze. A window that opens within D + 6 cycles after `rst_n`
+IR drop; the RC and stage-margin tables; the scan shift simulation and the four-state run on the
+final netlist; hold repair in `shift` mode; RTL freeze. A window that opens within D + 6 cycles after `rst_n`
 records undefined values in its first samples (stated in the interface, not a fault).
 
 ## Tools
@@ -68,6 +71,7 @@ kit model's per-access messages.
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages, each restarting from the previous database in `build/nemesia_ecap/` |
 | `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan chains and routing layers of a placed database |
+| `make scan-sim`, `make xprop` | scan shift through every chain of a layout netlist; four-state run through both resets |
 | `signoff run signoff/nemesia_ecap.toml --only bench` | the bench alone |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
