@@ -3,7 +3,7 @@ Nemesia-ECAP runs
 
 One row per flow run that decided something. Slack is at ``ss_100C_1v60`` for setup and at
 ``ff_n40C_1v95`` for hold, mode ``func``, with OCV derates and uncertainty, ideal clocks before the
-clock tree. A dash means the stage was not reached.
+clock tree and propagated after it. A dash means the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -33,5 +33,14 @@ clock tree. A dash means the stage was not reached.
      - 0
      - +0.059 (clk), -0.121 (asynchronous removal, 3 endpoints)
      - -
+     - -
+     - 3268.30 x 2178.72, 46.05%
+   * - `run03 <run03_cts_groute.rst>`_
+     - ba6f2ec
+     - clock tree and global route
+     - +0.632 / +1.448
+     - 0
+     - +0.001 (clk), +0.066 (hclk)
+     - 0
      - -
      - 3268.30 x 2178.72, 46.05%
