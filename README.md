@@ -47,7 +47,7 @@ self-checking bench (twelve runs, about 8 s on RTL) with coverage and mutants, S
 `shift`, generated cell lists, the flow through clock tree and global route with its floorplan check, the
 scan shift simulation of the placed netlist (all eight chains return a 1,267-bit pattern after
 exactly their length) and the four-state reset simulation on RTL and the synthesized netlist. A
-clean clone of commit e3befa0 passed `bash .ci/run` with an empty HOME in about 29 minutes.
+clean clone of commit f66ef28 passed `bash .ci/run` with an empty HOME in about 25 minutes.
 
 Open: detailed routing, fill and GDS; the clock tree's insertion delay of 5.2 ns and clock-pin
 slew of 0.49 ns at ss (run 03); the sign-off run in both modes at every corner; IR drop; the RC and
