@@ -10,6 +10,7 @@ SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 THREADS  ?= 4
+PYTHON_EXE ?= /opt/eda/bin/python3
 OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 YOSYS    := env TMPDIR=/tmp yosys -q
 TIME     = /usr/bin/time -f '$@: %e s, %M kB'
@@ -93,6 +94,60 @@ $(BUILD)/reports/groute.timing.txt: $(BUILD)/groute.odb
 	        $(OPENROAD) -log $(BUILD)/logs/groute.$$mode.check.log $(FLOW)/route.tcl || exit 1; \
 	done
 	cat $(BUILD)/reports/groute.func.timing.txt $(BUILD)/reports/groute.shift.timing.txt > $@
+
+# Detailed route with fill, the final database, its stream and its parasitics
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(FLOW)/route.tcl $(FLOW_LIB)
+	$(TIME) env ROUTE_STEP=detail $(OPENROAD) -log $(BUILD)/logs/route.log $(FLOW)/route.tcl
+
+# parasitics of a routed database at each RC corner
+$(BUILD)/%.slow.spef: $(BUILD)/%.odb
+	$(TIME) env ROUTE_STEP=extract EXTRACT_DB=$* $(OPENROAD) -log $(BUILD)/logs/$*.extract.log $(FLOW)/route.tcl
+
+# hold repair on the routed database's own parasitics
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.slow.spef
+	$(TIME) env ROUTE_STEP=eco $(OPENROAD) -log $(BUILD)/logs/eco.log $(FLOW)/route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb
+	$(TIME) env ROUTE_STEP=final $(OPENROAD) -log $(BUILD)/logs/final.log $(FLOW)/route.tcl
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+$(BUILD)/reports/final.timing.txt: $(BUILD)/final.slow.spef
+	for mode in func shift; do \
+	    $(TIME) env ROUTE_STEP=check ROUTE_DB=final ROUTE_MODE=$$mode \
+	        $(OPENROAD) -log $(BUILD)/logs/final.$$mode.check.log $(FLOW)/route.tcl || exit 1; \
+	done
+	cat $(BUILD)/reports/final.func.timing.txt $(BUILD)/reports/final.shift.timing.txt > $@
+
+# The stream: KLayout reads the DEF with the cells' and the SRAM's LEF, merges their GDS, and
+# the pins are copied onto the drawing layers.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(KIT_VIEWS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	        $(abspath $(KIT))/$(SRAM).lef \
+	    --reference-dir $(BUILD)
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt scripts/gds_pins.py
+	$(TIME) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds" \
+	    -rd seal_file="" -rd out_file=$(BUILD)/merged.gds -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	$(TIME) $(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/merged.gds $@ | tee -a $(BUILD)/logs/gds.log
+
+.PHONY: route eco final gds extract final-timing
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+extract: $(BUILD)/final.slow.spef
+final-timing: $(BUILD)/reports/final.timing.txt
+
+# The whole level from the committed files to GDS, then sign-off and the project's own checks
+.PHONY: signoff
+signoff: $(BUILD)/final.gds $(BUILD)/reports/final.timing.txt
+	scripts/signoff.sh
 
 # CI: function checks with coverage and mutants, the flow through global placement with its
 # checks, then legalization, early sign-off and the floorplan and scan check on the placed database.

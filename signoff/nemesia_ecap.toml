@@ -1,5 +1,5 @@
 # Nemesia-ECAP sign-off configuration
-include = "signoff/nemesia_ecap.limits.toml"
+include = ["signoff/nemesia_ecap.limits.toml", "signoff/nemesia_ecap.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -19,6 +19,7 @@ sdc = ["constraints/nemesia_ecap.shift.sdc"]
 # the delay-line and record-buffer memories
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
@@ -26,3 +27,53 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# AHB-Lite slave with no wait state and no error response
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "reads and writes take no wait state and every response is OKAY (interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register has these bits, which read as 0 (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "SEQ and NONSEQ transfers are taken alike; only htrans[1] tells a transfer from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register has these bits (interface, Registers)"
+
+# clk and hclk crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.config_acknowledge", "u_cfg_cdc.config_ready", "u_cfg_cdc.config_request", "u_cfg_cdc.status_acknowledge", "u_cfg_cdc.status_request"]
+reason = "request and acknowledge levels of the configuration and status handshakes, two stages each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.clk_up"]
+reason = "level that is high while the clk domain is out of reset, two stages into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.config_snapshot"]
+to = ["u_cfg_cdc.config_clk"]
+reason = "held in the hclk snapshot from the request until its acknowledge returns; loaded in clk only by the gate on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.status_snapshot"]
+to = ["u_cfg_cdc.status_hclk"]
+reason = "held in the clk snapshot from the request until its acknowledge returns; copied in hclk only by the gate on the synchronized request"

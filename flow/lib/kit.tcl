@@ -23,7 +23,8 @@ proc read_kit_scenes {modes} {
     }
     foreach mode $modes {
         foreach corner $::corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [list $::corner_lib($corner) $::sram_lib]
+            set spef [expr {[info exists ::scene_spef($corner)] ? [list -spef $::scene_spef($corner)] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty [list $::corner_lib($corner) $::sram_lib] {*}$spef
         }
     }
 }

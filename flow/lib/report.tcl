@@ -188,6 +188,7 @@ proc report_stage_timing {} {
     puts $file [format "%-12s %-12s %-8s %9s %11s %9s" scene group check wns_ns tns_ns violations]
     foreach mode $::modes {
         foreach corner $::corners {
+            if {$corner eq "typical"} continue
             set scene ${mode}_$corner
             set type [expr {$corner eq "slow" ? "max" : "min"}]
             foreach group [concat $::clocks asynchronous] {
@@ -333,22 +334,37 @@ proc report_clock_tree {} {
         }
     }
 
-    # clock-pin slew at every register and SRAM clock pin, the worst over the loaded corners
-    set worst 0.0
-    set worst_pin ""
+    # clock-pin slew at every register, SRAM and clock-gate clock pin, the worst at each corner
+    set pins {}
     foreach clock $::clocks {
-        if {![dict exists $everything $clock]} continue
-        foreach pin [dict keys [dict get $everything $clock]] {
-            foreach property {slew_max_rise slew_max_fall} {
-                set slew [get_property $pin $property]
-                if {$slew > $worst} {
-                    set worst $slew
-                    set worst_pin [get_full_name $pin]
-                }
-            }
+        if {[dict exists $everything $clock]} {
+            lappend pins {*}[dict keys [dict get $everything $clock]]
         }
     }
-    puts $file [format "worst clock-pin slew %.3f ns at %s" $worst $worst_pin]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            lappend pins [sta::find_pin "[$inst getName]/CLK"]
+        }
+    }
+    foreach corner $::corners {
+        set scene [sta::find_scene [lindex $::modes 0]_$corner]
+        set worst 0.0
+        set worst_pin ""
+        foreach pin $pins {
+            sta::redirect_string_begin
+            report_slews -scenes $scene -digits 4 $pin
+            set text [sta::redirect_string_end]
+            if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+                error "unread slew report: $text"
+            }
+            set slew [expr {max($rise, $fall)}]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        puts $file [format "worst clock-pin slew %-8s %.3f ns at %s" $corner $worst $worst_pin]
+    }
     close $file
     capture $::report_dir/$::stage.[join $::modes +].skew.txt {
         foreach corner $::corners {

@@ -4,23 +4,6 @@ foreach file [glob $root_dir/flow/lib/*.tcl] {
     source $file
 }
 
-# Hold repair draws only on the generated hold-cell list, so the larger buffers are kept from it
-# for the step.
-proc repair_hold {} {
-    set keep_out {}
-    set hold_cells [cell_list hold_cells]
-    set dont_use [cell_list dont_use]
-    foreach cell [get_lib_cells */${::cell_prefix}*] {
-        set name [get_name $cell]
-        if {[$cell is_buffer] && $name ni $hold_cells && $name ni $dont_use && $name ni $keep_out} {
-            lappend keep_out $name
-        }
-    }
-    set_dont_use $keep_out
-    repair_timing -hold -hold_margin $::hold_margin
-    unset_dont_use $keep_out
-    stage_step "hold repaired"
-}
 set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
 
 # A session holds one mode once the tree is built: the port delays of two modes cannot both count
@@ -104,6 +87,11 @@ switch $step {
         }
         close $file
         puts [exec cat $report_dir/cts.sram_clocks.txt]
+
+        # root buffers at the clock pins, leaf buffers for far sinks and SRAM clock pins
+        buffer_clock_ports
+        buffer_far_sinks $cts_far_sink_distance $cts_sink_slew $cts_cluster_diameter $cts_cluster_size \
+            $cts_leaf_buffer
         detailed_placement
         stage_step "tree built"
 
@@ -135,6 +123,7 @@ switch $step {
     }
     check {
         # One mode at both corners, clocks propagated from the tree
+        set corners $report_corners
         open_stage cts cts $::env(CTS_MODE)
         set_routing_layers -signal $signal_layers -clock $clock_layers
         read_tree_sdc -placement

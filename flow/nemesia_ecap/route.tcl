@@ -1,4 +1,4 @@
-# Nemesia-ECAP global route with antenna repair
+# Nemesia-ECAP routing, fill, final database and extraction
 source [file dirname [info script]]/setup.tcl
 foreach file [glob $root_dir/flow/lib/*.tcl] {
     source $file
@@ -25,13 +25,23 @@ switch $step {
         stage_step "global route done"
         save_congestion_image $report_dir/groute.congestion.png
 
+        # hold on global-route parasitics
+        # The hold margin left by the tree's repair is mostly used up by the routed wires, so hold
+        # is repaired again here and the moved cells are routed incrementally.
+        estimate_parasitics -global_routing
+        repair_hold
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $report_dir/groute.congestion_incremental.rpt
+        stage_step "hold repaired on global route"
+
         # The routed database is kept before antenna repair too, since the repair takes long on a
         # net of thousands of pins.
         write_db $build_dir/global_route.odb
 
         # antennas
         repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-        capture $report_dir/groute.antennas.txt {check_antennas -report_violating_nets}
+        capture $report_dir/groute.antennas.txt {check_antennas}
         capture $report_dir/groute.check_placement.txt {check_placement -verbose}
         global_connect
         stage_step "antennas repaired"
@@ -39,19 +49,147 @@ switch $step {
         write_guides $build_dir/groute.guide
         save_stage
     }
+    detail {
+        open_stage route groute
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+
+        # Decap and fill go in before the router, so that it sees their met1 rails.
+        filler_placement [cell_list fill_cells]
+        global_connect
+        capture $report_dir/route.check_placement.txt {check_placement -verbose}
+        stage_step "filled"
+
+        detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer $route_bottom_layer \
+            -top_routing_layer $route_top_layer -droute_end_iter $droute_end_iter -verbose 1
+        stage_step "detailed route done"
+
+        # antennas left by the router
+        for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+            set text [capture $report_dir/route.antennas.txt {check_antennas}]
+            if {![regexp {Found (\d+) net violations} $text -> violations]} {
+                error "unread antenna report"
+            }
+            if {$violations == 0} break
+            remove_fillers
+            repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+            detailed_placement
+            filler_placement [cell_list fill_cells]
+            global_connect
+            detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer $route_bottom_layer \
+                -top_routing_layer $route_top_layer -droute_end_iter $droute_end_iter -verbose 1
+            stage_step "antenna round $round routed"
+        }
+        save_stage
+    }
+    eco {
+        # Hold repair on the extracted parasitics of the routed database. New and moved cells'
+        # nets lose their wires and are routed again; every other wire stays.
+        foreach corner $corners {
+            set scene_spef($corner) $build_dir/route.$corner.spef
+        }
+        open_stage eco route
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        set_propagated_clock [all_clocks]
+        set ::clock_tree_built 1
+        sta::set_cmd_scene [sta::find_scene func_slow]
+        read_mode_sdc func
+        set block [ord::get_db_block]
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        }
+
+        remove_fillers
+        global_route -start_incremental
+        repair_hold
+        set_placement_padding -masters $pad_masters -left 1 -right 1
+        detailed_placement
+        set touched {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name]
+                && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+        dict for {name net} $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "eco: [dict size $touched] nets to route again"
+        global_route -end_incremental
+        detailed_route -output_drc $report_dir/eco.drc.rpt -bottom_routing_layer $route_bottom_layer \
+            -top_routing_layer $route_top_layer -droute_end_iter $droute_end_iter -verbose 1
+        filler_placement [cell_list fill_cells]
+        global_connect
+        capture $report_dir/eco.antennas.txt {check_antennas}
+        save_stage
+    }
+    final {
+        # The final database, its DEF for the stream and its netlist without physical cells
+        open_stage final eco
+        global_connect
+        capture $report_dir/final.antennas.txt {check_antennas}
+        capture $report_dir/final.check_placement.txt {check_placement -verbose}
+        write_def $build_dir/final.def
+        set physical {}
+        foreach master [concat [cell_list fill_cells] $tap_cell $diode_cell] {
+            lappend physical $master
+        }
+        write_verilog -remove_cells $physical $build_dir/final.v
+        save_stage
+    }
+    extract {
+        # Parasitics of the routed wires at each RC corner, by the kit's rules
+        set database $::env(EXTRACT_DB)
+        open_stage extract $database
+        foreach corner $report_corners {
+            define_process_corner -ext_model_index 0 $rc_rules($corner)
+            extract_parasitics -ext_model_file $rc_rules($corner)
+            write_spef $build_dir/$database.$corner.spef
+            stage_step "extracted at $corner"
+        }
+    }
     check {
-        # One mode at both corners. Parasitics cannot be estimated from saved guides, so the
-        # database is routed again here with the same settings.
+        # One mode, at every corner. Parasitics come from the extracted SPEF of the final
+        # database, or for the globally routed one are estimated after routing it again, since
+        # they cannot be estimated from saved guides.
         set database [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "groute"}]
+        set corners $report_corners
+        if {$database eq "final"} {
+            foreach corner $corners {
+                set scene_spef($corner) $build_dir/final.$corner.spef
+            }
+        }
         open_stage $database $database $::env(ROUTE_MODE)
         set_routing_layers -signal $signal_layers -clock $clock_layers
-        foreach {layer adjustment} $route_layer_adjustment {
-            set_global_routing_layer_adjustment $layer $adjustment
+        if {$database eq "final"} {
+            set_propagated_clock [all_clocks]
+            set ::clock_tree_built 1
+            foreach mode $::modes {
+                sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $::corners 0]]
+                read_mode_sdc $mode
+            }
+        } else {
+            foreach {layer adjustment} $route_layer_adjustment {
+                set_global_routing_layer_adjustment $layer $adjustment
+            }
+            global_route -congestion_iterations $congestion_iterations -allow_congestion -critical_nets_percentage 0
+            read_tree_sdc -global_routing
         }
-        global_route -congestion_iterations $congestion_iterations -allow_congestion -critical_nets_percentage 0
-        read_tree_sdc -global_routing
         report_stage_timing
         report_clock_tree
+        if {$database eq "final" && $::env(ROUTE_MODE) eq "func"} {
+            save_layout_image $report_dir/final.png
+        }
         check_flow 1
     }
 }

@@ -19,6 +19,9 @@ set cell_prefix sky130_fd_sc_hd__
 set corners {slow fast}
 set corner_lib(slow) $pdk_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set corner_lib(fast) $pdk_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corner_lib(typical) $pdk_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+# Checks after the tree add the typical corner, at which clock-pin slew is judged.
+set report_corners {slow fast typical}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # SRAM views: run-time copies from the Makefile, typical Liberty only
@@ -79,8 +82,13 @@ set pad_masters {sky130_fd_sc_hd__conb_1}
 # clock tree, built at the slow corner
 set cts_scene func_slow
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_cluster_size 20
-set cts_cluster_diameter 60
+set cts_cluster_size 14
+set cts_cluster_diameter 50
+set cts_far_sink_distance 80
+# Sign-off allows 150 ps of clock-pin slew at the typical corner; the slow corner reads about 1.5
+# times the typical slew.
+set cts_sink_slew 0.2
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_pins {clk0 clk1}
 
 # repair on the built tree
@@ -96,6 +104,17 @@ set congestion_iterations 100
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
+
+# detailed route
+set route_bottom_layer met1
+set route_top_layer met4
+set droute_end_iter 64
+set antenna_route_rounds 3
+
+# extraction, with the kit's rules: max RC at the slow corner, min at the fast one
+set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set rc_rules(typical) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # scan
 set scan_ports {scan_en test_mode scan_in*}

@@ -1,0 +1,19 @@
+# Timing repair
+
+# Hold repair draws only on the generated hold-cell list, so the larger buffers are kept from it
+# for the step.
+proc repair_hold {} {
+    set keep_out {}
+    set hold_cells [cell_list hold_cells]
+    set dont_use [cell_list dont_use]
+    foreach cell [get_lib_cells */${::cell_prefix}*] {
+        set name [get_name $cell]
+        if {[$cell is_buffer] && $name ni $hold_cells && $name ni $dont_use && $name ni $keep_out} {
+            lappend keep_out $name
+        }
+    }
+    set_dont_use $keep_out
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_dont_use $keep_out
+    stage_step "hold repaired"
+}
