@@ -230,6 +230,17 @@ utilization.
   ``VDD`` and ``VSS`` on met5. The met5 straps cross every SRAM and join its met4 ``vccd1`` and
   ``vssd1`` rings.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ba65f07, the last commit that changed ``rtl/``. The outline comes from
+its netlist (``WINDOWS = 2``): 380,651 um2 of standard cells with every flop at its scan twin's
+area, plus 2,845,385 um2 of macros, at 46% utilization and 1.5:1 gives a die of 3,268.30 by
+2,178.72 um (7.121 mm2) and a core of 3,248.06 by 2,156.96 um, which the floorplan script builds
+(``reports/floorplan.txt`` of each run). After the freeze, every RTL change needs a reason from a
+report, a review or a failing test, and the outline is computed again only if such a change moves
+the netlist's utilization by more than the half point that the floorplan check allows.
+
 Clock structure
 ---------------
 

@@ -18,6 +18,8 @@ proc buffer_clock_ports {} {
     }
 }
 
+set clock_leaf_count 0
+
 proc is_clock_tree_master {name} {
     return [expr {$name in [cell_list clock_buffers] || [string match *dlclkp* $name]}]
 }
@@ -38,10 +40,27 @@ proc pin_slew {pin scene} {
     return [expr {max($rise, $fall)}]
 }
 
-# Sinks that the tree builder left far from their driver or on a slow branch net, and every SRAM
-# clock pin, get a leaf buffer of their own: the others in groups of up to max_group within
-# group_size um, each SRAM pin alone, beside the pin. Clock gates count as sinks here, since their
-# clock pins are judged for slew too. Slews are read at the tree's scene.
+# A clock buffer driving pins, of which iterm is one, placed at x y in database units; returns the
+# new instance.
+proc insert_leaf_buffer {buffer pins iterm x y} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    incr ::clock_leaf_count
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name clock_leaf_$::clock_leaf_count -net_name clock_leaf_$::clock_leaf_count
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return [$candidate getInst]
+        }
+    }
+    error "no driver on the new leaf net of [get_full_name [lindex $pins 0]]"
+}
+
+# Sinks that the tree builder left far from their driver or on a slow branch net get a leaf buffer,
+# in groups of up to max_group within group_size um, and every SRAM clock pin gets one of its own
+# beside the pin. An SRAM pin far from its leaf gets a second buffer beside the leaf's driver, so
+# that the long wire, which may run round the macro, hangs on neither the register leaf nor the
+# pin. Clock gates count as sinks here, since their clock pins are judged for slew too. Slews are
+# read at the tree's scene.
 proc buffer_far_sinks {max_distance max_slew group_size max_group buffer} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -100,12 +119,16 @@ proc buffer_far_sinks {max_distance max_slew group_size max_group buffer} {
                 lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             }
             set count [llength $group]
+            set x [expr {$sum_x / $count}]
+            set y [expr {$sum_y / $count}]
             incr added
             incr sram_pins $first_sram
-            insert_buffer -buffer_cell $buffer -load_pins $pins \
-                -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-                -buffer_name clock_leaf_$added -net_name clock_leaf_$added
+            set leaf [insert_leaf_buffer $buffer $pins $first $x $y]
+            if {$first_sram && abs($x - $driver_x) + abs($y - $driver_y) > $max_distance * $dbu} {
+                set input [$leaf findITerm A]
+                insert_leaf_buffer $buffer [list [sta::find_pin "[$leaf getName]/A"]] $input $driver_x $driver_y
+            }
         }
     }
-    puts "leaf buffers added: $added, of which $sram_pins at SRAM clock pins"
+    puts "leaf buffers added: $added, of which $sram_pins for SRAM clock pins"
 }

@@ -18,12 +18,21 @@ proc read_kit_libs {} {
 proc read_kit_scenes {modes} {
     set ::modes $modes
     set ::sdc_unmatched {}
+    # A scene names its parasitics by the file they were read from.
+    foreach corner $::corners {
+        if {[info exists ::scene_spef($corner)]} {
+            read_spef -name $::scene_spef($corner) $::scene_spef($corner)
+        }
+    }
     foreach mode $modes {
         read_mode_sdc $mode
     }
     foreach mode $modes {
         foreach corner $::corners {
-            set spef [expr {[info exists ::scene_spef($corner)] ? [list -spef $::scene_spef($corner)] : {}}]
+            set spef {}
+            if {[info exists ::scene_spef($corner)]} {
+                set spef [list -spef $::scene_spef($corner)]
+            }
             define_scene ${mode}_$corner -mode $mode -liberty [list $::corner_lib($corner) $::sram_lib] {*}$spef
         }
     }

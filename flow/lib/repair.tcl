@@ -17,3 +17,17 @@ proc repair_hold {} {
     unset_dont_use $keep_out
     stage_step "hold repaired"
 }
+
+# remove_fillers leaves the decap cells, which the legalizer cannot then move, so every cell of
+# the fill list goes.
+proc remove_fill {} {
+    set fill [cell_list fill_cells]
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $fill} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "fill and decap cells removed: $removed"
+}

@@ -59,8 +59,8 @@ switch $step {
         capture $report_dir/route.check_placement.txt {check_placement -verbose}
         stage_step "filled"
 
-        detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer $route_bottom_layer \
-            -top_routing_layer $route_top_layer -droute_end_iter $droute_end_iter -verbose 1
+        detailed_route -output_drc $report_dir/route.drc.rpt \
+            -droute_end_iter $droute_end_iter -verbose 1
         stage_step "detailed route done"
 
         # antennas left by the router
@@ -70,13 +70,13 @@ switch $step {
                 error "unread antenna report"
             }
             if {$violations == 0} break
-            remove_fillers
+            remove_fill
             repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
             detailed_placement
             filler_placement [cell_list fill_cells]
             global_connect
-            detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer $route_bottom_layer \
-                -top_routing_layer $route_top_layer -droute_end_iter $droute_end_iter -verbose 1
+            detailed_route -output_drc $report_dir/route.drc.rpt \
+                -droute_end_iter $droute_end_iter -verbose 1
             stage_step "antenna round $round routed"
         }
         save_stage
@@ -99,7 +99,7 @@ switch $step {
             dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
         }
 
-        remove_fillers
+        remove_fill
         global_route -start_incremental
         repair_hold
         set_placement_padding -masters $pad_masters -left 1 -right 1
@@ -126,8 +126,8 @@ switch $step {
         }
         puts "eco: [dict size $touched] nets to route again"
         global_route -end_incremental
-        detailed_route -output_drc $report_dir/eco.drc.rpt -bottom_routing_layer $route_bottom_layer \
-            -top_routing_layer $route_top_layer -droute_end_iter $droute_end_iter -verbose 1
+        detailed_route -output_drc $report_dir/eco.drc.rpt \
+            -droute_end_iter $droute_end_iter -verbose 1
         filler_placement [cell_list fill_cells]
         global_connect
         capture $report_dir/eco.antennas.txt {check_antennas}

@@ -85,9 +85,9 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 14
 set cts_cluster_diameter 50
 set cts_far_sink_distance 80
-# Sign-off allows 150 ps of clock-pin slew at the typical corner; the slow corner reads about 1.5
-# times the typical slew.
-set cts_sink_slew 0.2
+# Sign-off allows 150 ps of clock-pin slew at the typical corner. The slow corner reads about 1.5
+# times the typical slew, and routed wires added about 7% after the tree in run 04.
+set cts_sink_slew 0.18
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_pins {clk0 clk1}
 
@@ -103,11 +103,11 @@ set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 100
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-set antenna_ratio_margin 30
+# A margin of 30 left 56 nets over the rule after detailed routing in run 04, each round of
+# repair then costing another 18 minutes of routing.
+set antenna_ratio_margin 50
 
 # detailed route
-set route_bottom_layer met1
-set route_top_layer met4
 set droute_end_iter 64
 set antenna_route_rounds 3
 
