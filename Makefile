@@ -36,7 +36,7 @@ ci-flow: $(BUILD)/reports/global_place.timing.txt
 CHECK_DB ?= $(BUILD)/place.odb
 
 check-floorplan: $(CHECK_DB)
-	$(TIME) env CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	$(TIME) env CHECK_DB=$(CHECK_DB) env STAGE_SCRIPT=scripts/check_floorplan.tcl $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/source.tcl
 
 # SRAM views without the 0.04 ns pin slew limit, and with a gate area on every input
 $(KIT)/$(SRAM).lib: $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -52,70 +52,70 @@ $(BUILD)/synth.v: $(wildcard $(RTL_DIR)/*.v) $(FLOW)/synth.tcl $(FLOW_LIB) $(KIT
 	$(TIME) $(YOSYS) -l $(BUILD)/logs/synth.log -c $(FLOW)/synth.tcl
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW)/floorplan.tcl $(FLOW_LIB) $(CONSTRAINTS)
-	$(TIME) $(OPENROAD) -log $(BUILD)/logs/floorplan.log $(FLOW)/floorplan.tcl
+	$(TIME) env STAGE_SCRIPT=$(FLOW)/floorplan.tcl $(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/source.tcl
 
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(FLOW)/pdn.tcl $(FLOW_LIB)
-	$(TIME) $(OPENROAD) -log $(BUILD)/logs/pdn.log $(FLOW)/pdn.tcl
+	$(TIME) env STAGE_SCRIPT=$(FLOW)/pdn.tcl $(OPENROAD) -log $(BUILD)/logs/pdn.log flow/source.tcl
 
 $(BUILD)/global_place.odb: $(BUILD)/pdn.odb $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW_LIB) $(CONSTRAINTS)
-	$(TIME) env PLACE_STEP=global $(OPENROAD) -log $(BUILD)/logs/global_place.log $(FLOW)/place.tcl
+	$(TIME) env PLACE_STEP=global env STAGE_SCRIPT=$(FLOW)/place.tcl $(OPENROAD) -log $(BUILD)/logs/global_place.log flow/source.tcl
 
 $(BUILD)/place.odb: $(BUILD)/global_place.odb
-	$(TIME) env PLACE_STEP=detail $(OPENROAD) -log $(BUILD)/logs/place.log $(FLOW)/place.tcl
+	$(TIME) env PLACE_STEP=detail env STAGE_SCRIPT=$(FLOW)/place.tcl $(OPENROAD) -log $(BUILD)/logs/place.log flow/source.tcl
 
 # flow checks and timing reports of a placed database, each mode at both corners
 $(BUILD)/reports/%.timing.txt: $(BUILD)/%.odb
 	for mode in func shift; do \
 	    $(TIME) env PLACE_STEP=check PLACE_DB=$* PLACE_MODE=$$mode \
-	        $(OPENROAD) -log $(BUILD)/logs/$*.$$mode.check.log $(FLOW)/place.tcl || exit 1; \
+	        env STAGE_SCRIPT=$(FLOW)/place.tcl $(OPENROAD) -log $(BUILD)/logs/$*.$$mode.check.log flow/source.tcl || exit 1; \
 	done
 	cat $(BUILD)/reports/$*.func.timing.txt $(BUILD)/reports/$*.shift.timing.txt > $@
 
 $(BUILD)/clock_tree.odb: $(BUILD)/place.odb $(FLOW)/cts.tcl $(FLOW_LIB) $(CONSTRAINTS)
-	$(TIME) env CTS_STEP=tree $(OPENROAD) -log $(BUILD)/logs/clock_tree.log $(FLOW)/cts.tcl
+	$(TIME) env CTS_STEP=tree env STAGE_SCRIPT=$(FLOW)/cts.tcl $(OPENROAD) -log $(BUILD)/logs/clock_tree.log flow/source.tcl
 
 $(BUILD)/cts.odb: $(BUILD)/clock_tree.odb
-	$(TIME) env CTS_STEP=shift $(OPENROAD) -log $(BUILD)/logs/cts.log $(FLOW)/cts.tcl
+	$(TIME) env CTS_STEP=shift env STAGE_SCRIPT=$(FLOW)/cts.tcl $(OPENROAD) -log $(BUILD)/logs/cts.log flow/source.tcl
 
 $(BUILD)/groute.odb: $(BUILD)/cts.odb $(FLOW)/route.tcl $(FLOW_LIB)
-	$(TIME) env ROUTE_STEP=global $(OPENROAD) -log $(BUILD)/logs/groute.log $(FLOW)/route.tcl
+	$(TIME) env ROUTE_STEP=global env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/groute.log flow/source.tcl
 
 # timing, clock tree and flow checks after the tree and after global route, each mode at both corners
 $(BUILD)/reports/cts.timing.txt: $(BUILD)/cts.odb
 	for mode in func shift; do \
 	    $(TIME) env CTS_STEP=check CTS_MODE=$$mode \
-	        $(OPENROAD) -log $(BUILD)/logs/cts.$$mode.check.log $(FLOW)/cts.tcl || exit 1; \
+	        env STAGE_SCRIPT=$(FLOW)/cts.tcl $(OPENROAD) -log $(BUILD)/logs/cts.$$mode.check.log flow/source.tcl || exit 1; \
 	done
 	cat $(BUILD)/reports/cts.func.timing.txt $(BUILD)/reports/cts.shift.timing.txt > $@
 
 $(BUILD)/reports/groute.timing.txt: $(BUILD)/groute.odb
 	for mode in func shift; do \
 	    $(TIME) env ROUTE_STEP=check ROUTE_MODE=$$mode \
-	        $(OPENROAD) -log $(BUILD)/logs/groute.$$mode.check.log $(FLOW)/route.tcl || exit 1; \
+	        env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/groute.$$mode.check.log flow/source.tcl || exit 1; \
 	done
 	cat $(BUILD)/reports/groute.func.timing.txt $(BUILD)/reports/groute.shift.timing.txt > $@
 
 # Detailed route with fill, the final database, its stream and its parasitics
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(FLOW)/route.tcl $(FLOW_LIB)
-	$(TIME) env ROUTE_STEP=detail $(OPENROAD) -log $(BUILD)/logs/route.log $(FLOW)/route.tcl
+	$(TIME) env ROUTE_STEP=detail env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/route.log flow/source.tcl
 
 # parasitics of a routed database at each RC corner
 $(BUILD)/%.slow.spef: $(BUILD)/%.odb
-	$(TIME) env ROUTE_STEP=extract EXTRACT_DB=$* $(OPENROAD) -log $(BUILD)/logs/$*.extract.log $(FLOW)/route.tcl
+	$(TIME) env ROUTE_STEP=extract EXTRACT_DB=$* env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/$*.extract.log flow/source.tcl
 
 # hold repair on the routed database's own parasitics
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.slow.spef
-	$(TIME) env ROUTE_STEP=eco $(OPENROAD) -log $(BUILD)/logs/eco.log $(FLOW)/route.tcl
+	$(TIME) env ROUTE_STEP=eco env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/eco.log flow/source.tcl
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb
-	$(TIME) env ROUTE_STEP=final $(OPENROAD) -log $(BUILD)/logs/final.log $(FLOW)/route.tcl
+	$(TIME) env ROUTE_STEP=final env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 $(BUILD)/reports/final.timing.txt: $(BUILD)/final.slow.spef
 	for mode in func shift; do \
 	    $(TIME) env ROUTE_STEP=check ROUTE_DB=final ROUTE_MODE=$$mode \
-	        $(OPENROAD) -log $(BUILD)/logs/final.$$mode.check.log $(FLOW)/route.tcl || exit 1; \
+	        env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.$$mode.check.log flow/source.tcl || exit 1; \
 	done
 	cat $(BUILD)/reports/final.func.timing.txt $(BUILD)/reports/final.shift.timing.txt > $@
 
@@ -191,3 +191,6 @@ xprop: $(XPROP_NETLIST)
 	$(TIME) $(ICARUS) -s xprop_tb -o $(DFT)/xprop/netlist.vvp tests/xprop/xprop_tb.v \
 	    $(GATE_MODELS) $(XPROP_NETLIST)
 	$(TIME) vvp -n -l $(DFT)/xprop/netlist.log $(DFT)/xprop/netlist.vvp
+
+# RC table and stage-margin table
+include mk/closure.mk

@@ -1,45 +1,58 @@
 #!/bin/bash
 # Sign-off of the final database, then the project's own checks; every one runs, and any miss fails
 set -u
-cd "$(dirname "$0")/.."
-build=build/nemesia_ecap
-logs=$build/logs
-summary=$build/reports/signoff_summary.txt
-mkdir -p "$logs" "$build/reports"
-: > "$summary"
-status=0
 
-record() {
-    local name=$1 result=$2 detail=$3
-    printf '%-16s %-5s %s\n' "$name" "$result" "$detail" | tee -a "$summary"
+# The whole script is one function, which bash reads completely before it runs.
+main() {
+    cd "$(dirname "$0")/.."
+    build=build/nemesia_ecap
+    logs=$build/logs
+    summary=$build/reports/signoff_summary.txt
+    mkdir -p "$logs" "$build/reports"
+    : > "$summary"
+    status=0
+
+    record() {
+        local name=$1 result=$2 detail=$3
+        printf '%-16s %-5s %s\n' "$name" "$result" "$detail" | tee -a "$summary"
+    }
+
+    own() {
+        local name=$1
+        shift
+        if "$@" > "$logs/own.$name.log" 2>&1; then
+            record "$name" PASS "$logs/own.$name.log"
+        else
+            local reason
+            reason=$(grep -E '^FAIL' "$logs/own.$name.log" | head -1)
+            record "$name" FAIL "$logs/own.$name.log: ${reason:-$(tail -1 "$logs/own.$name.log")}"
+            status=1
+        fi
+    }
+
+    # sign-off, both modes at every corner
+    signoff run signoff/nemesia_ecap.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-} > "$logs/signoff.log" 2>&1
+    code=$?
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$logs/signoff.log" | tail -1)
+    record signoff "${verdict:-none}" "exit $code, $logs/signoff.log"
+    case "$verdict" in
+        "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+        *) status=1 ;;
+    esac
+
+    # own checks on the final database and netlist, which are taken as built
+    built=""
+    for file in synth.v groute.odb final.odb final.v reports/place.timing.txt reports/cts.timing.txt \
+            reports/final.timing.txt; do
+        built="$built -o $build/$file"
+    done
+    own scan_sim make $built scan-sim SCAN_DB=$build/final.odb SCAN_CHAINS=$build/reports/scan_chains.txt
+    own xprop make $built xprop XPROP_NETLIST=$build/final.v
+    own floorplan make $built check-floorplan CHECK_DB=$build/final.odb
+    own rc_table make $built rc-check
+    own stage_margins make $built stage-margins
+
+    return $status
 }
 
-own() {
-    local name=$1
-    shift
-    if "$@" > "$logs/own.$name.log" 2>&1; then
-        record "$name" PASS "$logs/own.$name.log"
-    else
-        record "$name" FAIL "$logs/own.$name.log: $(tail -1 "$logs/own.$name.log")"
-        status=1
-    fi
-}
-
-# sign-off, both modes at every corner
-signoff run signoff/nemesia_ecap.toml -j "${SIGNOFF_JOBS:-8}" > "$logs/signoff.log" 2>&1
-code=$?
-verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$logs/signoff.log" | tail -1)
-record signoff "${verdict:-none}" "exit $code, $logs/signoff.log"
-case "$verdict" in
-    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-    *) status=1 ;;
-esac
-
-# own checks on the final database and netlist
-own scan_sim make scan-sim SCAN_DB=$build/final.odb SCAN_CHAINS=$build/reports/scan_chains.txt
-own xprop make xprop XPROP_NETLIST=$build/final.v
-own floorplan make check-floorplan CHECK_DB=$build/final.odb
-own rc_table make rc-check
-own stage_margins make stage-margins
-
-exit $status
+main "$@"

@@ -2,7 +2,10 @@
 
 # Hold repair draws only on the generated hold-cell list, so the larger buffers are kept from it
 # for the step.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+    if {$margin eq ""} {
+        set margin $::hold_margin
+    }
     set keep_out {}
     set hold_cells [cell_list hold_cells]
     set dont_use [cell_list dont_use]
@@ -13,7 +16,7 @@ proc repair_hold {} {
         }
     }
     set_dont_use $keep_out
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $margin
     unset_dont_use $keep_out
     stage_step "hold repaired"
 }

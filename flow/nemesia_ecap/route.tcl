@@ -29,7 +29,7 @@ switch $step {
         # The hold margin left by the tree's repair is mostly used up by the routed wires, so hold
         # is repaired again here and the moved cells are routed incrementally.
         estimate_parasitics -global_routing
-        repair_hold
+        repair_hold $groute_hold_margin
         global_route -start_incremental
         detailed_placement
         global_route -end_incremental -congestion_report_file $report_dir/groute.congestion_incremental.rpt
@@ -102,15 +102,60 @@ switch $step {
         remove_fill
         global_route -start_incremental
         repair_hold
-        set_placement_padding -masters $pad_masters -left 1 -right 1
-        detailed_placement
-        set touched {}
+
+        # Only new and resized cells move: the rest are locked while the legalizer runs.
+        set locked {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {[dict exists $before $name]
-                && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-                continue
+            if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
             }
+        }
+        # A new cell that abuts a locked one can take the access to its pins, which the router
+        # then cannot find (DRT-1231), so new cells keep a site free on each side.
+        set_placement_padding -global -left 1 -right 1
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        # Nets of new, moved and resized cells, and of their neighbours: the router found no
+        # access point on a neighbour's pin whose own net kept its wire (DRT-1231).
+        set changed {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name]
+                || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+                lappend changed $inst
+            }
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set reach [expr {round($eco_neighbour_distance * $dbu)}]
+        set bins [dict create]
+        foreach inst [$block getInsts] {
+            lassign [$inst getLocation] x y
+            dict lappend bins [expr {$x / $reach}],[expr {$y / $reach}] $inst
+        }
+        set affected [dict create]
+        foreach inst $changed {
+            dict set affected $inst 1
+            lassign [$inst getLocation] x y
+            set bx [expr {$x / $reach}]
+            set by [expr {$y / $reach}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key [expr {$bx + $dx}],[expr {$by + $dy}]
+                    if {[dict exists $bins $key]} {
+                        foreach neighbour [dict get $bins $key] {
+                            dict set affected $neighbour 1
+                        }
+                    }
+                }
+            }
+        }
+        set touched {}
+        foreach inst [dict keys $affected] {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial]} {
@@ -124,10 +169,11 @@ switch $step {
                 odb::dbWire_destroy $wire
             }
         }
-        puts "eco: [dict size $touched] nets to route again"
+        puts "eco: [llength $changed] cells changed, [dict size $touched] nets of them and their neighbours to route again"
         global_route -end_incremental
-        detailed_route -output_drc $report_dir/eco.drc.rpt \
-            -droute_end_iter $droute_end_iter -verbose 1
+        if {[dict size $touched] > 0} {
+            detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+        }
         filler_placement [cell_list fill_cells]
         global_connect
         capture $report_dir/eco.antennas.txt {check_antennas}

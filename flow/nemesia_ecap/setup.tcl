@@ -98,6 +98,9 @@ set setup_margin 0.1
 set hold_margin 0.05
 
 # global route
+# After a 50 ps repair here, run 04 missed hold at 40 endpoints by up to 15 ps on extracted
+# parasitics, and each such miss costs an ECO with detailed routing.
+set groute_hold_margin 0.1
 # Derating met1 and met2 by almost half keeps room for pin access in the dense channel cluster.
 set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 100
@@ -110,6 +113,7 @@ set antenna_ratio_margin 50
 # detailed route
 set droute_end_iter 64
 set antenna_route_rounds 3
+set eco_neighbour_distance 10.0
 
 # extraction, with the kit's rules: max RC at the slow corner, min at the fast one
 set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

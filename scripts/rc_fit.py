@@ -1,0 +1,194 @@
+#!/usr/bin/python3
+"""Per-layer wire RC fitted to the extracted signal nets of the routed database."""
+import itertools
+import os
+import re
+import sys
+import textwrap
+
+import numpy as np
+
+
+def fail(message):
+    print(f"FAIL rc_fit: {message}")
+    sys.exit(1)
+
+
+def read_nets(path, parasitics):
+    if not os.path.exists(path):
+        fail(f"no net file {path}")
+    meta = {}
+    header = None
+    names = []
+    rows = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split()
+            if line.startswith("# signal nets of "):
+                meta["database"] = re.match(r"# signal nets of (\S+):", line)[1]
+            elif line.startswith("# directions "):
+                meta["directions"] = dict(zip(fields[2::2], fields[3::2]))
+            elif line.startswith("# clock layers "):
+                meta["clock_layers"] = fields[3].split("-")
+            elif header is None:
+                header = fields
+                if header[0] != "net" or parasitics != any(name.endswith("_ff") for name in header):
+                    fail(f"{path}:{number}: not the header of a {'routed' if parasitics else 'global-route'} net table")
+            elif len(fields) != len(header):
+                fail(f"{path}:{number}: {len(fields)} fields, the header has {len(header)}")
+            else:
+                try:
+                    rows.append([float(value) for value in fields[1:]])
+                except ValueError:
+                    fail(f"{path}:{number}: unreadable value in '{line.strip()}'")
+                names.append(fields[0])
+    for key in ("database", "directions", "clock_layers"):
+        if key not in meta:
+            fail(f"{path}: no '{key}' line")
+    if not rows:
+        fail(f"{path}: no nets")
+    return meta, header[1:], names, np.array(rows)
+
+
+def nnls(matrix, target):
+    """The best of the least-squares fits over column subsets whose coefficients are all non-negative.
+
+    The non-negative optimum is the plain fit on its own support, so this finds it exactly; a few
+    columns keep the search small.
+    """
+    best = (np.inf, np.zeros(matrix.shape[1]))
+    for size in range(1, matrix.shape[1] + 1):
+        for subset in itertools.combinations(range(matrix.shape[1]), size):
+            columns = list(subset)
+            solution, *_ = np.linalg.lstsq(matrix[:, columns], target, rcond=None)
+            if np.any(solution < 0):
+                continue
+            residual = np.sum((matrix[:, columns] @ solution - target) ** 2)
+            if residual < best[0]:
+                coefficients = np.zeros(matrix.shape[1])
+                coefficients[columns] = solution
+                best = (residual, coefficients)
+    return best[1]
+
+
+def fit(lengths, vias, capacitance, resistance, metals, cuts, label):
+    """Capacitance and resistance per um of each metal, and resistance per via, with a report."""
+    net_length = lengths.sum(axis=1)
+
+    # A net's error grows with its length, so each net is weighted by the inverse of its length.
+    # The fitted totals over all nets then equal the extracted ones.
+    weight = 1.0 / np.sqrt(np.maximum(net_length, 1.0))
+    cap_per_um = nnls(lengths * weight[:, None], capacitance * weight)
+    terms = np.hstack([lengths, vias])
+    res_terms = nnls(terms * weight[:, None], resistance * weight)
+    res_per_um, res_per_via = res_terms[:len(metals)], res_terms[len(metals):]
+    for name, cap, res in zip(metals, cap_per_um, res_per_um):
+        if cap <= 0 or res <= 0:
+            fail(f"{label}: {name} fitted to zero")
+
+    predicted = lengths @ cap_per_um
+    long_nets = net_length > 10
+    spread = np.std((predicted - capacitance)[long_nets] / capacitance[long_nets]) * 100
+    report = [f"{label}: wire capacitance {capacitance.sum() / 1e3:.3f} pF extracted, {predicted.sum() / 1e3:.3f} pF"
+              f" fitted ({(predicted.sum() / capacitance.sum() - 1) * 100:+.2f}%), per-net spread {spread:.1f}%"
+              " over nets above 10 um",
+              f"  resistance {resistance.sum() / 1e3:.1f} kohm extracted, {(terms @ res_terms).sum() / 1e3:.1f} kohm fitted",
+              f"  {'fF/um':8}" + "".join(f"{value:10.4f}" for value in cap_per_um),
+              f"  {'ohm/um':8}" + "".join(f"{value:10.4f}" for value in res_per_um),
+              "  ohm/via " + "  ".join(f"{name}:{value:.3f}" for name, value in zip(cuts, res_per_via))]
+    return (cap_per_um, res_per_um, res_per_via), report
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        fail("usage: rc_fit.py ROUTED_NETS TABLE REPORT [GLOBAL_NETS]")
+    nets_path, table_path, report_path = sys.argv[1:4]
+    meta, columns, names, data = read_nets(nets_path, True)
+    directions = meta["directions"]
+    corners = [name[:-3] for name in columns if name.endswith("_ff")]
+    metals = [name for name in columns if name in directions and data[:, columns.index(name)].sum() > 0]
+    cuts = [name for name in columns if name not in directions and not name.endswith(("_ff", "_ohm"))
+            and data[:, columns.index(name)].sum() > 0]
+    lengths = data[:, [columns.index(name) for name in metals]]
+    vias = data[:, [columns.index(name) for name in cuts]]
+
+    report = [f"RC fit over {len(data)} signal nets of {meta['database']}",
+              f"  {'':8}" + "".join(f"{name:>10}" for name in metals),
+              f"  {'um':8}" + "".join(f"{length:10.0f}" for length in lengths.sum(axis=0)),
+              "  vias    " + "  ".join(f"{name}:{count:.0f}" for name, count in zip(cuts, vias.sum(axis=0)))]
+    routed_fits = {}
+    for corner in corners:
+        routed_fits[corner], lines = fit(lengths, vias, data[:, columns.index(f"{corner}_ff")],
+                                         data[:, columns.index(f"{corner}_ohm")], metals, cuts, f"{corner}, routed wire")
+        report += lines
+
+    # Global-route wire runs between gcell centres and comes out longer than the routed wire (2.83
+    # against 2.37 m in run 04). With global-route lengths given, the capacitance that set_layer_rc
+    # gives the estimate is scaled at each corner so that the estimate over these nets equals the
+    # extraction. Resistance and set_wire_rc, which serves placement estimates, keep the fit to the
+    # routed wire.
+    scale = {corner: 1.0 for corner in corners}
+    source = "routed wire"
+    if len(sys.argv) == 5:
+        global_meta, global_columns, global_names, global_data = read_nets(sys.argv[4], False)
+        row = {name: index for index, name in enumerate(global_names)}
+        both = [index for index, name in enumerate(names) if name in row]
+        if len(both) < 0.9 * len(names):
+            fail(f"only {len(both)} of {len(names)} routed nets are in {sys.argv[4]}")
+        picked = global_data[[row[names[index]] for index in both]]
+        global_lengths = picked[:, [global_columns.index(name) for name in metals]]
+        report += [f"global route of {global_meta['database']}, {len(both)} of the nets",
+                   f"  {'um':8}" + "".join(f"{length:10.0f}" for length in global_lengths.sum(axis=0))]
+        for corner in corners:
+            estimate = (global_lengths @ routed_fits[corner][0]).sum()
+            scale[corner] = data[both, columns.index(f"{corner}_ff")].sum() / estimate
+            report.append(f"{corner}: global-route capacitance scaled by {scale[corner]:.4f}")
+        source = f"routed wire, with the capacitance scaled to the global route of {global_meta['database']}"
+
+    # Placement estimates take the routed mix of layers for signals, and the clock layers for clocks.
+    def mix(corner, chosen):
+        cap_per_um, res_per_um, _ = routed_fits[corner]
+        share = lengths[:, chosen].sum(axis=0) / lengths[:, chosen].sum()
+        return share @ res_per_um[chosen], share @ cap_per_um[chosen]
+
+    stack = list(directions)
+    bottom, top = meta["clock_layers"]
+    clock_layers = stack[stack.index(bottom):stack.index(top) + 1]
+
+    def chosen(direction, among):
+        return [index for index, name in enumerate(metals) if directions[name] == direction and name in among]
+
+    def corner_lines(corner, option, indent):
+        cap_per_um, res_per_um, res_per_via = routed_fits[corner]
+        result = [f"{indent}set_layer_rc{option} -layer {name} -resistance {res / 1e3:.4e}"
+                  f" -capacitance {cap * scale[corner] / 1e3:.4e}"
+                  for name, res, cap in zip(metals, res_per_um, cap_per_um)]
+        result += [f"{indent}set_layer_rc{option} -via {name} -resistance {res / 1e3:.4e}"
+                   for name, res in zip(cuts, res_per_via) if res > 0]
+        for kind, among in (("signal", metals), ("clock", clock_layers)):
+            (h_res, h_cap), (v_res, v_cap) = (mix(corner, chosen(direction, among)) for direction in ("HORIZONTAL", "VERTICAL"))
+            result.append(f"{indent}set_wire_rc{option} -{kind} -h_resistance {h_res / 1e3:.4e} -h_capacitance {h_cap / 1e3:.4e}"
+                          f" -v_resistance {v_res / 1e3:.4e} -v_capacitance {v_cap / 1e3:.4e}")
+        return result
+
+    # Units are those of the first Liberty read, kohm and pF.
+    lines = [f"# Generated by scripts/rc_fit.py from {meta['database']}, do not edit"]
+    lines += textwrap.wrap(f"Fitted to {len(data)} extracted signal nets on the {source}. Wire is in kohm/um"
+                           " and pF/um, vias in kohm.", 98, initial_indent="# ", subsequent_indent="# ")
+    lines += ["", f"# {corners[0]}, also the default of every scene and the database's layers"]
+    lines += corner_lines(corners[0], "", "")
+    lines += ["", f"# {', '.join(corners[1:])}", "foreach scene [sta::scenes] {", "    switch -glob $scene {"]
+    for corner in corners[1:]:
+        lines += [f"        *_{corner} {{"] + corner_lines(corner, " -corner $scene", "            ") + ["        }"]
+    lines += ["    }", "}"]
+
+    with open(table_path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    os.makedirs(os.path.dirname(report_path) or ".", exist_ok=True)
+    with open(report_path, "w") as file:
+        file.write("\n".join(report) + "\n")
+    print("\n".join(report))
+    print(f"PASS rc_fit: {table_path} written")
+
+
+main()

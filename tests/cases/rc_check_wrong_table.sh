@@ -1,0 +1,48 @@
+#!/bin/bash
+# The RC check fed the committed table with every capacitance halved, a net file cut off in a line
+# and a missing database: each must fail.
+set -u
+cd "$(dirname "$0")/../.."
+dir=${CASE_DIR:-build/closure/cases/rc_check}
+groute=${RC_GROUTE_DB:-build/nemesia_ecap/groute.odb}
+nets=${RC_NETS:-build/nemesia_ecap/rc/final.nets.txt}
+table=${RC_TABLE:-flow/nemesia_ecap/rc_table.tcl}
+openroad=${OPENROAD:-openroad -threads 4 -no_init -no_splash -exit}
+mkdir -p "$dir"
+status=0
+for input in "$groute" "$nets" "$table"; do
+    if [ ! -f "$input" ]; then
+        echo "FAIL case inputs: no $input"
+        exit 1
+    fi
+done
+
+awk '{ for (i = 1; i < NF; i++) if ($i == "-capacitance") $(i + 1) = sprintf("%.4e", $(i + 1) * 0.5); print }' \
+    "$table" > "$dir/half_capacitance.tcl"
+{ head -n 40 "$nets"; sed -n 41p "$nets" | cut -d " " -f 1-3; } > "$dir/cut_off.nets.txt"
+
+run() {
+    local name=$1
+    shift
+    env RC_GROUTE_DB="$groute" RC_NETS="$nets" RC_TABLE="$table" RC_REPORT="$dir/$name.txt" "$@" \
+        $openroad scripts/rc_check.tcl > "$dir/$name.log" 2>&1
+}
+
+expect_failure() {
+    local name=$1 pattern=$2
+    shift 2
+    if run "$name" "$@"; then
+        echo "FAIL case $name: the check passed"
+        status=1
+    elif ! grep -q "^FAIL rc_wire_cap_error_pct: $pattern" "$dir/$name.log"; then
+        echo "FAIL case $name: no line 'FAIL rc_wire_cap_error_pct: $pattern' in $dir/$name.log"
+        status=1
+    else
+        echo "PASS case $name: $(grep '^FAIL' "$dir/$name.log" | tail -1)"
+    fi
+}
+
+expect_failure half_capacitance "slow -" RC_TABLE="$dir/half_capacitance.tcl"
+expect_failure cut_off ".*fields, the header has" RC_NETS="$dir/cut_off.nets.txt"
+expect_failure missing_database "no " RC_GROUTE_DB="$dir/missing.odb"
+exit $status
