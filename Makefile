@@ -100,14 +100,14 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb $(FLOW)/route.tcl $(FLOW_LIB)
 	$(TIME) env ROUTE_STEP=detail env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/route.log flow/source.tcl
 
 # parasitics of a routed database at each RC corner
-$(BUILD)/%.slow.spef: $(BUILD)/%.odb
+$(BUILD)/%.slow.spef: $(BUILD)/%.odb $(FLOW)/route.tcl $(FLOW_LIB)
 	$(TIME) env ROUTE_STEP=extract EXTRACT_DB=$* env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/$*.extract.log flow/source.tcl
 
 # hold repair on the routed database's own parasitics
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.slow.spef
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.slow.spef $(FLOW)/route.tcl $(FLOW_LIB)
 	$(TIME) env ROUTE_STEP=eco env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/eco.log flow/source.tcl
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(FLOW)/route.tcl $(FLOW_LIB)
 	$(TIME) env ROUTE_STEP=final env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb

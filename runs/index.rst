@@ -44,3 +44,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - -
      - 3268.30 x 2178.72, 46.05%
+   * - `run04 <run04_first_pass.rst>`_
+     - 5b26f7f, eeca978
+     - GDS and full sign-off: SIGNOFF FAIL, 4 checks (pending)
+     - +0.606 (sign-off) / +1.759
+     - 0
+     - -0.016 (removal, 7 endpoints); data +0.001
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.05%

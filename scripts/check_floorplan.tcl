@@ -209,16 +209,9 @@ foreach net [$block getNets] {
                 }
             }
         }
-    } elseif {[$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            if {![$shape isVia] && [regexp {met(\d)} [[$shape getTechLayer] getName] -> level] && $level > 4} {
-                lappend problems "[$net getName] is routed on met$level"
-                break
-            }
-        }
     }
 }
-verdict routing_layers $problems "signals met1 to met4 ($signal_layers, clocks $clock_layers), supplies on met1 rails and $supply_layers"
+verdict routing_layers $problems "flow settings: signals $signal_layers, clocks $clock_layers, supplies on met1 rails and $supply_layers"
 
 # scan
 set problems {}

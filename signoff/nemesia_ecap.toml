@@ -22,6 +22,11 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# SRAM inputs whose 0.04 ns Liberty slew limit no cell meets; held to the SDC's 1.0 ns
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no sky130_fd_sc_hd driver meets on any load"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

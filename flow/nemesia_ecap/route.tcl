@@ -82,8 +82,8 @@ switch $step {
         save_stage
     }
     eco {
-        # Hold repair on the extracted parasitics of the routed database. New and moved cells'
-        # nets lose their wires and are routed again; every other wire stays.
+        # Design-rule and hold repair on the extracted parasitics of the routed database. New and
+        # moved cells' nets lose their wires and are routed again; every other wire stays.
         foreach corner $corners {
             set scene_spef($corner) $build_dir/route.$corner.spef
         }
@@ -101,6 +101,11 @@ switch $step {
 
         remove_fill
         global_route -start_incremental
+
+        # Slew and load limits, then hold. Nothing repaired the design rules after the tree, and
+        # run 04's antenna diodes and long enable nets broke them on its routed wires.
+        repair_design -max_wire_length $max_wire_length
+        stage_step "design rules repaired"
         repair_hold
 
         # Only new and resized cells move: the rest are locked while the legalizer runs.

@@ -7,54 +7,85 @@ CRC-32, and sends them out in labelled 64-byte blocks over a 64-bit valid/ready 
 and status are on AHB-Lite at 50 MHz. It is one flat block, `nemesia_ecap`, with about 37,000
 standard cells and ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![placed layout, run 02](runs/run02_place.png)
+![final layout, run 04](runs/run04_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst), and
 the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. It is placed, has a clock tree and is globally routed with no
-overflow, and meets setup and hold in both modes at both corners on global-route parasitics. Detailed
-routing, GDS and the full sign-off run have not been done yet. Figures below come from commits
-99a8376 (run 02), ba6f2ec (run 03) and b5be221 (bench), on the runs named in
-[runs/index.rst](runs/index.rst).
+The design is **not signed off**. The first full pass (run 04) took it to a routed database and
+GDS, and `signoff run` in both modes at every corner gave **SIGNOFF FAIL**: 25 checks passed (DRC,
+LVS, IR drop, power, routing, equivalence with the RTL and the netlist, crossings, the bench,
+coverage and mutants among them), and four failed: antenna, electrical, slack (removal) and
+clocks (slew). Those four stand in [signoff/pending](signoff/pending), so the same files now give
+SIGNOFF OPEN. The RTL is frozen (below).
+
+Flow figures come from run 04 (flow of commit 5b26f7f with the detailed-route call of eeca978;
+[runs/run04_first_pass.rst](runs/run04_first_pass.rst)) and sign-off figures from its sign-off run
+on that database; bench figures from commit b5be221. Run 05 (below) checks the later tree and ECO
+changes on the same placement.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| `clk` setup at `ss_100C_1v60`, OCV 5% (SRAM 10%), 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +1.879 ns placed with ideal clocks (run 02); +0.632 ns after the tree and global route (run 03) | met before routing; not signed off |
-| `hclk` setup, 0.6 ns uncertainty | 20 ns, slack >= 0 | +2.732 ns (run 02); +1.448 ns (run 03) | met before routing; not signed off |
-| hold at `ff_n40C_1v95`, 50 ps | slack >= 0 | +0.001 ns (`clk`), +0.066 ns (`hclk`) after global route (run 03) | met before routing; not signed off |
-| scan shift mode, both clocks 50 ns | slack >= 0 | setup +21.1 ns, hold +0.001 ns (run 03) | not signed off |
-| outline | 1.5:1 at 46% utilization | 3268.30 x 2178.72 um, 1.5001:1, 46.05% (run 02) | met; fixed at RTL freeze |
-| pin edges, macro rows, south edge pinless | as planned | floorplan check passes (run 02) | met |
-| cells (ceiling) | at most 76,000; planned near 38,000 | 36,733 at `WINDOWS = 2` (run 01) | met |
+| `clk` setup at `ss_100C_1v60`, OCV 5% (SRAM 10%), 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.606 ns signed-off figure (run 04) | met |
+| `hclk` setup, 0.6 ns uncertainty | 20 ns, slack >= 0 | +1.759 ns on the flow's extraction (run 04) | met |
+| hold and removal, every corner | slack >= 0 | -0.0158 ns removal at `ff_n40C_1v95`, -0.0154 ns at `tt_025C_1v80` (7 and 5 endpoints); data hold +0.001 ns | open (pending) |
+| scan shift mode, both clocks 50 ns | slack >= 0 | setup +10.81 ns, hold +0.0002 ns (run 04) | met |
+| clock-pin slew | 150 ps at `tt_025C_1v80` | 161.5 ps on three registers (run 04) | open (pending) |
+| port registers against the mean clock arrival | 500 ps with macros | `clk` -0.275 to +0.426 ns, `hclk` -0.485 to +0.342 ns at ss (run 04) | met |
+| slew and load limits | Liberty and SDC, every corner | 896 slew and 26 load misses at ss (run 04) | open (pending) |
+| antenna | no net over the rule | 2 nets (run 04) | open (pending) |
+| DRC, LVS, routing | no marker, match, no open or short | pass, pass, 0 router violations (run 04) | met |
+| static IR drop, 6 mW per SRAM, fed at both ends of every met5 strap | 3% per rail | 0.36% (6.5 mV) at 141.7 mW (run 04) | met |
+| outline | 1.5:1 at 46% utilization | 3268.30 x 2178.72 um (7.121 mm2), 1.5001:1, 46.05%; 48.8% with taps, tree and repair (run 04) | met, fixed at RTL freeze |
+| pin edges, macro rows, south edge pinless, scan chains | as planned | floorplan check passes on the final database (run 04) | met |
+| cells (ceiling) | at most 76,000; planned near 38,000 | 36,894 synthesized, 50,580 placed with taps, tree and repair buffers (run 04) | met |
 | workload open share | `bench_open_pct >= 45` | 45.3 (bench run `workload`) | met |
 | workload loss | `bench_lost_samples <= 0` | 0 (bench run `workload`) | met |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; pass; 30 of 30 and 20 of 20 | met |
-| global route | no overflow, signals on met1 to met4 | 0 overflow on every layer (run 03) | met |
-| clock-pin slew | 150 ps at the typical corner | 491 ps worst at ss (run 03); typical not measured | open |
-| static IR drop, 6 mW per SRAM | 3% per rail | not run | open |
-| RC correlation | global-route wire capacitance within 10% of extracted | not run | open |
-| stage margins | each stage within 0.3 ns of routed slack | not run | open |
+| global route | no overflow, signals on met1 to met4 | 0 overflow on every layer (run 04) | met |
+| RC table | global-route wire capacitance within 10% of extracted | 0.0% at every corner (run 04, fitted on the same run; not yet tested on another) | own check passes; not independent |
+| stage margins | each stage within 0.3 ns of routed slack | within 0.023 ns (run 04, set from the same run) | own check passes; not independent |
 
 There is one level, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit ba65f07, the last that changed `rtl/`. The outline comes from its
+netlist at 46% utilization and 1.5:1: a die of 3,268.30 by 2,178.72 um, 7.121 mm2
+([doc/plan.rst](doc/plan.rst), RTL freeze). After the freeze, every RTL change needs a reason from
+a report, a review or a failing test. None of run 04's misses calls for one.
 
 ## Closed and open
 
 Closed: specification and review table, reference model, RTL of every unit at full size, the
-self-checking bench (twelve runs, about 8 s on RTL) with coverage and mutants, SDC for `func` and
-`shift`, generated cell lists, the flow through clock tree and global route with its floorplan check, the
-scan shift simulation of the placed netlist (all eight chains return a 1,267-bit pattern after
-exactly their length) and the four-state reset simulation on RTL and the synthesized netlist. A
-clean clone of commit f66ef28 passed `bash .ci/run` with an empty HOME in about 25 minutes.
+self-checking bench with coverage and mutants, SDC for `func` and `shift`, generated cell lists,
+the flow from synthesis to GDS with a make target for each stage (`synth` to `groute`, `route`,
+`eco`, `final`, `gds`, `extract`, `final-timing`) and `make signoff`, the scan shift simulation and
+the four-state reset run on the final netlist, IR drop fed where the chip's met5 grid meets the
+block's straps, the RC table and the stage-margin table with their checks (each seen to fail on a
+wrong input, `tests/cases`). A clean clone of commit f66ef28 passed `bash .ci/run` with an empty
+HOME in about 25 minutes.
 
-Open: detailed routing, fill and GDS; the clock tree's insertion delay of 5.2 ns and clock-pin
-slew of 0.49 ns at ss (run 03); the sign-off run in both modes at every corner; IR drop; the RC and
-stage-margin tables; the scan shift simulation and the four-state run on the final netlist; RTL
-freeze. The placer packs most channel logic into one cluster in the middle of the band rather than
-beside each channel's SRAM (runs 02 and 03). A window that opens within D + 6 cycles after `rst_n`
-records undefined values in its first samples, as the interface states.
+Open:
+
+* The four sign-off misses of run 04 in [signoff/pending](signoff/pending).
+* The ECO stage (`make eco`: design-rule and hold repair on the extracted parasitics, with the
+  changed cells and their neighbours routed again) stopped in run 04's detailed routing on a pin
+  without an access point (DRT-1231). Until it runs, nothing repairs slew and load after the
+  clock tree.
+* `make signoff` has not yet run in one piece from a clean checkout: run 04's stages were run by
+  make stage by stage, with the ECO stage left out, and its own checks were run by hand after the
+  wrapper was stopped.
+* The RC table and the stage margins were set from run 04 and have not been tested on another
+  run; the flow still estimates with the platform's RC, since switching would move every stage's
+  slack.
+* The clock tree spreads 1.84 ns at ss, almost all of it between clock-gated branches, which
+  costs about 3,900 hold buffers.
+* The placer packs most channel logic into one cluster in the middle of the band.
+* A window that opens within D + 6 cycles after `rst_n` records undefined values in its first
+  samples, as the interface states.
 
 ## Tools
 
@@ -74,9 +105,12 @@ kit model's per-access messages.
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute` | flow stages, each restarting from the previous database in `build/nemesia_ecap/` (`THREADS=8` for more threads) |
-| `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan chains and routing layers of a placed database |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute` | flow stages to global route, each restarting from the previous database in `build/nemesia_ecap/` (`THREADS=8` for more threads) |
+| `make route`, `eco`, `final`, `gds`, `extract`, `final-timing` | detailed route with fill and antenna rounds, the ECO on extracted parasitics, the final database, DEF and netlist, the GDS, extraction at three RC corners, and timing of both modes at every corner |
+| `make signoff` | the whole level to GDS, then `signoff run signoff/nemesia_ecap.toml` and the own checks (`scripts/signoff.sh`); summary in `build/nemesia_ecap/reports/signoff_summary.txt` |
+| `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan chains and routing-layer settings of a placed or routed database |
 | `make scan-sim`, `make xprop` | scan shift through every chain of a layout netlist; four-state run through both resets |
+| `make rc-fit`, `rc-check`, `stage-margins` | fit the RC table to a routed database's extraction; hold the global-route estimate to it; hold each stage's slack less its margin to the routed slack |
 | `signoff run signoff/nemesia_ecap.toml --only bench` | the bench alone |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
