@@ -53,3 +53,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.05%
+   * - `run05 <run05_eco.rst>`_
+     - eeca978, 50411b3
+     - routed database after the ECO; sign-off timing and layout groups only: 13 pass, antenna and electrical fail
+     - +0.640 (sign-off) / +1.791
+     - 0
+     - +0.046
+     - 0
+     - not run
+     - 3268.30 x 2178.72, 46.05%

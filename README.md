@@ -21,6 +21,13 @@ coverage and mutants among them), and four failed: antenna, electrical, slack (r
 clocks (slew). Those four stand in [signoff/pending](signoff/pending), so the same files now give
 SIGNOFF OPEN. The RTL is frozen (below).
 
+Run 05 ([runs/run05_eco.rst](runs/run05_eco.rst)) took the same placement through the later tree
+and the ECO stage (commits eeca978 and 50411b3) and was judged on the timing and layout groups
+only, with no DRC, LVS or function checks: setup +0.640 ns, hold +0.046 ns at every corner in both
+modes, clock-pin slew 130.7 ps, and 13 checks passing; antenna (11 nets after the ECO's rerouting)
+and electrical (101 slew and 9 load misses at ss, from 896 and 26) still fail. It is not the run of
+record, since its sign-off was partial.
+
 Flow figures come from run 04 (flow of commit 5b26f7f with the detailed-route call of eeca978;
 [runs/run04_first_pass.rst](runs/run04_first_pass.rst)) and sign-off figures from its sign-off run
 on that database; bench figures from commit b5be221. Run 05 (below) checks the later tree and ECO
@@ -30,12 +37,12 @@ changes on the same placement.
 |---|---|---|---|
 | `clk` setup at `ss_100C_1v60`, OCV 5% (SRAM 10%), 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.606 ns signed-off figure (run 04) | met |
 | `hclk` setup, 0.6 ns uncertainty | 20 ns, slack >= 0 | +1.759 ns on the flow's extraction (run 04) | met |
-| hold and removal, every corner | slack >= 0 | -0.0158 ns removal at `ff_n40C_1v95`, -0.0154 ns at `tt_025C_1v80` (7 and 5 endpoints); data hold +0.001 ns | open (pending) |
+| hold and removal, every corner | slack >= 0 | -0.0158 ns removal at `ff_n40C_1v95`, -0.0154 ns at `tt_025C_1v80` (7 and 5 endpoints; run 04); +0.046 ns after the ECO (run 05, partial sign-off) | open (pending) |
 | scan shift mode, both clocks 50 ns | slack >= 0 | setup +10.81 ns, hold +0.0002 ns (run 04) | met |
-| clock-pin slew | 150 ps at `tt_025C_1v80` | 161.5 ps on three registers (run 04) | open (pending) |
+| clock-pin slew | 150 ps at `tt_025C_1v80` | 161.5 ps on three registers (run 04); 130.7 ps (run 05, partial sign-off) | open (pending) |
 | port registers against the mean clock arrival | 500 ps with macros | `clk` -0.275 to +0.426 ns, `hclk` -0.485 to +0.342 ns at ss (run 04) | met |
-| slew and load limits | Liberty and SDC, every corner | 896 slew and 26 load misses at ss (run 04) | open (pending) |
-| antenna | no net over the rule | 2 nets (run 04) | open (pending) |
+| slew and load limits | Liberty and SDC, every corner | 896 slew and 26 load misses at ss (run 04); 101 and 9 after the ECO (run 05) | open (pending) |
+| antenna | no net over the rule | 2 nets (run 04); 11 after the ECO's rerouting (run 05) | open (pending) |
 | DRC, LVS, routing | no marker, match, no open or short | pass, pass, 0 router violations (run 04) | met |
 | static IR drop, 6 mW per SRAM, fed at both ends of every met5 strap | 3% per rail | 0.36% (6.5 mV) at 141.7 mW (run 04) | met |
 | outline | 1.5:1 at 46% utilization | 3268.30 x 2178.72 um (7.121 mm2), 1.5001:1, 46.05%; 48.8% with taps, tree and repair (run 04) | met, fixed at RTL freeze |
@@ -45,8 +52,8 @@ changes on the same placement.
 | workload loss | `bench_lost_samples <= 0` | 0 (bench run `workload`) | met |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; pass; 30 of 30 and 20 of 20 | met |
 | global route | no overflow, signals on met1 to met4 | 0 overflow on every layer (run 04) | met |
-| RC table | global-route wire capacitance within 10% of extracted | 0.0% at every corner (run 04, fitted on the same run; not yet tested on another) | own check passes; not independent |
-| stage margins | each stage within 0.3 ns of routed slack | within 0.023 ns (run 04, set from the same run) | own check passes; not independent |
+| RC table | global-route wire capacitance within 10% of extracted | fitted on run 04; on run 05's global route and extraction +1.7% (slow), +1.8% (fast, typical) | met (own check) |
+| stage margins | each stage within 0.3 ns of routed slack | set from run 04; within 0.046 ns on run 05, whose netlist and placement are run 04's | met (own check); synthesis and placement not yet tested apart |
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -72,15 +79,19 @@ Open:
 
 * The four sign-off misses of run 04 in [signoff/pending](signoff/pending).
 * The ECO stage (`make eco`: design-rule and hold repair on the extracted parasitics, with the
-  changed cells and their neighbours routed again) stopped in run 04's detailed routing on a pin
-  without an access point (DRT-1231). Until it runs, nothing repairs slew and load after the
-  clock tree.
+  changed cells and their neighbours routed again) stopped three times in run 04's detailed
+  routing on one pin without an access point (DRT-1231) and ran through on run 05's database;
+  the cause is not known. It has no antenna round after its rerouting yet, and one round of
+  repair leaves slew and load misses.
+* Run 05 was not judged by DRC, LVS or the function and logic groups, and the next full
+  sign-off run must be on a database built by the committed flow from the start; the 100 ps hold
+  margin at global route (commit 2b3c720) came after both runs' global route.
 * `make signoff` has not yet run in one piece from a clean checkout: run 04's stages were run by
   make stage by stage, with the ECO stage left out, and its own checks were run by hand after the
   wrapper was stopped.
-* The RC table and the stage margins were set from run 04 and have not been tested on another
-  run; the flow still estimates with the platform's RC, since switching would move every stage's
-  slack.
+* The RC table, fitted on run 04, held on run 05 within 1.8%, but the flow still estimates with
+  the platform's RC, since switching would move every stage's slack; on single layers the table
+  is 26% high on met1 and 19% low on met2, since the global route puts more wire on met1.
 * The clock tree spreads 1.84 ns at ss, almost all of it between clock-gated branches, which
   costs about 3,900 hold buffers.
 * The placer packs most channel logic into one cluster in the middle of the band.
