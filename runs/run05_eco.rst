@@ -67,6 +67,11 @@ Sign-off verdict of the two groups
 Figures: 0 router violations, 2.62 m of signal wire, 369,090 vias, 54,712 placed cells, 49.0%
 utilization, power 142.2 mW, IR drop 0.36% (6.5 mV).
 
+A trial antenna round on the ECO's database (``repair_antennas`` with the flow's settings, 62
+nets at global route down to 0 after five iterations, then detailed routing) stopped on DRT-1231
+at ``u_ahb_regs.channel_register[5].depth[5]`` RESET_B, a pin of a cell that it had not changed.
+The round was not kept in the flow.
+
 Against run 04, the removal misses and the clock-pin slew are closed, and the electrical misses
 fell from 896 to 101 slew and from 26 to 9 load pins at ss. Still open: an antenna round after the
 ECO's rerouting, the slew and load misses that one round of repair left, and the SRAM read data

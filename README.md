@@ -81,8 +81,9 @@ Open:
 * The ECO stage (`make eco`: design-rule and hold repair on the extracted parasitics, with the
   changed cells and their neighbours routed again) stopped three times in run 04's detailed
   routing on one pin without an access point (DRT-1231) and ran through on run 05's database;
-  the cause is not known. It has no antenna round after its rerouting yet, and one round of
-  repair leaves slew and load misses.
+  the cause is not known. It has no antenna round after its rerouting yet: a trial round on run
+  05's ECO database (repair_antennas, then detailed routing) stopped on DRT-1231 at another pin
+  and was not kept. One round of repair leaves slew and load misses.
 * Run 05 was not judged by DRC, LVS or the function and logic groups, and the next full
   sign-off run must be on a database built by the committed flow from the start; the 100 ps hold
   margin at global route (commit 2b3c720) came after both runs' global route.
