@@ -72,8 +72,8 @@ the flow from synthesis to GDS with a make target for each stage (`synth` to `gr
 `eco`, `final`, `gds`, `extract`, `final-timing`) and `make signoff`, the scan shift simulation and
 the four-state reset run on the final netlist, IR drop fed where the chip's met5 grid meets the
 block's straps, the RC table and the stage-margin table with their checks (each seen to fail on a
-wrong input, `tests/cases`). A clean clone of commit f66ef28 passed `bash .ci/run` with an empty
-HOME in about 25 minutes.
+wrong input, `tests/cases`). A clean clone of commit 50411b3 passed `bash .ci/run` with an empty
+HOME in about 26 minutes; later commits change only documents and run records.
 
 Open:
 
