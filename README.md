@@ -18,8 +18,8 @@ The design is **not signed off**. The first full pass (run 04) took it to a rout
 GDS, and `signoff run` in both modes at every corner gave **SIGNOFF FAIL**: 25 checks passed (DRC,
 LVS, IR drop, power, routing, equivalence with the RTL and the netlist, crossings, the bench,
 coverage and mutants among them), and four failed: antenna, electrical, slack (removal) and
-clocks (slew). Those four stand in [signoff/pending](signoff/pending), so the same files now give
-SIGNOFF OPEN. The RTL is frozen (below).
+clocks (slew). Those four stand in [signoff/pending](signoff/pending); sign-off has not been run
+again with that list. The RTL is frozen (below).
 
 Run 05 ([runs/run05_eco.rst](runs/run05_eco.rst)) took the same placement through the later tree
 and the ECO stage (commits eeca978 and 50411b3) and was judged on the timing and layout groups
