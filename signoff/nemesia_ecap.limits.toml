@@ -90,3 +90,9 @@ min = 45.0
 [[goal]]
 figure = "bench_lost_samples"
 max = 0
+
+# outline fixed at RTL freeze: 1.5:1 at 46% utilization, die 3,268.30 x 2,178.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 7120000
+max = 7121500
