@@ -197,3 +197,5 @@ xprop: $(XPROP_NETLIST)
 
 # RC table and stage-margin table
 include mk/closure.mk
+include mk/clock.mk
+include mk/views.mk

@@ -52,6 +52,12 @@ main() {
     own rc_table make $built rc-check
     own stage_margins make $built stage-margins
 
+    # clock tree report and hand-off views of the final database
+    own clock_report make $built clock-report
+    own clock_report_cases make $built clock-report-cases
+    own views make $built views
+    own views_cases make $built views-cases
+
     return $status
 }
 
