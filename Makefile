@@ -18,7 +18,7 @@ TIME     = /usr/bin/time -f '$@: %e s, %M kB'
 export WINDOWS RTL_DIR
 export BUILD_DIR = $(BUILD)
 
-FLOW_LIB   := $(wildcard flow/lib/*.tcl) $(FLOW)/setup.tcl $(wildcard flow/cells/*.txt)
+FLOW_LIB   := $(wildcard flow/lib/*.tcl) $(FLOW)/setup.tcl $(FLOW)/rc_table.tcl $(wildcard flow/cells/*.txt)
 KIT_VIEWS  := $(KIT)/$(SRAM).lib $(KIT)/$(SRAM).lef
 CONSTRAINTS := $(wildcard constraints/$(DESIGN).*.sdc)
 
@@ -109,8 +109,20 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.slow.spef $(FLOW)/route.tcl 
 	scripts/route_retry.sh $(BUILD)/logs/eco.log $(BUILD)/eco.access_pins \
 	    $(TIME) env ROUTE_STEP=eco env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/eco.log flow/source.tcl
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(FLOW)/route.tcl $(FLOW_LIB)
-	$(TIME) env ROUTE_STEP=final env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
+# Two rounds of antenna and design-rule repair on the routed wires, each on the extraction of the
+# database before it, with the changed nets routed again
+$(BUILD)/closing1.odb: $(BUILD)/eco.odb $(BUILD)/eco.slow.spef $(FLOW)/route.tcl $(FLOW_LIB) scripts/route_retry.sh
+	scripts/route_retry.sh $(BUILD)/logs/closing1.log $(BUILD)/closing1.access_pins \
+	    $(TIME) env ROUTE_STEP=closing CLOSING_FROM=eco CLOSING_TO=closing1 \
+	        env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/closing1.log flow/source.tcl
+
+$(BUILD)/closing2.odb: $(BUILD)/closing1.odb $(BUILD)/closing1.slow.spef
+	scripts/route_retry.sh $(BUILD)/logs/closing2.log $(BUILD)/closing2.access_pins \
+	    $(TIME) env ROUTE_STEP=closing CLOSING_FROM=closing1 CLOSING_TO=closing2 \
+	        env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/closing2.log flow/source.tcl
+
+$(BUILD)/final.odb: $(BUILD)/closing2.odb $(FLOW)/route.tcl $(FLOW_LIB)
+	$(TIME) env ROUTE_STEP=final FINAL_FROM=closing2 env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
@@ -138,9 +150,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt scripts/gds_pins.py
 	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	$(TIME) $(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/merged.gds $@ | tee -a $(BUILD)/logs/gds.log
 
-.PHONY: route eco final gds extract final-timing
+.PHONY: route eco closing final gds extract final-timing
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+closing: $(BUILD)/closing2.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 extract: $(BUILD)/final.slow.spef

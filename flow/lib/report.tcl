@@ -521,3 +521,100 @@ view.save_image(png_path, 1600, 1100)}
     file delete $def $data
     puts "congestion image: $png"
 }
+
+# Nets over the antenna rule in a captured check_antennas report
+proc antenna_violations {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp {ANT-0002\] Found (\d+) net violations} $text -> nets]} {
+        error "$path: no net count from check_antennas"
+    }
+    return $nets
+}
+
+# Violating pins in a captured report_check_types -violators report
+proc drv_violations {path} {
+    set file [open $path]
+    set count [regexp -all {\(VIOLATED\)} [read $file]]
+    close $file
+    return $count
+}
+
+# Signal nets by the half perimeter of their pins' bounding box, in um
+proc report_net_lengths {path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set over500 0
+    set over1000 0
+    set longest 0
+    set total 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        incr total
+        set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$length > 500} {
+            incr over500
+        }
+        if {$length > 1000} {
+            incr over1000
+        }
+        set longest [expr {max($longest, $length)}]
+    }
+    set file [open $path w]
+    puts $file [format "signal nets %d, over 500 um %d, over 1000 um %d, longest %.0f um (pin bounding box)" \
+        $total $over500 $over1000 $longest]
+    close $file
+    puts [format "nets: %d signal nets, %d over 500 um, %d over 1000 um" $total $over500 $over1000]
+}
+
+# Antenna diodes by the net they serve
+proc report_diodes {path} {
+    set count [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::diode_cell} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict incr count [$net getName]
+            }
+        }
+    }
+    set most 0
+    set worst ""
+    set diodes 0
+    dict for {name number} $count {
+        incr diodes $number
+        if {$number > $most} {
+            set most $number
+            set worst $name
+        }
+    }
+    set file [open $path w]
+    puts $file "diodes $diodes on [dict size $count] nets, most on one net $most ($worst)"
+    close $file
+    puts "diodes: $diodes on [dict size $count] nets, most on one net $most ($worst)"
+}

@@ -84,3 +84,96 @@ proc route_detail {drc_report} {
     }
     detailed_route -output_drc $drc_report -droute_end_iter $::droute_end_iter -verbose 1
 }
+
+# Name, location and master of every instance
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $states
+}
+
+# Instances that are new, moved or resized since the given states
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Diodes for one round of antenna repair. The resizer leaves locked cells alone, so the lock holds
+# for the diodes' legalization only.
+proc insert_diodes {margin} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_antennas $::diode_cell -iterations 1 -ratio_margin $margin
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Only new and resized cells move: the rest are locked while the legalizer runs.
+proc legalize_changed {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Antenna diodes, slew, load and hold repair on a routed database, then the changed cells' nets
+# routed again with the other wires kept
+proc repair_routed_design {} {
+    set before [cell_states]
+    remove_fill
+    global_route -start_incremental
+    insert_diodes $::closing_antenna_margin
+    repair_design -max_wire_length $::max_wire_length
+    repair_hold
+    legalize_changed $before
+
+    # Wires of every net on a new, moved or resized cell, and of every net near the pins of those
+    # nets. Kept wires of a neighbour's net can cover all access points of a pin whose own net is
+    # routed again, and the router then stops (DRT-1231, on flop reset pins behind a changed
+    # reset buffer).
+    set changed [changed_cells $before]
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach pin [$net getITerms] {
+                dict set touched [$pin getInst] 1
+            }
+        }
+    }
+    set nets [destroy_instance_wires [instances_near [dict keys $touched] $::eco_neighbour_distance]]
+    puts "closing: [llength $changed] cells new or changed, [dict size $touched] cells on their nets,\
+        the wires of $nets nets around them destroyed"
+    global_route -end_incremental
+    filler_placement [cell_list fill_cells]
+    global_connect
+    route_detail $::report_dir/$::stage.drc.rpt
+    stage_step "routed again"
+    capture $::report_dir/$::stage.antennas.txt {check_antennas}
+}

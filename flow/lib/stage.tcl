@@ -16,7 +16,8 @@ proc open_stage {stage previous {modes func}} {
     }
     read_kit_scenes $modes
     set_dont_use [cell_list dont_use]
-    source $::platform_dir/setRC.tcl
+    # wire estimates from the RC table fitted to the routed extraction
+    source $::flow_dir/rc_table.tcl
     puts "stage $stage: started from [expr {$previous eq "" ? "synth.v" : "$previous.odb"}]"
 }
 

@@ -4,6 +4,7 @@ foreach file [glob $root_dir/flow/lib/*.tcl] {
     source $file
 }
 source $flow_dir/scan.tcl
+source $flow_dir/regions.tcl
 set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "global"}]
 
 switch $step {
@@ -13,7 +14,16 @@ switch $step {
         replace_scan_flops
         stage_step "scan flops in"
 
-        global_placement -timing_driven -density $place_density
+        # With the regions, timing-driven placement stopped in the resizer's buffering of a grant
+        # from the commit arbiter to a far packer (RSZ-2008), so the placer then runs on wire
+        # length alone.
+        if {$place_regions} {
+            create_placement_regions
+            global_placement -density $place_density
+            remove_placement_regions
+        } else {
+            global_placement -timing_driven -density $place_density
+        }
         stage_step "global placement done"
 
         stitch_scan_chains
@@ -51,6 +61,7 @@ switch $step {
         report_stage_timing
         if {$database eq "place" && $::env(PLACE_MODE) eq "func"} {
             save_layout_image $report_dir/place.png
+            report_net_lengths $report_dir/place.net_lengths.txt
         }
         check_flow [expr {$database eq "place"}]
     }

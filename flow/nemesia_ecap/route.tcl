@@ -63,6 +63,7 @@ switch $step {
         stage_step "design rules repaired after antennas"
 
         capture $report_dir/groute.antennas.txt {check_antennas}
+        report_diodes $report_dir/groute.diodes.txt
         capture $report_dir/groute.check_placement.txt {check_placement -verbose}
         global_connect
 
@@ -100,11 +101,7 @@ switch $step {
         sta::set_cmd_scene [sta::find_scene func_slow]
         read_mode_sdc func
         set block [ord::get_db_block]
-        set before [dict create]
-        foreach inst [$block getInsts] {
-            dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-        }
-
+        set before [cell_states]
         remove_fill
         global_route -start_incremental
 
@@ -112,49 +109,16 @@ switch $step {
         # nets keep their guides, so the second route lays most of them out as the first did.
         # One iteration only: later ones read the global route and put jumpers and diodes on
         # hundreds of nets that the routed wires do not break (GRT-0121).
-        # The resizer leaves locked cells alone, so the lock holds for the diodes' legalization only.
         capture $report_dir/eco.antennas_before.txt {check_antennas}
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
+        insert_diodes $antenna_ratio_margin
         stage_step "antennas repaired"
 
         # Slew and load limits, then hold
         repair_design -max_wire_length $max_wire_length
         stage_step "design rules repaired"
         repair_hold
-
-        # Only new and resized cells move: the rest are locked while the legalizer runs.
-        set locked {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-                && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        set_placement_padding -global -left 1 -right 1
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        set changed 0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $before $name]
-                || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-                incr changed
-            }
-        }
+        legalize_changed $before
+        set changed [llength [changed_cells $before]]
 
         # Every signal wire goes. With the other wires kept, the router stopped on pins of
         # unchanged cells that had no access point left (DRT-1231): three times on run 04's
@@ -176,11 +140,39 @@ switch $step {
         capture $report_dir/eco.antennas.txt {check_antennas}
         save_stage
     }
+    closing {
+        # A round of antenna and design-rule repair on the routed wires and their extraction,
+        # after the last change to them, then an incremental route of what changed.
+        set from $::env(CLOSING_FROM)
+        foreach corner $corners {
+            set scene_spef($corner) $build_dir/$from.$corner.spef
+        }
+        open_stage $::env(CLOSING_TO) $from
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        set_propagated_clock [all_clocks]
+        set ::clock_tree_built 1
+        sta::set_cmd_scene [sta::find_scene func_slow]
+        read_mode_sdc func
+        set block [ord::get_db_block]
+
+        capture $report_dir/$stage.antennas_before.txt {check_antennas}
+        capture $report_dir/$stage.drv_before.txt {
+            report_check_types -max_slew -max_capacitance -max_fanout -violators
+        }
+        set antenna_nets [antenna_violations $report_dir/$stage.antennas_before.txt]
+        set drv_pins [drv_violations $report_dir/$stage.drv_before.txt]
+        puts "closing: $antenna_nets nets over the antenna rule, $drv_pins slew, load or fanout violations"
+        if {$antenna_nets > 0 || $drv_pins > 0} {
+            repair_routed_design
+        }
+        save_stage
+    }
     final {
         # The final database, its DEF for the stream and its netlist without physical cells
-        open_stage final eco
+        open_stage final $::env(FINAL_FROM)
         global_connect
         capture $report_dir/final.antennas.txt {check_antennas}
+        report_diodes $report_dir/final.diodes.txt
         capture $report_dir/final.check_placement.txt {check_placement -verbose}
         write_def $build_dir/final.def
         set physical {}

@@ -76,6 +76,24 @@ set sram_supply_pins {vccd1 vssd1}
 # placement
 set place_density 0.55
 set max_wire_length 1000
+# Regions for global placement, by data flow: each channel in a band this deep beside its SRAM,
+# widened by the halo at both sides; the ADC port registers in a strip at the west edge; commit and
+# record logic in a column west of the record buffer and in the east strip up to the link pins. The
+# global placer counts the soft blockages between the SRAMs (about 0.1 mm2) as fixed area in every
+# region, so a region needs that much more than its cells. Off: in the run 08 trial they doubled
+# the placed wire length (3.79 m of half perimeter against 1.74 m in run 06), and the repair after
+# placement, with its 1 mm wire limit, had not finished after 27 minutes.
+set place_regions 0
+set region_depth 280.0
+set region_side 10.0
+set region_edge 100.0
+set region_record_width 200.0
+set region_link_top 1270.0
+# A cell joins a group where three quarters of its labelled neighbours over nets of up to 32 loads
+# agree.
+set region_max_pins 33
+set region_rounds 30
+set region_agreement 0.75
 set port_buffer sky130_fd_sc_hd__buf_4
 set pad_masters {sky130_fd_sc_hd__conb_1}
 
@@ -116,6 +134,9 @@ set macro_output_offset 3.0
 # detailed route
 set droute_end_iter 64
 set eco_neighbour_distance 10.0
+# Diodes after routing go on nets within 20% of the rule, since the incremental route that follows
+# lays the repaired nets again.
+set closing_antenna_margin 20
 
 # extraction, with the kit's rules: max RC at the slow corner, min at the fast one
 set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
