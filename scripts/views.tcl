@@ -248,14 +248,17 @@ switch $step {
             fail "no $spef"
         }
 
-        # The model is written without the board's driving cells: write_timing_model counts a clock
-        # port's driving cell into every arc, and integration drives the pins with its own cells.
+        # The model is written without the board's driving cells and input loads: write_timing_model
+        # counts a clock port's driving cell into every arc and an input's set_load into its pin
+        # capacitance (24 fF in place of 4 fF on rec_ready), and integration drives the pins with
+        # its own cells and wires.
         set work $views_dir/work/$mode.$pvt
         file mkdir $work
         set text [read_text $sdc($mode)]
         set count [regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text]
+        incr count [regsub -all -line {^\s*set_load\s.*\[all_inputs\].*$} $text "" text]
         write_text $work/$design.$mode.sdc $text
-        puts "views: $count set_driving_cell line(s) left out of $sdc($mode)"
+        puts "views: $count set_driving_cell and input set_load line(s) left out of $sdc($mode)"
         set sdc($mode) $work/$design.$mode.sdc
 
         lassign [sdc_derates $sdc($mode)] cell_derate sram_derate
