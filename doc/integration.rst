@@ -479,5 +479,60 @@ in the README's Tools section, ``PDK_ROOT`` and ``FLOW_HOME`` set:
      - ``sdc/nemesia_ecap.func.sdc``, ``sdc/nemesia_ecap.shift.sdc``
      - the block's constraints of each mode
 
-The clock figures above come from ``make clock-report`` on run 06's database. The views of run 06
-have not been built yet, so no figure on this page comes from them.
+The Liberty models carry the SDC's on-chip-variation derates already (5% on cells, 10% on the
+SRAM), so the chip must not derate them again. They are written without the SDC's driving cells
+and its 20 fF board load on the inputs, so an input pin's capacitance is the block's own wire and
+gate (about 4 fF on ``rec_ready``), and the chip's timing supplies its own drivers and wires.
+
+On run 06's database (views of commit ba0fd72) every read-back check passes: LEF and GDS hold the
+database's 369 signal pins on the same layers and edges and the 158 met5 straps, each Liberty model
+times every signal port but those left untimed by the SDC, both netlists link, and every loaded net
+has parasitics. The models at ss against flat timing of the same database, worst setup slack per
+interface (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - flat
+     - Liberty model
+     - difference
+   * - ADC inputs
+     - 3.777
+     - 3.793
+     - +0.016
+   * - trigger inputs
+     - 1.038
+     - 1.021
+     - -0.017
+   * - ``trig_busy``
+     - 1.536
+     - 1.527
+     - -0.009
+   * - ``rec_ready``
+     - 0.694
+     - 0.682
+     - -0.013
+   * - record link outputs
+     - 4.447
+     - 4.426
+     - -0.021
+   * - AHB-Lite inputs
+     - 2.478
+     - 2.581
+     - +0.103
+   * - AHB-Lite outputs
+     - 1.546
+     - 1.543
+     - -0.003
+
+The AHB-Lite inputs read 103 ps optimistic in the model, beyond the 50 ps that ``make views``
+allows, so the check fails there. Several input pins of run 06 drive long wires to their first
+buffer, and the model gives them up to 185 fF (``hwdata``), 115 fF (``haddr``), 95 fF
+(``adc_data``) and 55 fF (``rst_n``), against 4 to 14 fF on the trigger inputs and ``rec_ready``.
+The model's setup constraints are single values, taken without the board's slow edge into such a
+load: on ``hwdata[7]`` (155 fF) the flat path is 58 ps longer at the pin itself and 45 ps longer
+over the rest of the path. A buffer beside each input pin, so that every pin sees a few
+femtofarads, should remove the difference. Until the flow places one, the chip should drive each
+input for the capacitance that its model gives and time the AHB-Lite inputs with 0.1 ns of extra
+margin. The clock figures above come from ``make clock-report`` on run 06's database.

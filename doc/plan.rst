@@ -230,6 +230,61 @@ utilization.
   ``VDD`` and ``VSS`` on met5. The met5 straps cross every SRAM and join its met4 ``vccd1`` and
   ``vssd1`` rings.
 
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.55, and the repair that follows buffers
+every wire over 1 mm. In run 06 it packed nearly all channel logic into one cluster of about 1,200
+by 700 um in the middle of the band, up to about 1 mm from the outer delay lines. Run 06's placed
+database has 656 signal nets over 500 um of half perimeter, 25 of them on an SRAM pin and 14 on a
+port.
+
+``flow/nemesia_ecap/regions.tcl`` places by the data flow instead, for global placement only. Each
+unit's cells are grouped and held in a region beside the macro or pins that they serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - region
+   * - channel 0 to 3
+     - the channel's unit
+     - a band 280 um deep under its SRAM, as wide as the SRAM and halo; channel 3 steps down beside
+       the record buffer
+   * - channel 4 to 7
+     - the channel's unit
+     - a band above its SRAM; channel 7 steps up beside the record buffer
+   * - record
+     - commit arbiter, record buffer, link output
+     - a column 200 um wide west of rb0 and rb1, and the east strip up to the link pins
+   * - AHB
+     - AHB slave and configuration crossing
+     - east of channel 3's SRAM, and the east strip by the AHB pins
+   * - ADC
+     - ADC port registers
+     - a strip 100 um wide along the west edge of the band
+   * - free
+     - trigger port registers, trigger receiver, timebase, reset synchronizer
+     - none, so that they settle between the groups they feed
+
+After flat synthesis only registers keep their unit's name, so an unnamed cell joins the group that
+three quarters of its labelled neighbours share, over nets of up to 32 loads, repeated until no cell
+changes. Logic between two units stays free. The regions are removed before repair, so that
+buffers, the clock tree and the legalizer are not fenced. The global placer counts the soft
+blockages between the SRAMs (about 0.1 mm2) as fixed area inside every region, so each region holds
+that much more than its cells.
+
+The regions are switched off (``place_regions``). In the run 08 trial they placed as intended, but
+the half perimeter of all nets rose from 1.74 m to 3.79 m, timing-driven placement stopped in the
+resizer (RSZ-2008, on a grant from the commit arbiter to a far packer), and the repair after
+placement had not finished after 27 minutes with the 1 mm wire limit (run 06: 104 s). Holding
+only the sample input and delay line by each SRAM let timing-driven placement run through, but the
+packers and windows stayed in the middle, and the placed database had more long nets (863 over
+500 um against 766 without regions) and less setup slack. What pulls the channel logic to the
+middle is its wiring to the shared units, so spreading it needs those buses pipelined per channel
+group, an RTL change that no report has called for yet.
+
 RTL freeze
 ----------
 
@@ -262,4 +317,56 @@ delay of 3.6 to 5.4 ns at ss, with port registers within -0.27 to +0.42 ns of th
 pins within -0.17 to +0.55 ns and 131 ps of clock-pin slew at the typical corner. The spread of
 1.8 ns comes mostly from the clock-gated branches, which the tree builder balances only coarsely
 (in run 04's tree after repair, 0.57 ns among the ungated registers and 1.86 ns among the gated
-ones), and costs about 3,900 hold buffers.
+ones), and costs about 3,900 hold buffers. The tree builder's level balancing
+(``-balance_levels``) is obsolete in this tool version and changed nothing in the run 08 trial, so
+balancing the gated branches needs a tree built above the gates, which is still open.
+
+Wire estimates and stage margins
+--------------------------------
+
+Every stage estimates wires with the RC table in ``flow/nemesia_ecap/rc_table.tcl``, which
+``scripts/rc_fit.py`` fits per layer and corner to the extraction of a routed database, with the
+capacitance scaled so that the global route's total matches the extracted total. Up to run 07 the
+stages used the platform's RC, which takes met1 for every signal wire, and the table served only its
+own check. On run 06's databases the table reads less setup slack at ``func_slow``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``clk``, platform RC
+     - ``clk``, table
+     - ``hclk``, platform RC
+     - ``hclk``, table
+   * - placement
+     - 1.879
+     - 1.830
+     - 2.732
+     - 2.476
+   * - clock tree
+     - 0.935
+     - 0.850
+     - 2.607
+     - 2.360
+
+The placement and tree margins in ``flow/nemesia_ecap/stage_margins.tcl`` were moved by these
+differences, so that each stage still predicts the routed slack as it did. The table holds the
+global route's total wire capacitance within 10% of the extraction, but not each layer, because the
+global router lays more wire on met1 than the detailed router does (1,355 against 891 mm in run 06),
+so met1 reads 28% high and met2 19% low.
+
+Routing and repair
+------------------
+
+Global routing repairs slew, load and hold on its own parasitics, puts a buffer beside each SRAM
+output, adds antenna diodes with a 50% ratio margin, and repairs slew and load again after them.
+Detailed routing then runs with fill in place, and the ECO puts diodes on the router's antenna misses,
+repairs slew, load and hold on the extraction, and routes every signal net again from its guides.
+
+Two closing rounds follow, each on the extraction of the database before it. Where antenna, slew,
+load or fanout violations remain, a round adds diodes with a 20% margin, repairs design rules and
+hold, legalizes only the new and resized cells, and routes again the nets of those cells and every
+net within 10 um of their pins, keeping the other wires. The neighbours' wires go too because on
+run 06's database the router stopped twice when only the changed nets were routed again (DRT-1231,
+at the reset pins of flops that the round had not touched): the kept wires around such a pin left
+it no access point. With the neighbours' wires destroyed the same round routed through.

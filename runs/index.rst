@@ -80,3 +80,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - not run
      - 3268.30 x 2178.72, 46.05%
+   * - `run08 <run08_trial.rst>`_
+     - 70017ad (flow, from the working tree before it)
+     - trials: placement regions to global placement; RC table on run 06's placed and tree databases; a closing round on run 06's final database, routed to 0 violations with 7 antenna nets left
+     - placement +1.830 / +2.476, tree +0.850 / +2.360 with the table (run 06's databases)
+     - -
+     - -
+     - -
+     - -
+     - 3268.30 x 2178.72, 46.05%
