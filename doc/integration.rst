@@ -9,9 +9,11 @@ can place two blocks with their south edges abutted. This page gives what the ch
 block and what the block expects from the chip. What happens at the ports cycle by cycle is in
 ``interface.rst``.
 
-Every figure here comes from run 06 (commit de719cc, ``runs/run06_release.rst``), whose database
-was judged SIGNOFF OPEN: the block is not signed off, and antenna (16 nets) and slew and load at ss
-(46 and 2 pins) are still open. The figures will be replaced by those of the release run.
+The release database is run 09's (commit 70017ad, ``runs/run09_closure.rst``). The block is not
+signed off: one net over the antenna rule and four pins over the slew limit at ss are still open
+(``signoff/pending``). Each figure names its run. The outline, pins and straps are the same in runs
+06 and 09, so their figures were read on run 06 and not read again; the views, the clock insertion
+and the sign-off figures are run 09's.
 
 Outline and placement
 ---------------------
@@ -191,12 +193,12 @@ The IR-drop limit is shared between the levels, since their drops add.
      - value
    * - block limit, from the strap ends to every cell and SRAM pin
      - 3% per rail
-   * - measured on ``VDD`` (run 06)
-     - 0.364% (6.55 mV)
-   * - measured on ``VSS`` (run 06)
-     - 0.34% (6.16 mV)
-   * - power at the workload (run 06, sign-off's power check)
-     - 142.6 mW, of which SRAMs 86.9 mW and clock 21.2 mW, so about 79 mA from 1.80 V per block
+   * - measured on ``VDD`` (run 09)
+     - 0.363% (6.54 mV)
+   * - measured on ``VSS`` (run 09)
+     - 0.342% (6.15 mV)
+   * - power at the workload (run 09, sign-off's power check)
+     - 142.2 mW, of which SRAMs 86.8 mW and clock 21.0 mW, so about 79 mA from 1.80 V per block
    * - SRAM power taken for the drop
      - 6 mW per macro, the specification's figure
 
@@ -220,7 +222,7 @@ balance its tree to the mean, since the port budgets count from the mean arrival
 registers (below). Both modes give the same delays, because the tree does not depend on
 ``test_mode`` or ``scan_en``.
 
-.. list-table:: Insertion delay in ns (run 06, ``make clock-report``, final database with its own extraction)
+.. list-table:: Insertion delay in ns (run 09, ``make clock-report``, final database with its own extraction)
    :header-rows: 1
 
    * - clock
@@ -232,52 +234,52 @@ registers (below). Both modes give the same delays, because the tree does not de
      - worst setup skew
    * - ``clk``
      - ``ss_100C_1v60``
-     - 3.592, 5.400
-     - 4.406, 5.301
-     - 4.364
-     - 1.809
-     - 2.942
+     - 3.764, 5.849
+     - 4.835, 5.544
+     - 4.850
+     - 2.084
+     - 3.398
    * - ``clk``
      - ``tt_025C_1v80``
-     - 1.995, 2.988
-     - 2.489, 2.980
-     - 2.440
-     - 0.993
-     - 1.838
+     - 2.106, 3.249
+     - 2.758, 3.135
+     - 2.728
+     - 1.143
+     - 2.094
    * - ``clk``
      - ``ff_n40C_1v95``
-     - 1.313, 1.965
-     - 1.661, 1.979
-     - 1.609
-     - 0.665
-     - 1.365
+     - 1.383, 2.126
+     - 1.819, 2.066
+     - 1.792
+     - 0.743
+     - 1.515
    * - ``hclk``
      - ``ss_100C_1v60``
-     - 2.317, 3.132
+     - 2.983, 3.529
      - none
-     - 2.804
-     - 0.815
-     - 1.990
+     - 3.138
+     - 0.546
+     - 2.497
    * - ``hclk``
      - ``tt_025C_1v80``
-     - 1.316, 1.742
+     - 1.684, 1.989
      - none
-     - 1.573
-     - 0.426
-     - 1.383
+     - 1.756
+     - 0.304
+     - 1.665
    * - ``hclk``
      - ``ff_n40C_1v95``
-     - 0.869, 1.150
+     - 1.105, 1.299
      - none
-     - 1.032
-     - 0.281
-     - 1.115
+     - 1.151
+     - 0.193
+     - 1.300
 
 The worst skew is as ``report_clock_skew`` gives it, with derates, uncertainty (0.4 ns on ``clk``,
-0.6 ns on ``hclk``) and CRPR. On both clocks it falls on a clock gate's enable check, since the
-gated branches arrive earliest. The spread comes mostly from those branches, and 4,497 hold buffers
-(run 06) make up for it inside the block. The registers on port paths lie closer to the mean:
-``clk`` from -0.274 to +0.415 ns and ``hclk`` from -0.488 to +0.327 ns at ss (run 06).
+0.6 ns on ``hclk``) and CRPR. The spread comes mostly from the clock-gated branches, which arrive
+earliest, and 3,816 hold buffers (run 09; 4,497 in run 06) make up for it inside the block. The
+registers on port paths lie closer to the mean: ``clk`` from -0.417 to +0.194 ns and ``hclk`` from
+-0.155 to +0.391 ns at ss (run 09, the flow's final timing).
 
 Port budgets
 ------------
@@ -337,8 +339,9 @@ ports timed against both clocks (``constraints/nemesia_ecap.shift.sdc``). The pa
 and ``hclk`` inside the block are bounded to 12.5 ns each way by ``set_max_delay``, with no hold
 check, in both modes.
 
-Sign-off of run 06 gave +0.695 ns of setup at ss (``rec_ready`` into the record buffer) and +0.048 ns
-of hold at ff over all paths in ``func``, and +10.785 and +0.048 ns in ``shift``.
+Sign-off of run 09 gave +1.012 ns of setup at ss (``rec_ready`` into the record buffer), +0.725 ns
+on the ``hrdata`` outputs against their budget, and +0.047 ns of hold at ff over all paths in
+``func``, and +10.618 and +0.047 ns in ``shift``.
 
 Resets and start-up
 -------------------
@@ -389,7 +392,7 @@ Test mode and scan
 Every flop is a muxed-D scan flop on one of eight chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]`` and stays in one clock domain, so it needs no lockup latch.
 
-.. list-table:: Scan chains (run 06, ``reports/scan_chains.txt``)
+.. list-table:: Scan chains (runs 06 and 09, ``reports/scan_chains.txt``)
    :header-rows: 1
 
    * - chains
@@ -445,7 +448,7 @@ in the README's Tools section, ``PDK_ROOT`` and ``FLOW_HOME`` set:
    * - ``make signoff``
      - the whole block from the RTL: synthesis to the final database, GDS, extraction at three RC
        corners and timing in both modes, then ``signoff run`` and the project's own checks (3 h
-       19 min with 8 threads in run 06)
+       19 min with 8 threads in run 06, 4 h 51 min to the end of the sign-off in run 09)
    * - ``make views``
      - the hand-off views of that database in ``build/nemesia_ecap/views/``, and their read-back
        checks, from the database as it stands, which it never rebuilds
@@ -484,11 +487,11 @@ SRAM), so the chip must not derate them again. They are written without the SDC'
 and its 20 fF board load on the inputs, so an input pin's capacitance is the block's own wire and
 gate (about 4 fF on ``rec_ready``), and the chip's timing supplies its own drivers and wires.
 
-On run 06's database (views of commit ba0fd72) every read-back check passes: LEF and GDS hold the
+On run 09's database (views of commit 11d68e6) every read-back check passes: LEF and GDS hold the
 database's 369 signal pins on the same layers and edges and the 158 met5 straps, each Liberty model
-times every signal port but those left untimed by the SDC, both netlists link, and every loaded net
-has parasitics. The models at ss against flat timing of the same database, worst setup slack per
-interface (ns):
+times every signal port but those left untimed by the SDC (35 in ``func``, 19 in ``shift``), both
+netlists link, and every loaded net has parasitics. The model at ss against flat timing of the same
+database, worst setup slack per interface (ns):
 
 .. list-table::
    :header-rows: 1
@@ -498,41 +501,39 @@ interface (ns):
      - Liberty model
      - difference
    * - ADC inputs
-     - 3.777
-     - 3.793
-     - +0.016
+     - 3.815
+     - 3.829
+     - +0.014
    * - trigger inputs
-     - 1.038
-     - 1.021
+     - 1.485
+     - 1.468
      - -0.017
    * - ``trig_busy``
-     - 1.536
      - 1.527
-     - -0.009
+     - 1.520
+     - -0.007
    * - ``rec_ready``
-     - 0.694
-     - 0.682
-     - -0.013
+     - 1.011
+     - 1.008
+     - -0.004
    * - record link outputs
-     - 4.447
-     - 4.426
-     - -0.021
+     - 4.812
+     - 4.795
+     - -0.017
    * - AHB-Lite inputs
-     - 2.478
-     - 2.581
-     - +0.103
+     - 2.604
+     - 2.619
+     - +0.015
    * - AHB-Lite outputs
-     - 1.546
-     - 1.543
-     - -0.003
+     - 0.724
+     - 0.722
+     - -0.002
 
-The AHB-Lite inputs read 103 ps optimistic in the model, beyond the 50 ps that ``make views``
-allows, so the check fails there. Several input pins of run 06 drive long wires to their first
-buffer, and the model gives them up to 185 fF (``hwdata``), 115 fF (``haddr``), 95 fF
-(``adc_data``) and 55 fF (``rst_n``), against 4 to 14 fF on the trigger inputs and ``rec_ready``.
-The model's setup constraints are single values, taken without the board's slow edge into such a
-load: on ``hwdata[7]`` (155 fF) the flat path is 58 ps longer at the pin itself and 45 ps longer
-over the rest of the path. A buffer beside each input pin, so that every pin sees a few
-femtofarads, should remove the difference. Until the flow places one, the chip should drive each
-input for the capacitance that its model gives and time the AHB-Lite inputs with 0.1 ns of extra
-margin. The clock figures above come from ``make clock-report`` on run 06's database.
+The flow places no buffer beside the input pins, so some pins drive long wires to their first cell.
+In run 09 the model gives ``adc_data`` up to 118 fF, ``adc_ovr`` 103 fF and ``haddr`` 45 fF,
+against 4 to 12 fF on the trigger, reset, ``rec_ready`` and AHB control inputs. The model's setup
+constraints are single values, taken without the board's slow edge into such a load. In run 06
+the ``hwdata`` pins reached 185 fF and the AHB-Lite inputs read 103 ps optimistic in the model (58
+ps of it at ``hwdata[7]`` itself), so the chip should drive each input for the capacitance that
+its model gives. A buffer beside each input pin is still open. The clock figures above come from
+``make clock-report`` on run 09's database.

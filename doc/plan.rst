@@ -312,12 +312,13 @@ then hung on the nearest register leaf of their clock, each through a buffer of 
 pin, and through a second one beside the leaf's driver where the pin is more than 80 um from it. A
 root buffer stands at each clock pin, so the port's own driver sees a short net. Registers and
 clock gates more than 80 um from their leaf driver, or with more than 0.18 ns of clock-pin slew at
-the slow corner, get leaf buffers in groups within 50 um. In run 06 this gave ``clk`` an insertion
-delay of 3.6 to 5.4 ns at ss, with port registers within -0.27 to +0.42 ns of the mean, SRAM clock
-pins within -0.17 to +0.55 ns and 131 ps of clock-pin slew at the typical corner. The spread of
-1.8 ns comes mostly from the clock-gated branches, which the tree builder balances only coarsely
-(in run 04's tree after repair, 0.57 ns among the ungated registers and 1.86 ns among the gated
-ones), and costs about 3,900 hold buffers. The tree builder's level balancing
+the slow corner, get leaf buffers in groups within 50 um. In run 09 this gave ``clk`` an insertion
+delay of 3.76 to 5.85 ns at ss, with port registers within -0.42 to +0.19 ns of the mean, SRAM
+clock pins within -0.23 to +0.35 ns and 123 ps of clock-pin slew at the typical corner (run 06:
+3.6 to 5.4 ns and 131 ps). The spread of 2.08 ns (1.81 ns in run 06) comes mostly from the
+clock-gated branches, which the tree builder balances only coarsely (in run 04's tree after
+repair, 0.57 ns among the ungated registers and 1.86 ns among the gated ones), and costs 3,816
+hold buffers in run 09. The tree builder's level balancing
 (``-balance_levels``) is obsolete in this tool version and changed nothing in the run 08 trial, so
 balancing the gated branches needs a tree built above the gates, which is still open.
 
@@ -369,4 +370,8 @@ hold, legalizes only the new and resized cells, and routes again the nets of tho
 net within 10 um of their pins, keeping the other wires. The neighbours' wires go too because on
 run 06's database the router stopped twice when only the changed nets were routed again (DRT-1231,
 at the reset pins of flops that the round had not touched): the kept wires around such a pin left
-it no access point. With the neighbours' wires destroyed the same round routed through.
+it no access point. With the neighbours' wires destroyed the same round routed through. In run 09
+the first round still stopped twice on flop reset pins, and ``scripts/route_retry.sh`` routed it on
+the third attempt, so a blocking wire can also belong to a net whose pins lie farther than 10 um
+away. Each round's own route and repair are not checked again before the next, and after the
+second round run 09 kept 1 antenna net and 4 slew pins (``signoff/pending``).

@@ -89,3 +89,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - -
      - -
      - 3268.30 x 2178.72, 46.05%
+   * - `run09 <run09_closure.rst>`_
+     - 70017ad; sign-off again at 11d68e6 (``--record``)
+     - ``make signoff`` from a clean checkout, GDS and full sign-off: SIGNOFF FAIL (a stale pending row, record), then SIGNOFF OPEN with run 09's pending list (antenna 1 net, slew 4 pins); stage margins fail
+     - +1.012, output +0.725 (sign-off) / +0.737 (flow)
+     - 0
+     - +0.047
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.05%

@@ -59,7 +59,7 @@ windows and gates stayed in the central cluster, with a 10% longer half perimete
    * - run 09, no regions, RC table
      - 766
      - 12
-     - see run 09
+     - +2.010 / +2.172
    * - delay lines by their SRAMs, RC table
      - 863
      - 21
