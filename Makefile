@@ -109,20 +109,28 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.slow.spef $(FLOW)/route.tcl 
 	scripts/route_retry.sh $(BUILD)/logs/eco.log $(BUILD)/eco.access_pins \
 	    $(TIME) env ROUTE_STEP=eco env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/eco.log flow/source.tcl
 
-# Two rounds of antenna and design-rule repair on the routed wires, each on the extraction of the
-# database before it, with the changed nets routed again
+# Rounds of antenna and design-rule repair on the routed wires, each on the extraction of the
+# database before it, with the changed nets routed again. A round that finds nothing saves the
+# database unchanged; four rounds, since each can leave a few misses on the wires that it lays.
 $(BUILD)/closing1.odb: $(BUILD)/eco.odb $(BUILD)/eco.slow.spef $(FLOW)/route.tcl $(FLOW_LIB) scripts/route_retry.sh
 	scripts/route_retry.sh $(BUILD)/logs/closing1.log $(BUILD)/closing1.access_pins \
 	    $(TIME) env ROUTE_STEP=closing CLOSING_FROM=eco CLOSING_TO=closing1 \
 	        env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/closing1.log flow/source.tcl
 
-$(BUILD)/closing2.odb: $(BUILD)/closing1.odb $(BUILD)/closing1.slow.spef
-	scripts/route_retry.sh $(BUILD)/logs/closing2.log $(BUILD)/closing2.access_pins \
-	    $(TIME) env ROUTE_STEP=closing CLOSING_FROM=closing1 CLOSING_TO=closing2 \
-	        env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/closing2.log flow/source.tcl
+# closing_round(N, PREVIOUS)
+define closing_round
+$(BUILD)/closing$(1).odb: $(BUILD)/$(2).odb $(BUILD)/$(2).slow.spef $(FLOW)/route.tcl $(FLOW_LIB) scripts/route_retry.sh
+	scripts/route_retry.sh $(BUILD)/logs/closing$(1).log $(BUILD)/closing$(1).access_pins \
+	    $(TIME) env ROUTE_STEP=closing CLOSING_FROM=$(2) CLOSING_TO=closing$(1) \
+	        env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/closing$(1).log flow/source.tcl
+endef
+$(eval $(call closing_round,2,closing1))
+$(eval $(call closing_round,3,closing2))
+$(eval $(call closing_round,4,closing3))
 
-$(BUILD)/final.odb: $(BUILD)/closing2.odb $(FLOW)/route.tcl $(FLOW_LIB)
-	$(TIME) env ROUTE_STEP=final FINAL_FROM=closing2 env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
+CLOSING_LAST := closing4
+$(BUILD)/final.odb: $(BUILD)/$(CLOSING_LAST).odb $(FLOW)/route.tcl $(FLOW_LIB)
+	$(TIME) env ROUTE_STEP=final FINAL_FROM=$(CLOSING_LAST) env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
@@ -153,7 +161,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt scripts/gds_pins.py
 .PHONY: route eco closing final gds extract final-timing
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
-closing: $(BUILD)/closing2.odb
+closing: $(BUILD)/$(CLOSING_LAST).odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 extract: $(BUILD)/final.slow.spef

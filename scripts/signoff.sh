@@ -30,15 +30,10 @@ main() {
         fi
     }
 
-    # sign-off, both modes at every corner
-    signoff run signoff/nemesia_ecap.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-} > "$logs/signoff.log" 2>&1
-    code=$?
-    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$logs/signoff.log" | tail -1)
-    record signoff "${verdict:-none}" "exit $code, $logs/signoff.log"
-    case "$verdict" in
-        "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-        *) status=1 ;;
-    esac
+    # Sign-off, both modes at every corner, runs beside the own checks, which only read what it
+    # reads; its verdict is taken when they are done.
+    signoff run signoff/nemesia_ecap.toml -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-} > "$logs/signoff.log" 2>&1 &
+    signoff_pid=$!
 
     # own checks on the final database and netlist, which are taken as built
     built=""
@@ -57,6 +52,15 @@ main() {
     own clock_report_cases make $built clock-report-cases
     own views make $built views
     own views_cases make $built views-cases
+
+    wait $signoff_pid
+    code=$?
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$logs/signoff.log" | tail -1)
+    record signoff "${verdict:-none}" "exit $code, $logs/signoff.log"
+    case "$verdict" in
+        "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+        *) status=1 ;;
+    esac
 
     return $status
 }

@@ -141,13 +141,86 @@ proc legalize_changed {before} {
     }
 }
 
-# Antenna diodes, slew, load and hold repair on a routed database, then the changed cells' nets
-# routed again with the other wires kept
-proc repair_routed_design {} {
+# Drivers of the nets whose pins a report of slew and load violators lists, read on extracted
+# parasitics. repair_design judges slew on its own estimate of the wires, which reads low on a long
+# routed net: in run 09 the second closing round's repair found 4 of the 12 pins that the extraction
+# showed, and a buf_2 hold buffer on a 1 mm net stayed at 1.174 ns into sign-off. Each driver of a
+# listed net that is a standard cell of the kit (no clock net, no macro, no port) is swapped for the
+# smallest size of its family with at least twice its drive, or the largest one above it. Returns
+# the number of cells swapped.
+proc upsize_violating_drivers {report} {
+    set block [ord::get_db_block]
+    set file [open $report]
+    set section ""
+    set drivers [dict create]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> section]} continue
+        if {$section eq "fanout" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> pin]} continue
+        if {![regexp {^(\S+)/([^/\s]+)$} $pin -> name term]} {
+            close $file
+            error "$report: unread pin $pin"
+        }
+        set inst [find_instance $name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $term]
+        if {$iterm eq "NULL"} {
+            close $file
+            error "$report: no pin $term on $name"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                dict set drivers [[$candidate getInst] getName] [$candidate getInst]
+            }
+        }
+    }
+    close $file
+
+    set dont_use [cell_list dont_use]
+    set sizes [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set master_name [$master getName]
+            if {[regexp {^(.+)_([0-9]+)$} $master_name -> family size] && $master_name ni $dont_use
+                && [$master getType] eq "CORE"} {
+                dict lappend sizes $family $size
+            }
+        }
+    }
+    set swapped 0
+    dict for {name inst} $drivers {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {[$master isBlock] || [string match *clkbuf* $master_name] || [string match *clkinv* $master_name]
+            || ![regexp {^(.+)_([0-9]+)$} $master_name -> family size] || ![dict exists $sizes $family]} {
+            continue
+        }
+        set choice ""
+        foreach candidate [lsort -integer [dict get $sizes $family]] {
+            if {$candidate > $size} {
+                set choice $candidate
+                if {$candidate >= 2 * $size} break
+            }
+        }
+        if {$choice eq ""} continue
+        replace_cell $name ${family}_$choice
+        puts "closing: $name $master_name -> ${family}_$choice"
+        incr swapped
+    }
+    return $swapped
+}
+
+# Antenna diodes, drivers of the extracted slew and load violators, slew, load and hold repair on a
+# routed database, then the changed cells' nets routed again with the other wires kept
+proc repair_routed_design {{violators ""}} {
     set before [cell_states]
     remove_fill
     global_route -start_incremental
     insert_diodes $::closing_antenna_margin
+    if {$violators ne ""} {
+        puts "closing: [upsize_violating_drivers $violators] drivers of violating nets upsized"
+    }
     repair_design -max_wire_length $::max_wire_length
     repair_hold
     legalize_changed $before

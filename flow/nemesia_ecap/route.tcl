@@ -163,7 +163,7 @@ switch $step {
         set drv_pins [drv_violations $report_dir/$stage.drv_before.txt]
         puts "closing: $antenna_nets nets over the antenna rule, $drv_pins slew, load or fanout violations"
         if {$antenna_nets > 0 || $drv_pins > 0} {
-            repair_routed_design
+            repair_routed_design $report_dir/$stage.drv_before.txt
         }
         save_stage
     }

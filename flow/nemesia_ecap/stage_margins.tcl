@@ -1,10 +1,12 @@
-# Setup margin by stage and clock at func_slow, in ns, from run 04, whose final database timed on
-# extracted parasitics gave +0.613 (clk) and +1.759 (hclk). The placement and tree margins were
-# moved by the change of estimate when the flow took up the RC table: run 06's placed database
-# reads 0.049 (clk) and 0.256 ns (hclk) less with the table than with the platform's RC, and its
-# tree 0.085 and 0.247 ns less.
+# Setup margin by stage and clock at func_slow, in ns: the stage's worst slack less the routed and
+# extracted worst slack of run 09, the first run whose every stage estimated wires with the fitted
+# RC table (flow/nemesia_ecap/rc_table.tcl). Run 09's final database read +0.995 (clk, a record
+# link path) and +0.737 ns (hclk, the hrdata output budget); its stages read synth 2.274 and 5.874,
+# placement 2.010 and 2.172, tree 1.123 and 1.694 ns. The margins of run 04 with the platform's RC
+# (synth 1.65/4.10, placement 1.20/0.69, tree 0.27/0.60) missed run 09 by up to 1.04 ns on hclk,
+# whose worst routed path moved from a register path to the output budget.
 set stage_margins {
-    synth {clk 1.65 hclk 4.10}
-    place {clk 1.20 hclk 0.69}
-    cts   {clk 0.27 hclk 0.60}
+    synth {clk 1.28 hclk 5.14}
+    place {clk 1.02 hclk 1.44}
+    cts   {clk 0.13 hclk 0.96}
 }
