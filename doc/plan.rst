@@ -364,14 +364,29 @@ output, adds antenna diodes with a 50% ratio margin, and repairs slew and load a
 Detailed routing then runs with fill in place, and the ECO puts diodes on the router's antenna misses,
 repairs slew, load and hold on the extraction, and routes every signal net again from its guides.
 
-Two closing rounds follow, each on the extraction of the database before it. Where antenna, slew,
-load or fanout violations remain, a round adds diodes with a 20% margin, repairs design rules and
-hold, legalizes only the new and resized cells, and routes again the nets of those cells and every
-net within 10 um of their pins, keeping the other wires. The neighbours' wires go too because on
-run 06's database the router stopped twice when only the changed nets were routed again (DRT-1231,
-at the reset pins of flops that the round had not touched): the kept wires around such a pin left
-it no access point. With the neighbours' wires destroyed the same round routed through. In run 09
-the first round still stopped twice on flop reset pins, and ``scripts/route_retry.sh`` routed it on
-the third attempt, so a blocking wire can also belong to a net whose pins lie farther than 10 um
-away. Each round's own route and repair are not checked again before the next, and after the
-second round run 09 kept 1 antenna net and 4 slew pins (``signoff/pending``).
+Four closing rounds follow, each on the extraction of the database before it; a round that reads
+no violation saves the database unchanged. Where antenna, slew, load or fanout violations remain, a
+round adds diodes with a 20% margin, then acts on the extracted slew and load violators itself,
+judged against 0.95 ns in place of the 1.0 ns limit so that a net close to the limit is mended
+before the round's own route lays it again: the driver of a violating signal net is swapped for
+the size of its family with at least twice its drive, a register or latch gets a ``buf_4`` beside
+its output instead (resizing it would route its clock and reset nets again), and a clock pin at 0.98
+ns or more gets a ``clkbuf_16`` halfway along its wire. ``repair_design`` alone cannot do this in a
+round: with the extraction read from SPEF it estimates the nets it judges by wire-load models
+(EST-0027), and in run 09 it found 4 of the 12 pins that the extraction showed. The round then
+repairs hold, legalizes only the new and resized cells, and routes again the nets of those cells
+and every net of the cells within 10 um of a pin on a changed net, keeping the other wires; antenna
+misses that its route leaves are repaired and routed once more in the same session.
+
+The neighbours' nets lose their wires because a kept wire can cover every access point of a pin
+whose net is routed again, and the router then stops (DRT-1231): on run 06's database at flop reset
+pins behind a changed reset buffer, when only the changed nets were routed again. That does not
+prevent every stop. In run 09 the first round stopped twice on flop reset pins, and on run 09's ECO
+database the first round stopped at the same pin with two other choices of nets to strip (the nets
+guided over the zone's pins as well; only the nets whose every pin lies in the zone): that pin,
+``u_trigger_rx.channel_group[0].now_part[3].value[2]/RESET_B``, was on no changed net and in no
+zone, no cell within 30 um had changed, and in the trial that stripped only local nets none of its
+nets had lost its wires. The router derives
+the access points of every pin again in an incremental route, and some pins of the ECO's route have
+none left beside its kept wires. ``scripts/route_retry.sh`` therefore runs a round again after
+DRT-1231 with every net around the reported pin stripped, which has routed through each time.

@@ -141,21 +141,16 @@ proc legalize_changed {before} {
     }
 }
 
-# Drivers of the nets whose pins a report of slew and load violators lists, read on extracted
-# parasitics. repair_design judges slew on its own estimate of the wires, which reads low on a long
-# routed net: in run 09 the second closing round's repair found 4 of the 12 pins that the extraction
-# showed, and a buf_2 hold buffer on a 1 mm net stayed at 1.174 ns into sign-off. Each driver of a
-# listed net that is a standard cell of the kit (no clock net, no macro, no port) is swapped for the
-# smallest size of its family with at least twice its drive, or the largest one above it. Returns
-# the number of cells swapped.
-proc upsize_violating_drivers {report} {
-    set block [ord::get_db_block]
+# Pins of a report of slew and load violators (report_check_types -violators), each with the net
+# that it is on and its slew or load; fanout lines are left out
+proc violating_pins {report} {
     set file [open $report]
     set section ""
-    set drivers [dict create]
+    set pins {}
     foreach line [split [read $file] "\n"] {
         if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> section]} continue
-        if {$section eq "fanout" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> pin]} continue
+        if {$section eq "fanout"
+            || ![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)\s*$} $line -> pin value]} continue
         if {![regexp {^(\S+)/([^/\s]+)$} $pin -> name term]} {
             close $file
             error "$report: unread pin $pin"
@@ -168,14 +163,31 @@ proc upsize_violating_drivers {report} {
             error "$report: no pin $term on $name"
         }
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        lappend pins [list $iterm $net $section $value]
+    }
+    close $file
+    return $pins
+}
+
+# Drivers of the nets whose pins a report of slew and load violators lists, read on extracted
+# parasitics. repair_design judges slew on its own estimate of the wires, which reads low on a long
+# routed net: in run 09 the second closing round's repair found 4 of the 12 pins that the extraction
+# showed, and a buf_2 hold buffer on a 1 mm net stayed at 1.174 ns into sign-off. Each driver of a
+# listed net that is a standard cell of the kit (no clock net, no macro, no port) is swapped for the
+# smallest size of its family with at least twice its drive, or the largest one above it. Returns
+# the number of cells swapped or buffered.
+proc upsize_violating_drivers {report} {
+    set drivers [dict create]
+    foreach entry [violating_pins $report] {
+        lassign $entry iterm net
+        if {[$net getSigType] eq "CLOCK"} continue
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
                 dict set drivers [[$candidate getInst] getName] [$candidate getInst]
             }
         }
     }
-    close $file
 
     set dont_use [cell_list dont_use]
     set sizes [dict create]
@@ -189,11 +201,31 @@ proc upsize_violating_drivers {report} {
         }
     }
     set swapped 0
+    set buffered 0
     dict for {name inst} $drivers {
         set master [$inst getMaster]
         set master_name [$master getName]
-        if {[$master isBlock] || [string match *clkbuf* $master_name] || [string match *clkinv* $master_name]
-            || ![regexp {^(.+)_([0-9]+)$} $master_name -> family size] || ![dict exists $sizes $family]} {
+        if {[$master isBlock] || [string match *clkbuf* $master_name] || [string match *clkinv* $master_name]} {
+            continue
+        }
+        # A register or latch keeps its size and gets a buffer beside its output: resizing it would
+        # route its clock and reset nets again, and with them every register on those nets.
+        if {[regexp {__(s?e?df|s?dl|sdlclkp|dlclkp)} $master_name]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lassign [iterm_centre $iterm] x y
+                    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+                    incr ::clock_leaf_count
+                    insert_buffer -buffer_cell $::closing_output_buffer -net [sta::find_net [[$iterm getNet] getName]] \
+                        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                        -buffer_name closing_output_$::clock_leaf_count -net_name closing_output_$::clock_leaf_count
+                    puts "closing: closing_output_$::clock_leaf_count after $name"
+                    incr buffered
+                }
+            }
+            continue
+        }
+        if {![regexp {^(.+)_([0-9]+)$} $master_name -> family size] || ![dict exists $sizes $family]} {
             continue
         }
         set choice ""
@@ -208,27 +240,102 @@ proc upsize_violating_drivers {report} {
         puts "closing: $name $master_name -> ${family}_$choice"
         incr swapped
     }
-    return $swapped
+    return [expr {$swapped + $buffered}]
 }
 
-# Antenna diodes, drivers of the extracted slew and load violators, slew, load and hold repair on a
-# routed database, then the changed cells' nets routed again with the other wires kept
-proc repair_routed_design {{violators ""}} {
-    set before [cell_states]
-    remove_fill
-    global_route -start_incremental
-    insert_diodes $::closing_antenna_margin
-    if {$violators ne ""} {
-        puts "closing: [upsize_violating_drivers $violators] drivers of violating nets upsized"
+# Clock nets on which a report of violators lists a pin at or over the given slew (ns) are split
+# into branches, since the tree's own buffers are already its largest: in run 09 every pin of
+# delaynet_25_clk, a 13-pin branch net across 1.2 mm driven by a clkbuf_16, read 0.97 to 1.00 ns at
+# ss, and clkbuf_leaf_2_clk/A stayed at 1.0008 ns into sign-off. Loads within
+# clock_split_near um of the driver stay on it; the others are grouped, farthest first, with every
+# load within clock_split_group um of a group's first load, and each group gets a clkbuf_16 halfway
+# between the driver and the group's centre. Every far branch so gains one buffer and loses half
+# its wire, which keeps the branches of the net close to each other in latency. Returns the number
+# of buffers.
+proc buffer_clock_violators {report slew_limit} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set near [expr {$::clock_split_near * $dbu}]
+    set group_reach [expr {$::clock_split_group * $dbu}]
+    set nets [dict create]
+    foreach entry [violating_pins $report] {
+        lassign $entry iterm net section value
+        if {[$net getSigType] eq "CLOCK" && $section eq "slew" && $value >= $slew_limit} {
+            dict set nets [$net getName] $net
+        }
     }
-    repair_design -max_wire_length $::max_wire_length
-    repair_hold
-    legalize_changed $before
+    set added 0
+    dict for {net_name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]] > 0} continue
+        lassign [iterm_centre $driver] dx dy
+        set far {}
+        foreach iterm $loads {
+            lassign [iterm_centre $iterm] x y
+            set distance [expr {hypot($x - $dx, $y - $dy)}]
+            if {$distance > $near} {
+                lappend far [list $distance $iterm $x $y]
+            }
+        }
+        set groups {}
+        foreach entry [lsort -real -decreasing -index 0 $far] {
+            lassign $entry distance iterm x y
+            set placed 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] sx sy members
+                if {hypot($x - $sx, $y - $sy) <= $group_reach} {
+                    lappend members [list $iterm $x $y]
+                    lset groups $i [list $sx $sy $members]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list [list $iterm $x $y]]]
+            }
+        }
+        foreach group $groups {
+            lassign $group sx sy members
+            set pins {}
+            set cx 0.0
+            set cy 0.0
+            foreach member $members {
+                lassign $member iterm x y
+                lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set cx [expr {$cx + $x}]
+                set cy [expr {$cy + $y}]
+            }
+            set cx [expr {$cx / [llength $members]}]
+            set cy [expr {$cy / [llength $members]}]
+            incr ::clock_leaf_count
+            set name clock_repeater_$::clock_leaf_count
+            insert_buffer -buffer_cell $::cts_root_buffer -load_pins $pins \
+                -location [list [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]] \
+                -buffer_name $name -net_name $name
+            puts [format "closing: %s on %s drives %d of its %d loads, centred at %.0f %.0f um" $name \
+                $net_name [llength $members] [llength $loads] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+            incr added
+        }
+    }
+    return $added
+}
 
-    # Wires of every net on a new, moved or resized cell, and of every net near the pins of those
-    # nets. Kept wires of a neighbour's net can cover all access points of a pin whose own net is
-    # routed again, and the router then stops (DRT-1231, on flop reset pins behind a changed
-    # reset buffer).
+# Routes again the nets of every new, moved or resized cell since the given states, and every net
+# of the cells within eco_neighbour_distance of a pin on those nets. A kept wire can cover every
+# access point of a pin whose net is routed again, and the router then stops (DRT-1231): on run 06's
+# database at flop reset pins behind a changed reset buffer, when only the changed nets were routed
+# again. In the first closing round on run 09's ECO database the router also stopped at a flop
+# reset pin that was on no changed net, in no zone, and none of whose nets had lost its wires, so
+# no choice of nets here prevents every stop: scripts/route_retry.sh runs the stage again with the
+# nets around the reported pin stripped.
+proc route_changed {before} {
     set changed [changed_cells $before]
     set touched [dict create]
     foreach inst $changed {
@@ -247,6 +354,36 @@ proc repair_routed_design {{violators ""}} {
     filler_placement [cell_list fill_cells]
     global_connect
     route_detail $::report_dir/$::stage.drc.rpt
+}
+
+# Antenna diodes, buffers on clock wires and larger drivers for the extracted slew and load
+# violators, slew, load and hold repair on a routed database, then the changed cells' nets routed
+# again with the other wires kept. Antenna misses that this route leaves are repaired and routed
+# once more in the same session, since the check needs no extraction.
+proc repair_routed_design {{violators ""}} {
+    set before [cell_states]
+    remove_fill
+    global_route -start_incremental
+    insert_diodes $::closing_antenna_margin
+    if {$violators ne ""} {
+        puts "closing: [buffer_clock_violators $violators $::closing_clock_slew] clock wires buffered"
+        puts "closing: [upsize_violating_drivers $violators] drivers of violating nets upsized or buffered"
+    }
+    repair_design -max_wire_length $::max_wire_length
+    repair_hold
+    legalize_changed $before
+    route_changed $before
     stage_step "routed again"
     capture $::report_dir/$::stage.antennas.txt {check_antennas}
+
+    if {[antenna_violations $::report_dir/$::stage.antennas.txt] > 0} {
+        set before [cell_states]
+        remove_fill
+        global_route -start_incremental
+        insert_diodes $::closing_antenna_margin
+        legalize_changed $before
+        route_changed $before
+        stage_step "antennas repaired and routed again"
+        capture $::report_dir/$::stage.antennas.txt {check_antennas}
+    }
 }

@@ -156,6 +156,7 @@ switch $step {
         set block [ord::get_db_block]
 
         capture $report_dir/$stage.antennas_before.txt {check_antennas}
+        set_max_transition $closing_slew_limit [current_design]
         capture $report_dir/$stage.drv_before.txt {
             report_check_types -max_slew -max_capacitance -max_fanout -violators
         }

@@ -137,6 +137,18 @@ set eco_neighbour_distance 10.0
 # Diodes after routing go on nets within 20% of the rule, since the incremental route that follows
 # lays the repaired nets again.
 set closing_antenna_margin 20
+# Closing rounds judge slew against 0.95 ns in place of the 1.0 ns limit, so that a net close to the
+# limit gets its larger driver before the round's own route lays it again: in trial rounds on run
+# 09's database each round found pins that the round before had taken from 0.99 to 1.01 ns.
+set closing_slew_limit 0.95
+# buffer beside a register's output whose net is over the slew limit
+set closing_output_buffer sky130_fd_sc_hd__buf_4
+# A clock net is split only from this slew (ns) at one of its pins, since its repeaters move its
+# branches' latency; loads within clock_split_near um of the driver stay on it, and far loads
+# within clock_split_group um of each other share a repeater.
+set closing_clock_slew 0.98
+set clock_split_near 250.0
+set clock_split_group 300.0
 
 # extraction, with the kit's rules: max RC at the slow corner, min at the fast one
 set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
