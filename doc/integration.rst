@@ -1,7 +1,7 @@
 Nemesia-ECAP integration
 ========================
 
-Nemesia-ECAP is a flat sky130hd hard block, ``nemesia_ecap``, with about 55,000 placed cells and ten
+Nemesia-ECAP is a flat sky130hd hard block, ``nemesia_ecap``, with about 55,000 placed cells (55,404 in run 06, 54,342 in run 09) and ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It has two clocks (``clk`` at 80 MHz for the samples,
 the trigger bus and the record link, ``hclk`` at 50 MHz for AHB-Lite), one supply pair on met5, and
 signal pins on met2 and met3 along three edges. The south edge has no pins, so that the digitizer
@@ -211,8 +211,9 @@ Clocks
 
 ``clk`` enters at the west edge and ``hclk`` at the east edge, each into a ``clkbuf_16`` root buffer
 beside its pin. The tree was built at ss. Each SRAM clock pin hangs on the nearest ungated
-register leaf of its clock through a buffer of its own. ``clk`` reaches 7,967 registers and the 12
-SRAM clock pins that it uses (the eight delay lines' port 1 is tied off), ``hclk`` 595 registers.
+register leaf of its clock through a buffer of its own. ``clk`` reaches about 8,000 registers (7,967 in run 03's tree
+report) and the 12 SRAM clock pins that it uses (the eight delay lines' port 1 is tied off), ``hclk``
+about 600 registers (595 in run 02's scan chains).
 The two clocks are asynchronous, and the block crosses between them only through its own
 synchronizers.
 
@@ -430,7 +431,7 @@ which the SDC holds to 1.0 ns instead.
 Every figure on a path into or out of an SRAM is therefore an estimate: the half cycle from the
 delay-line and record-buffer read data to their capture registers, setup and hold at the SRAMs'
 address, data and enable pins, the read-data pin loads against the view's 27.56 fF (two over it at
-ss in run 06, pending), and the 6 mW per SRAM taken for power and IR drop. No port path passes
+ss in run 06, none in run 09), and the 6 mW per SRAM taken for power and IR drop. No port path passes
 through an SRAM, since every input ends and every output starts at a register (``interface.rst``,
 Conventions), so the block's Liberty views do not rest on the SRAM's delays.
 

@@ -279,9 +279,10 @@ The regions are switched off (``place_regions``). In the run 08 trial they place
 the half perimeter of all nets rose from 1.74 m to 3.79 m, timing-driven placement stopped in the
 resizer (RSZ-2008, on a grant from the commit arbiter to a far packer), and the repair after
 placement had not finished after 27 minutes with the 1 mm wire limit (run 06: 104 s). Holding
-only the sample input and delay line by each SRAM let timing-driven placement run through, but the
-packers and windows stayed in the middle, and the placed database had more long nets (863 over
-500 um against 766 without regions) and less setup slack. What pulls the channel logic to the
+only the sample input and delay line by each SRAM (the second run 08 trial) let timing-driven
+placement run through, but the packers and windows stayed in the middle, and the placed database
+had more long nets (863 over 500 um, against 766 in run 09 without regions) and less setup slack
+(0.947 and 0.993 ns against 2.010 and 2.172 ns for ``clk`` and ``hclk``). What pulls the channel logic to the
 middle is its wiring to the shared units, so spreading it needs those buses pipelined per channel
 group, an RTL change that no report has called for yet.
 
@@ -371,10 +372,11 @@ judged against 0.95 ns in place of the 1.0 ns limit so that a net close to the l
 before the round's own route lays it again: the driver of a violating signal net is swapped for
 the size of its family with at least twice its drive, a register or latch gets a ``buf_4`` beside
 its output instead (resizing it would route its clock and reset nets again), and a clock pin at 0.98
-ns or more gets a ``clkbuf_16`` halfway along its wire. ``repair_design`` alone cannot do this in a
-round: with the extraction read from SPEF it estimates the nets it judges by wire-load models
-(EST-0027), and in run 09 it found 4 of the 12 pins that the extraction showed. The round then
-repairs hold, legalizes only the new and resized cells, and routes again the nets of those cells
+ns or more gets a ``clkbuf_16`` halfway along its wire. ``repair_design`` is not run in a round:
+with the extraction read from SPEF it estimates the nets it judges by wire-load models (EST-0027);
+in run 09's second round it found 4 of the 12 pins that the extraction showed, and in a trial round
+on run 09's database a repeater that it inserted drove 82.5 fF at 1.513 ns once routed. The round
+then repairs hold, legalizes only the new and resized cells, and routes again the nets of those cells
 and every net of the cells within 10 um of a pin on a changed net, keeping the other wires; antenna
 misses that its route leaves are repaired and routed once more in the same session.
 
@@ -389,4 +391,6 @@ zone, no cell within 30 um had changed, and in the trial that stripped only loca
 nets had lost its wires. The router derives
 the access points of every pin again in an incremental route, and some pins of the ECO's route have
 none left beside its kept wires. ``scripts/route_retry.sh`` therefore runs a round again after
-DRT-1231 with every net around the reported pin stripped, which has routed through each time.
+DRT-1231 with every net around the reported pin stripped, which routed through on the second
+attempt in run 08's trial round and on the third in run 09's first closing round. The trials on
+run 09's databases are recorded as run 10's trials (``runs/run10_closure.rst``).

@@ -357,8 +357,8 @@ proc route_changed {before} {
 }
 
 # Antenna diodes, buffers on clock wires and larger drivers for the extracted slew and load
-# violators, slew, load and hold repair on a routed database, then the changed cells' nets routed
-# again with the other wires kept. Antenna misses that this route leaves are repaired and routed
+# violators, and hold repair on a routed database, then the changed cells' nets routed again with
+# the other wires kept. Antenna misses that this route leaves are repaired and routed
 # once more in the same session, since the check needs no extraction.
 proc repair_routed_design {{violators ""}} {
     set before [cell_states]
@@ -369,7 +369,9 @@ proc repair_routed_design {{violators ""}} {
         puts "closing: [buffer_clock_violators $violators $::closing_clock_slew] clock wires buffered"
         puts "closing: [upsize_violating_drivers $violators] drivers of violating nets upsized or buffered"
     }
-    repair_design -max_wire_length $::max_wire_length
+    # No repair_design here: with the extraction read from SPEF it judges the nets it changes by
+    # wire-load models (EST-0027), and in a trial round on run 09's database a repeater that it
+    # inserted drove 82.5 fF at 1.513 ns once routed, after the last check.
     repair_hold
     legalize_changed $before
     route_changed $before
