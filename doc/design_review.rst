@@ -86,10 +86,10 @@ First review
      - medium
      - Not changed, since it is a ceiling against a runaway synthesis. The planned size is held by
        ``WINDOWS`` and reported at every synthesis.
-     - cell count table in ``runs/``
+     - cell count table of run 01 (``runs/run01_sizing.rst``)
    * - 11
-     - Utilization was sized on the synthesized netlist before scan, so the same outline read 49%
-       once placed.
+     - Utilization was sized on the synthesized netlist before scan, so the same outline would read
+       about 49% once placed.
      - medium
      - Utilization is defined on the scan-inserted netlist plus macros over the core, and measured
        by the project's script at the floorplan.
@@ -99,7 +99,7 @@ First review
        reached from below.
      - low
      - The south row stands about 20 um above the core edge.
-     - ``make check-floorplan``; sign-off routing once the layout is routed
+     - ``make check-floorplan``; sign-off ``routing`` passes in runs 04, 06 and 09
 
 Second review
 -------------

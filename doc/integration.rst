@@ -375,8 +375,9 @@ of one domain alone leaves the other running (``interface.rst``, Resets).
 
 After ``rst_n`` the block keeps ``trig_busy`` high until the ``clk`` domain is out of reset and has
 received its configuration from the register file. That transfer starts only once ``hresetn`` is
-high too, and the interface bounds it by 1 us. In the bench runs of run 06 ``trig_busy`` fell 7
-``clk`` cycles after ``rst_n`` rose, with ``hresetn`` already high. The first cycle with
+high too, and the interface bounds it by 1 us. The bench checks that ``trig_busy`` is high during
+``rst_n`` and drives a sync in the first cycle in which it is low; it does not report how many
+cycles that takes. The first cycle with
 ``trig_busy`` low is the first in which the block takes a trigger-bus message, and the block is then
 still unsynced. The trigger source must send a sync next, before any trigger, since triggers before
 the first sync are refused and counted in ``CNT_UNSYNCED``.
@@ -486,7 +487,7 @@ in the README's Tools section, ``PDK_ROOT`` and ``FLOW_HOME`` set:
 The Liberty models carry the SDC's on-chip-variation derates already (5% on cells, 10% on the
 SRAM), so the chip must not derate them again. They are written without the SDC's driving cells
 and its 20 fF board load on the inputs, so an input pin's capacitance is the block's own wire and
-gate (about 4 fF on ``rec_ready``), and the chip's timing supplies its own drivers and wires.
+gate (about 4 fF on ``rec_ready`` in run 09's model), and the chip's timing supplies its own drivers and wires.
 
 On run 09's database (views of commit 11d68e6) every read-back check passes: LEF and GDS hold the
 database's 369 signal pins on the same layers and edges and the 158 met5 straps, each Liberty model

@@ -218,7 +218,7 @@ utilization.
 * The eight delay-line SRAMs stand in two rows of four, 60 um apart: the north row (channels 0 to
   3) in R0 under a 62.5 um trigger strip, the south row (channels 4 to 7) in MX 21.9 um above the
   core edge, so the tied-off port-1 pins that face south can still be reached. Each row's port-0
-  pins face the central band, which is 1,239 um tall.
+  pins face the central band, which is 1,239 um tall (strip, offset and band as built in run 02).
 * The record buffer pair stands at the east end of the band, ``rb0`` in R0 above ``rb1`` in MX, 60 um
   apart, so both write ports face the channel between them.
 * Each macro's top edge is 0.8 um above a multiple of 6.9 um, which routed cleanly for these SRAMs
@@ -293,7 +293,7 @@ The RTL is frozen at commit ba65f07, the last commit that changed ``rtl/``. The 
 its netlist (``WINDOWS = 2``): 380,651 um2 of standard cells with every flop at its scan twin's
 area, plus 2,845,385 um2 of macros, at 46% utilization and 1.5:1 gives a die of 3,268.30 by
 2,178.72 um (7.121 mm2) and a core of 3,248.06 by 2,156.96 um, which the floorplan script builds
-(``reports/floorplan.txt`` of each run). After the freeze, every RTL change needs a reason from a
+(``reports/floorplan.txt``; these figures are run 02's, and the outline has not changed since). After the freeze, every RTL change needs a reason from a
 report, a review or a failing test, and the outline is computed again only if such a change moves
 the netlist's utilization by more than the half point that the floorplan check allows.
 
@@ -330,7 +330,8 @@ Every stage estimates wires with the RC table in ``flow/nemesia_ecap/rc_table.tc
 ``scripts/rc_fit.py`` fits per layer and corner to the extraction of a routed database, with the
 capacitance scaled so that the global route's total matches the extracted total. Up to run 07 the
 stages used the platform's RC, which takes met1 for every signal wire, and the table served only its
-own check. On run 06's databases the table reads less setup slack at ``func_slow``:
+own check. On run 06's databases, read in the run 08 trials, the table gives less setup slack at
+``func_slow``:
 
 .. list-table::
    :header-rows: 1

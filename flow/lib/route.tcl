@@ -205,7 +205,10 @@ proc upsize_violating_drivers {report} {
     dict for {name inst} $drivers {
         set master [$inst getMaster]
         set master_name [$master getName]
-        if {[$master isBlock] || [string match *clkbuf* $master_name] || [string match *clkinv* $master_name]} {
+        # Clock nets are left out above; a clkbuf on a signal net is a repeater like any other (run
+        # 10's first round inserted two, and its second round, which skipped every clkbuf master
+        # here, left both over the slew limit).
+        if {[$master isBlock]} {
             continue
         }
         # A register or latch keeps its size and gets a buffer beside its output: resizing it would
