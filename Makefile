@@ -128,7 +128,9 @@ $(eval $(call closing_round,2,closing1))
 $(eval $(call closing_round,3,closing2))
 $(eval $(call closing_round,4,closing3))
 
-CLOSING_LAST := closing4
+# run 10 ended after two rounds, and a third round with the code of commit d8ed47e cleared its
+# last slew and load pins in trial E (runs/run10_closure.rst)
+CLOSING_LAST ?= closing3
 $(BUILD)/final.odb: $(BUILD)/$(CLOSING_LAST).odb $(FLOW)/route.tcl $(FLOW_LIB)
 	$(TIME) env ROUTE_STEP=final FINAL_FROM=$(CLOSING_LAST) env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
 

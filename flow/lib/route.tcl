@@ -150,7 +150,7 @@ proc violating_pins {report} {
     foreach line [split [read $file] "\n"] {
         if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> section]} continue
         if {$section eq "fanout"
-            || ![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)\s*$} $line -> pin value]} continue
+            || ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)\s*$} $line -> pin limit value]} continue
         if {![regexp {^(\S+)/([^/\s]+)$} $pin -> name term]} {
             close $file
             error "$report: unread pin $pin"
@@ -164,7 +164,7 @@ proc violating_pins {report} {
         }
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
-        lappend pins [list $iterm $net $section $value]
+        lappend pins [list $iterm $net $section $value $limit]
     }
     close $file
     return $pins
@@ -175,16 +175,22 @@ proc violating_pins {report} {
 # routed net: in run 09 the second closing round's repair found 4 of the 12 pins that the extraction
 # showed, and a buf_2 hold buffer on a 1 mm net stayed at 1.174 ns into sign-off. Each driver of a
 # listed net that is a standard cell of the kit (no clock net, no macro, no port) is swapped for the
-# smallest size of its family with at least twice its drive, or the largest one above it. Returns
-# the number of cells swapped or buffered.
+# smallest size of its family with the drive that its worst miss asks for (below), or the largest
+# one above it. Returns the number of cells swapped or buffered.
 proc upsize_violating_drivers {report} {
     set drivers [dict create]
+    set ratios [dict create]
     foreach entry [violating_pins $report] {
-        lassign $entry iterm net
+        lassign $entry iterm net section value limit
         if {[$net getSigType] eq "CLOCK"} continue
+        set ratio [expr {$limit > 0 ? $value / $limit : 2.0}]
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
-                dict set drivers [[$candidate getInst] getName] [$candidate getInst]
+                set name [[$candidate getInst] getName]
+                dict set drivers $name [$candidate getInst]
+                if {![dict exists $ratios $name] || [dict get $ratios $name] < $ratio} {
+                    dict set ratios $name $ratio
+                }
             }
         }
     }
@@ -231,11 +237,14 @@ proc upsize_violating_drivers {report} {
         if {![regexp {^(.+)_([0-9]+)$} $master_name -> family size] || ![dict exists $sizes $family]} {
             continue
         }
+        # the drive grows with the miss: at least twice, and 1.5 times the ratio of slew or load
+        # to its limit (run 10's trial third round took a clkbuf_1 at 1.88 ns to a clkbuf_2)
+        set factor [expr {max(2.0, 1.5 * [dict get $ratios $name])}]
         set choice ""
         foreach candidate [lsort -integer [dict get $sizes $family]] {
             if {$candidate > $size} {
                 set choice $candidate
-                if {$candidate >= 2 * $size} break
+                if {$candidate >= $factor * $size} break
             }
         }
         if {$choice eq ""} continue
