@@ -9,11 +9,12 @@ can place two blocks with their south edges abutted. This page gives what the ch
 block and what the block expects from the chip. What happens at the ports cycle by cycle is in
 ``interface.rst``.
 
-The release database is run 09's (commit 70017ad, ``runs/run09_closure.rst``). The block is not
-signed off: one net over the antenna rule and four pins over the slew limit at ss are still open
-(``signoff/pending``). Each figure names its run. The outline, pins and straps are the same in runs
-06 and 09, so their figures were read on run 06 and not read again; the views, the clock insertion
-and the sign-off figures are run 09's.
+The release database is run 10's (``runs/run10_closure.rst``: commit 6d1c9e6 through the ECO,
+closing rounds of commits 8908128 and e7c9d35). The block is not signed off: 7 slew pins at ss and
+4 at tt on two nets and 1 load pin are still open (``signoff/pending``). Each figure names its run.
+The outline, pins and straps are the same in runs 06, 09 and 10, so their figures were read on run
+06 and not read again; the views, the clock insertion and the sign-off figures are run 10's where
+they say so.
 
 Outline and placement
 ---------------------
@@ -223,7 +224,7 @@ balance its tree to the mean, since the port budgets count from the mean arrival
 registers (below). Both modes give the same delays, because the tree does not depend on
 ``test_mode`` or ``scan_en``.
 
-.. list-table:: Insertion delay in ns (run 09, ``make clock-report``, final database with its own extraction)
+.. list-table:: Insertion delay in ns (run 10, ``make clock-report``, final database with its own extraction)
    :header-rows: 1
 
    * - clock
@@ -235,52 +236,53 @@ registers (below). Both modes give the same delays, because the tree does not de
      - worst setup skew
    * - ``clk``
      - ``ss_100C_1v60``
-     - 3.764, 5.849
-     - 4.835, 5.544
-     - 4.850
-     - 2.084
-     - 3.398
+     - 3.769, 5.859
+     - 4.860, 5.565
+     - 4.810
+     - 2.090
+     - 3.414
    * - ``clk``
      - ``tt_025C_1v80``
-     - 2.106, 3.249
-     - 2.758, 3.135
-     - 2.728
-     - 1.143
-     - 2.094
+     - 2.108, 3.254
+     - 2.774, 3.147
+     - 2.707
+     - 1.146
+     - 2.105
    * - ``clk``
      - ``ff_n40C_1v95``
-     - 1.383, 2.126
-     - 1.819, 2.066
-     - 1.792
-     - 0.743
-     - 1.515
+     - 1.383, 2.128
+     - 1.826, 2.072
+     - 1.780
+     - 0.745
+     - 1.520
    * - ``hclk``
      - ``ss_100C_1v60``
-     - 2.983, 3.529
+     - 2.985, 3.531
      - none
-     - 3.138
+     - 3.140
      - 0.546
-     - 2.497
+     - 2.506
    * - ``hclk``
      - ``tt_025C_1v80``
-     - 1.684, 1.989
+     - 1.685, 1.991
      - none
-     - 1.756
-     - 0.304
-     - 1.665
+     - 1.757
+     - 0.306
+     - 1.670
    * - ``hclk``
      - ``ff_n40C_1v95``
-     - 1.105, 1.299
+     - 1.105, 1.300
      - none
-     - 1.151
-     - 0.193
-     - 1.300
+     - 1.152
+     - 0.194
+     - 1.303
 
 The worst skew is as ``report_clock_skew`` gives it, with derates, uncertainty (0.4 ns on ``clk``,
 0.6 ns on ``hclk``) and CRPR. The spread comes mostly from the clock-gated branches, which arrive
-earliest, and 3,816 hold buffers (run 09; 4,497 in run 06) make up for it inside the block. The
-registers on port paths lie closer to the mean: ``clk`` from -0.417 to +0.194 ns and ``hclk`` from
--0.155 to +0.391 ns at ss (run 09, the flow's final timing).
+earliest, and 3,877 hold buffers (run 10; 3,816 in run 09, 4,497 in run 06) make up for it inside
+the block. The registers on port paths lie closer to the mean: ``clk`` from -0.417 to +0.194 ns
+and ``hclk`` from -0.155 to +0.391 ns at ss (run 09, the flow's final timing); sign-off's
+``clocks`` check, which holds them within 0.5 and 0.6 ns of the mean, passes on run 10.
 
 Port budgets
 ------------
@@ -340,9 +342,10 @@ ports timed against both clocks (``constraints/nemesia_ecap.shift.sdc``). The pa
 and ``hclk`` inside the block are bounded to 12.5 ns each way by ``set_max_delay``, with no hold
 check, in both modes.
 
-Sign-off of run 09 gave +1.012 ns of setup at ss (``rec_ready`` into the record buffer), +0.725 ns
-on the ``hrdata`` outputs against their budget, and +0.047 ns of hold at ff over all paths in
-``func``, and +10.618 and +0.047 ns in ``shift``.
+Sign-off of run 10 gave +1.073 ns of setup at ss (record-buffer SRAM read data into the link
+capture register), +0.780 ns on the ``hrdata`` outputs against their budget, and +0.040 ns of hold
+at ff over all paths in ``func``, and +10.643 and +0.040 ns in ``shift`` (run 09: +1.012, +0.725,
++0.047).
 
 Resets and start-up
 -------------------
@@ -488,6 +491,11 @@ The Liberty models carry the SDC's on-chip-variation derates already (5% on cell
 SRAM), so the chip must not derate them again. They are written without the SDC's driving cells
 and its 20 fF board load on the inputs, so an input pin's capacitance is the block's own wire and
 gate (about 4 fF on ``rec_ready`` in run 09's model), and the chip's timing supplies its own drivers and wires.
+
+On run 10's database (``make views`` inside its ``make signoff``) every read-back check passes
+again, but the model at ss reads the ADC inputs 52 ps optimistic against flat timing (3.914 against
+3.862 ns on ``adc_data[103]``), over the 50 ps limit; the other interfaces agree within 21 ps (run
+10 record). Why the ADC inputs moved was not found. The table below is run 09's.
 
 On run 09's database (views of commit 11d68e6) every read-back check passes: LEF and GDS hold the
 database's 369 signal pins on the same layers and edges and the 158 met5 straps, each Liberty model

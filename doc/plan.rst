@@ -352,8 +352,13 @@ own check. On run 06's databases, read in the run 08 trials, the table gives les
      - 2.607
      - 2.360
 
-The placement and tree margins in ``flow/nemesia_ecap/stage_margins.tcl`` were moved by these
-differences, so that each stage still predicts the routed slack as it did. The table holds the
+The placement and tree margins in ``flow/nemesia_ecap/stage_margins.tcl`` were first moved by these
+differences, which did not foresee run 09: its routed ``hclk`` slack fell to +0.737 ns on an
+``hrdata`` output path, and four of six rows missed by 0.36 to 1.04 ns. The margins are now each
+stage's worst slack less the routed slack of run 09, the first run with the table at every stage
+(synthesis 1.28 and 5.14 ns, placement 1.02 and 1.44, tree 0.13 and 0.96, for ``clk`` and
+``hclk``); run 10, whose stages before routing repeat run 09's, checks them against its own routed
+slack. The table holds the
 global route's total wire capacitance within 10% of the extraction, but not each layer, because the
 global router lays more wire on met1 than the detailed router does (1,355 against 891 mm in run 06),
 so met1 reads 28% high and met2 19% low.
@@ -366,8 +371,9 @@ output, adds antenna diodes with a 50% ratio margin, and repairs slew and load a
 Detailed routing then runs with fill in place, and the ECO puts diodes on the router's antenna misses,
 repairs slew, load and hold on the extraction, and routes every signal net again from its guides.
 
-Four closing rounds follow, each on the extraction of the database before it; a round that reads
-no violation saves the database unchanged. Where antenna, slew, load or fanout violations remain, a
+Three closing rounds follow (``CLOSING_LAST`` in the Makefile), each on the extraction of the
+database before it; a round that reads no violation saves the database unchanged. Run 10 ran two,
+and a third on its database cleared what they left (trial E of ``runs/run10_closure.rst``). Where antenna, slew, load or fanout violations remain, a
 round adds diodes with a 20% margin, then acts on the extracted slew and load violators itself,
 judged against 0.95 ns in place of the 1.0 ns limit so that a net close to the limit is mended
 before the round's own route lays it again: the driver of a violating signal net is swapped for

@@ -22,12 +22,185 @@ How the run went, in order:
    so that the second round is the last: four rounds of 25 to 50 minutes each, with sign-off after
    them, did not fit the session.
 
+4. When the final database's own timing and a ``report_check_types`` on its extraction showed 7
+   slew pins and 1 load pin at ss, while the sign-off ran, the checkout was moved to commit
+   d8ed47e, which holds pending rows for them and the fix of their cause (not run).
+
 So the run is not a single clean checkout of one commit. ``git diff 6d1c9e6 e7c9d35 -- flow
 scripts Makefile mk`` shows what changed: the closing-round procedures in ``flow/lib/route.tcl``,
 three settings in ``flow/nemesia_ecap/setup.tcl`` that only the closing rounds read, the slew limit
 that the closing stage sets, and the stage margins (read by the own check alone).
 
-RESULTS_PLACEHOLDER
+Flow figures
+------------
+
+Wall time per stage (8 threads; the first closing round's two attempts are listed apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synthesis, floorplan, grid
+     - 60, 5, 54
+   * - global placement, placement
+     - 623, 88
+   * - clock tree, tree repair
+     - 146, 49
+   * - global route
+     - 455
+   * - detailed route
+     - 2,379
+   * - ECO (every signal net routed again)
+     - 2,166
+   * - first closing round (commit 8908128): DRT-1231, then through
+     - 947, 3,478
+   * - second closing round (commit e7c9d35)
+     - 3,218
+   * - final database, stream, extraction
+     - 29, 5, 72
+   * - timing of the final, placed and tree databases, both modes
+     - 382, 104, 279
+   * - sign-off and own checks, side by side
+     - SIGNOFF_TIME
+
+Global route and placement were those of run 09: 766 signal nets over 500 um and 12 over 1,000 um
+placed; 1,357 antenna violations before repair; 7,755 diodes on 952 nets, up to 55 on one net, and
+511 jumpers on 472 nets at global route. The first detailed route left 44 nets over the antenna
+rule and the ECO 20, as in run 09.
+
+The first closing round read 20 antenna nets and 318 slew, load and fanout lines against the
+0.95 ns limit on the ECO's extraction. It split ``delaynet_25_clk`` with 5 ``clkbuf_16``
+repeaters, upsized 29 drivers and put a ``buf_4`` behind 4 registers; ``repair_design``, which
+this commit still ran, found 12 slew violations on its own estimate, resized 7 cells and inserted
+7 buffers; hold repair added 18 buffers. With the wires of 19,248 nets destroyed around the 1,218
+cells on the changed nets, the route stopped once on DRT-1231 at
+``u_trigger_rx.channel_group[0].now_part[3].value[2]/RESET_B`` (the pin of run 09 and of trials C
+and D), and routed through on the second attempt; its 6 antenna nets were repaired and routed
+again (2,848 nets) to 3.
+
+The second round read those 3 antenna nets and 139 lines. It upsized 9 drivers and buffered 6
+registers, and hold repair added 62 buffers behind the clock repeaters; 9,248 nets were routed
+again, which left 8 antenna nets, and their repair and route (3,785 nets) left none. Two nets that
+it read stayed over the slew limit: their drivers, ``wire13136`` and ``wire13137``, are ``clkbuf``
+repeaters that the first round's ``repair_design`` had inserted, and the upsizing skipped every
+``clkbuf`` master instead of only clock nets (fixed in commit d8ed47e, not run). The final database
+holds 8,289 diodes on 1,146 nets, up to 66 on one net.
+
+The flow's timing of the final database on its own extraction: ``clk`` +1.066 and ``hclk``
++0.782 ns of setup at ss, +0.040 ns of hold at ff (``clk``), removal +0.069 ns; 0 nets over the
+antenna rule; 7 slew pins on those two nets (worst 1.88 ns) and 1 load pin (``wire13136/X``, 0.10
+pF against 0.08) at ss, read by ``report_check_types`` on the same extraction before the sign-off
+ended. The pending rows for them (commit d8ed47e) were put in the checkout while the sign-off ran.
+
+Sign-off
+--------
+
+``signoff run`` inside ``make signoff`` (``--record``), beside the own checks, with the pending
+list still empty when it started (the rows of commit d8ed47e reached the checkout after it had read
+the list)::
+
+    VERDICT_LINE
+
+Every check passed but ``electrical``: 7 pins over the 1.0 ns slew limit at ss and 4 at tt, in both
+modes, on the two nets behind ``wire13136`` (worst
+``channel_slice[4].u_channel.u_packer.u_assembly_gate.u_cell/GATE``, 1.88 ns at ss, 1.095 ns at
+tt) and ``wire13137`` (``_45386_/A1``), and 1 load pin (``wire13136/X``, 102.2 fF against 81.49)
+at ss. Antenna passed with no net over the rule, and hold, removal, clocks, DRC, LVS, routing, IR
+and power passed. PENDING_CHECK
+
+Worst slack per check, mode and corner (ns)::
+
+    check          func ss   func tt   func ff   shift ss  shift tt  shift ff
+    setup            1.073     2.746     3.212    10.643    11.546    11.943
+    output setup     0.780     2.607     3.111    30.780    34.980    36.680
+    hold             0.224     0.089     0.040     0.224     0.089     0.040
+    removal          0.228     0.092     0.069     0.531     0.258     0.170
+
+The worst setup path at ``func`` ss runs from the record buffer's SRAM read data
+(``u_record_buffer.u_sram_low.u_macro/dout1[1]``) into ``u_link_out.capture_data[1]`` (+1.073 ns,
+an estimate, since the SRAM has only a typical view), the worst output path from
+``u_ahb_regs.channel_register[1].depth[1]`` to ``hrdata[9]`` against its port budget (+0.780 ns),
+the worst hold path from ``channel_slice[4].u_channel.u_packer.record_sequence[6]`` into the scan
+input of ``crc_value[19]`` (+0.040 ns at ff), and the worst removal path from the reset
+synchronizer into ``channel_slice[4].u_channel.u_packer.samples_left[7]`` (+0.069 ns at ff). Run
+09's sign-off had +1.012 ns of setup and +0.047 ns of hold.
+
+Own checks, clock tree and views
+--------------------------------
+
+From the same ``make signoff`` (``build/nemesia_ecap/reports/signoff_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through all eight chains of the final netlist
+     - pass
+   * - four-state run through both resets, RTL and final netlist
+     - pass
+   * - floorplan and scan targets on the final database
+     - pass
+   * - RC table against the extraction, total wire capacitance
+     - pass: +0.4% at every corner; per layer met1 +30.6% at ss
+   * - stage margins
+     - pass: every row within 0.076 ns (below)
+   * - clock-tree report
+     - ``clk`` 3.769 to 5.859 ns at ss (spread 2.090 ns; run 09 2.084, run 06 1.809), SRAM clock
+       pins 4.860 to 5.565 ns; ``hclk`` 2.985 to 3.531 ns; 3,877 hold buffers (run 09 3,816, run
+       06 4,497)
+   * - hand-off views
+     - every read-back check passes; the Liberty model against flat timing fails on the ADC input
+       by 2 ps: 52 ps optimistic against the 50 ps limit (run 09: within 17 ps)
+   * - broken-input cases of the views and the clock report
+     - pass (each check fails on its broken input)
+
+The stage-margin table (margins derived on run 09)::
+
+    stage  clock    wns_ns margin_ns predicted_ns routed_ns   diff_ns
+    synth  clk       2.274     1.280        0.994     1.066    -0.072
+    synth  hclk      5.874     5.140        0.734     0.782    -0.048
+    place  clk       2.010     1.020        0.990     1.066    -0.076
+    place  hclk      2.172     1.440        0.732     0.782    -0.050
+    cts    clk       1.123     0.130        0.993     1.066    -0.073
+    cts    hclk      1.694     0.960        0.734     0.782    -0.048
+
+The Liberty model against flat timing at ss (``make views``)::
+
+    interface dir    flat_ns  model_ns   diff_ns  flat worst path
+    adc      in       3.862     3.914    +0.052  adc_data[103] -> adc_data_port[103]$_DFF_PN0_/D
+    trigger  in       1.540     1.522    -0.017  trig_valid -> trig_valid_port$_DFF_PN0_/D
+    trigger  out      1.461     1.453    -0.007  u_trigger_rx.trig_busy$_DFF_PN1_/Q -> trig_busy
+    record   in       1.073     1.070    -0.003  rec_ready -> u_record_buffer.block_complete[24]$_DFF_PN0_/D
+    record   out      4.755     4.739    -0.016  u_link_out.rec_data[63]$_DFFE_PN0P_/Q -> rec_data[63]
+    ahb      in       2.612     2.634    +0.021  hwdata[6] -> u_ahb_regs.channel_register[4].depth[2]$_DFFE_PN0P_/D
+    ahb      out      0.779     0.777    -0.003  u_ahb_regs.channel_register[1].depth[1]$_DFFE_PN0P_/Q -> hrdata[9]
+
+Why the ADC input moved from within 17 ps (run 09) to 52 ps was not found in this session.
+
+Trial E: a third round on run 10's database
+--------------------------------------------
+
+With the code of commit d8ed47e (clkbuf repeaters on signal nets upsized), a third closing round
+ran with 4 threads on a copy of run 10's second-round database and its final extraction, while run
+10's sign-off ran. It read 0 antenna nets and 35 slew, load and fanout lines against 0.95 ns,
+upsized 5 drivers (``wire13136`` and ``wire13137`` from ``clkbuf_1`` to ``clkbuf_2``), added hold
+buffers, destroyed the wires of 2,828 nets around the 90 cells on the changed nets and routed
+without a stop (1,972 s), leaving 0 antenna nets. ``signoff run --only
+electrical,antenna,slack,clocks`` on its final database, with an empty pending list::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=12.5 setup_slack_ns=0.7777 hold_slack_ns=0.047398
+
+So one more round with that code clears the class that run 10 left open. DRC, LVS and the other
+checks were not run on this database, and it is not a release: it is a trial on a copy, outside
+``make``. The upsizing was then made to grow with the miss (at least 1.5 times the ratio of slew
+or load to its limit), since ``clkbuf_2`` on a net read at 1.88 ns leaves little room; that change
+is not run.
 
 Trials on run 09's databases
 ----------------------------
