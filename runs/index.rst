@@ -100,10 +100,10 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 3268.30 x 2178.72, 46.05%
    * - `run10 <run10_closure.rst>`_
      - 6d1c9e6 through the ECO, 8908128 (first closing round), e7c9d35 (second round, the last); pending of d8ed47e
-     - ``make signoff`` from a clean checkout, continued across commits in the same checkout: INDEX_VERDICT; antenna 0 nets; 7 slew pins at ss and 4 at tt, 1 load pin; stage margins pass; views fail on the ADC input (52 ps); trials on run 09's databases (closing rounds, DRT-1231) and a third round on run 10's
+     - ``make signoff`` from a clean checkout, continued across commits in the same checkout: SIGNOFF FAIL (28 passed; electrical failed, empty pending list); antenna 0 nets; 7 slew pins at ss and 4 at tt, 1 load pin; stage margins pass; views fail on the ADC input (52 ps); trials on run 09's databases (closing rounds, DRT-1231) and a third round on run 10's
      - +1.073, output +0.780 (sign-off) / +1.066, +0.782 (flow)
      - 0
      - +0.040
      - 0
-     - INDEX_DRC
+     - pass
      - 3268.30 x 2178.72, 46.05%

@@ -62,7 +62,7 @@ Wall time per stage (8 threads; the first closing round's two attempts are liste
    * - timing of the final, placed and tree databases, both modes
      - 382, 104, 279
    * - sign-off and own checks, side by side
-     - SIGNOFF_TIME
+     - about 3,900 for the sign-off (14:51 to 15:56 UTC), the own checks and views beside it
 
 Global route and placement were those of run 09: 766 signal nets over 500 um and 12 over 1,000 um
 placed; 1,357 antenna violations before repair; 7,755 diodes on 952 nets, up to 55 on one net, and
@@ -100,14 +100,25 @@ Sign-off
 list still empty when it started (the rows of commit d8ed47e reached the checkout after it had read
 the list)::
 
-    VERDICT_LINE
+    SIGNOFF FAIL nemesia_ecap (not signed off): 28 passed; failed: electrical; not applicable: frozen,
+    rebuilt, levels, faults, record
 
 Every check passed but ``electrical``: 7 pins over the 1.0 ns slew limit at ss and 4 at tt, in both
 modes, on the two nets behind ``wire13136`` (worst
 ``channel_slice[4].u_channel.u_packer.u_assembly_gate.u_cell/GATE``, 1.88 ns at ss, 1.095 ns at
 tt) and ``wire13137`` (``_45386_/A1``), and 1 load pin (``wire13136/X``, 102.2 fF against 81.49)
-at ss. Antenna passed with no net over the rule, and hold, removal, clocks, DRC, LVS, routing, IR
-and power passed. PENDING_CHECK
+at ss. Antenna passed with no net over the rule, and hold, removal, clocks, DRC (236 KLayout
+rules), LVS, routing, IR (0.363% on VDD, 0.342% on VSS) and power (142.4 mW at the workload)
+passed. ``runs/signoff.csv`` was written by this run (``--record``: 18 figures, not compared).
+
+With the pending rows in the checkout (commit 8a3a640), ``signoff run --only electrical,antenna
+--out build/signoff/pending-check`` on the same database gave::
+
+    PASS  antenna      1 of 1 items passed
+    SIGNOFF PARTIAL nemesia_ecap (not signed off): 1 passed; open: electrical; ...
+
+so each electrical failure stands under a row, and with the 28 checks that the full run passed,
+nothing else fails. A full run with the rows, which would read SIGNOFF OPEN, was not made.
 
 Worst slack per check, mode and corner (ns)::
 

@@ -24,12 +24,27 @@ round was made the last (`CLOSING_LAST=closing2`) so that the sign-off fitted th
 therefore not one clean checkout of one commit; the record lists what changed between them (only
 the closing rounds' code and settings, and the stage margins).
 
-SIGNOFF_STATUS
+Its `make signoff` gave **SIGNOFF FAIL**: 28 checks passed and `electrical` failed, with the
+pending list still empty when the sign-off started; [runs/signoff.csv](runs/signoff.csv) is from
+that run (`--record`). Antenna has no net over the rule, and DRC, LVS, routing, IR, power, timing
+in both modes at every corner, clocks and every function check pass. Open in
+[signoff/pending](signoff/pending):
 
-The rounds' last cause is fixed in commit d8ed47e and not yet run: the second round read both nets
-and left them, because its driver upsizing skipped every `clkbuf` master, and both drivers are
-`clkbuf` repeaters that the first round's `repair_design` had inserted (that repair is gone from
-the rounds since commit e7c9d35).
+* electrical: 7 pins over the 1.0 ns slew limit at ss and 4 at tt, on two nets (worst 1.88 ns at
+  ss behind the repeater `wire13136`), and 1 load pin (`wire13136/X`, 102.2 fF against 81.49).
+
+With these rows, `signoff run --only electrical,antenna` on the same database (commit 8a3a640)
+gives electrical open and antenna passed, so every check of the full run is passed or pending; a
+full run with the rows, which would read SIGNOFF OPEN, was not made. The own checks pass but one:
+the views' Liberty model reads the ADC inputs 52 ps optimistic against flat timing at ss, over the
+50 ps limit.
+
+The cause of the electrical miss is fixed in commit d8ed47e: the second round read both nets and
+left them, because its driver upsizing skipped every `clkbuf` master, and both drivers are `clkbuf`
+repeaters that the first round's `repair_design` had inserted (that repair is gone from the rounds
+since commit e7c9d35). A third round with that code on a copy of run 10's database (trial E in the
+record) passed `electrical`, `antenna`, `slack` and `clocks` of sign-off; no full `make signoff`
+has run the fix, so the block stays not signed off.
 
 `signoff run --release` was not run: with an item open it cannot pass, and the session had no room
 for a run of its own after the record.
@@ -47,9 +62,9 @@ the own checks, clock-tree report and views from the same `make signoff`.
 | port registers against the mean clock arrival | 500 ps with macros | sign-off `clocks` passes in both modes at every corner (run 10) | met |
 | slew and load limits | Liberty and SDC, every corner | 7 slew pins at ss and 4 at tt on two nets (worst 1.88 ns), 1 load pin (102.2 fF against 81.49) (run 10; run 09: 4 slew pins) | open (pending) |
 | antenna | no net over the rule | 0 nets (run 10; 1 in run 09, 16 in run 06) | met |
-| DRC, LVS, routing | no marker, match, no open or short | DRC_ROW, LVS pass, routing pass (run 10) | DRC_STATE |
+| DRC, LVS, routing | no marker, match, no open or short | DRC pass (236 KLayout rules), LVS pass, routing pass (run 10) | met |
 | static IR drop, 6 mW per SRAM, fed at both ends of every met5 strap | 3% per rail | sign-off `ir` passes (run 10); 0.363% at 142.2 mW in run 09 | met |
-| outline | 1.5:1 at 46% utilization; die area a locked goal | 3268.30 x 2178.72 um (7,120,711 um2), 46.05% (run 02's floorplan, unchanged); `goals` GOALS_ROW | met, fixed at RTL freeze |
+| outline | 1.5:1 at 46% utilization; die area a locked goal | 3268.30 x 2178.72 um (7,120,711 um2), 46.05% (run 02's floorplan, unchanged); sign-off `goals` passes (run 10) | met, fixed at RTL freeze |
 | pin edges, macro rows, south edge pinless, scan chains | as planned | floorplan check passes on the final database (run 10) | met |
 | cells (ceiling) | at most 76,000; planned near 38,000 | 36,894 synthesized (runs 09 and 10), 54,342 placed with taps, tree, repair buffers and diodes in run 09 | met |
 | workload open share | `bench_open_pct >= 45` | 45.3 (bench run `workload`) | met |
@@ -89,7 +104,10 @@ records and documents.
 
 Open:
 
-OPEN_SIGNOFF
+* The sign-off miss of run 10 in [signoff/pending](signoff/pending): 7 slew pins at ss and 4 at
+  tt on two nets and 1 load pin, behind two `clkbuf_1` repeaters (cause and fix above, not run).
+* Views: the Liberty model at ss is 52 ps optimistic on the ADC inputs against flat timing (limit
+  50 ps; run 09: 14 ps on the same interface); the cause is not found.
 * Run 10 is not one clean checkout of one commit (above), and the latest commit is not run: a
   clean `make signoff` of it runs three closing rounds (25 to 60 minutes each with their antenna
   repair) with the fixes of commit d8ed47e and after. A third round with that code on run 10's
