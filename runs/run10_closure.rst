@@ -21,14 +21,13 @@ How the run went, in order:
    extraction, ``make signoff`` was started again in the same way with ``CLOSING_LAST=closing2``,
    so that the second round is the last: four rounds of 25 to 50 minutes each, with sign-off after
    them, did not fit the session.
-
 4. When the final database's own timing and a ``report_check_types`` on its extraction showed 7
    slew pins and 1 load pin at ss, while the sign-off ran, the checkout was moved to commit
    d8ed47e, which holds pending rows for them and the fix of their cause (not run).
 
 So the run is not a single clean checkout of one commit. ``git diff 6d1c9e6 e7c9d35 -- flow
 scripts Makefile mk`` shows what changed: the closing-round procedures in ``flow/lib/route.tcl``,
-three settings in ``flow/nemesia_ecap/setup.tcl`` that only the closing rounds read, the slew limit
+five settings in ``flow/nemesia_ecap/setup.tcl`` that only the closing rounds read, the slew limit
 that the closing stage sets, and the stage margins (read by the own check alone).
 
 Flow figures
@@ -188,7 +187,7 @@ The Liberty model against flat timing at ss (``make views``)::
     ahb      in       2.612     2.634    +0.021  hwdata[6] -> u_ahb_regs.channel_register[4].depth[2]$_DFFE_PN0P_/D
     ahb      out      0.779     0.777    -0.003  u_ahb_regs.channel_register[1].depth[1]$_DFFE_PN0P_/Q -> hrdata[9]
 
-Why the ADC input moved from within 17 ps (run 09) to 52 ps was not found in this session.
+Why the ADC inputs moved from 14 ps (run 09) to 52 ps was not found in this session.
 
 Trial E: a third round on run 10's database
 --------------------------------------------
@@ -259,8 +258,9 @@ beside run 10.
      - DRT-1231 at ``u_trigger_rx.channel_group[0].now_part[3].value[2]/RESET_B``, as in run 09
    * - D, first round
      - run 09's ECO database; only nets whose every pin lies in the zone stripped
-     - 22,589 nets stripped (0.9 ns limit, flops resized), then 10,523 (registers buffered)
-     - DRT-1231 at the same pin
+     - a first try (0.9 ns limit, flops resized) stripped 22,589 nets and was stopped before it
+       routed; the second (registers buffered) stripped 10,523
+     - the second: DRT-1231 at the same pin
 
 A probe on run 09's ECO database ran trial D's repair to the point before routing and read that
 pin's surroundings: the flop is on no changed net and in no zone, none of its six nets is changed

@@ -98,9 +98,8 @@ themselves (slew judged at 0.95 ns, drivers upsized, registers buffered, clock n
 `repair_design` judges a round's nets by wire-load models; the clock slew miss of run 09
 (`delaynet_25_clk`, whose driver is the largest clock buffer) is split into branches, with the
 `clocks` check still passing; antenna misses reached 0 in run 10; the stage margins were derived
-again on run 09. A clean clone of commit e7c9d35 passed `bash .ci/run` with an empty HOME in 22
-minutes; commit d8ed47e and those after it change a closing-round procedure, the pending list,
-records and documents.
+again on run 09. A clean clone of commit 5f669f5 passed `bash .ci/run` with an empty HOME in 21
+minutes; the commits after it change the pending list, records and documents.
 
 Open:
 
