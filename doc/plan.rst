@@ -377,7 +377,8 @@ and a third on its database cleared what they left (trial E of ``runs/run10_clos
 round adds diodes with a 20% margin, then acts on the extracted slew and load violators itself,
 judged against 0.95 ns in place of the 1.0 ns limit so that a net close to the limit is mended
 before the round's own route lays it again: the driver of a violating signal net is swapped for
-the size of its family with at least twice its drive, a register or latch gets a ``buf_4`` beside
+the size of its family with at least twice its drive and 1.5 times the ratio of its worst slew or
+load to the limit, a register or latch gets a ``buf_4`` beside
 its output instead (resizing it would route its clock and reset nets again), and a clock pin at 0.98
 ns or more gets a ``clkbuf_16`` halfway along its wire. ``repair_design`` is not run in a round:
 with the extraction read from SPEF it estimates the nets it judges by wire-load models (EST-0027);
