@@ -373,14 +373,16 @@ repairs slew, load and hold on the extraction, and routes every signal net again
 
 Three closing rounds follow (``CLOSING_LAST`` in the Makefile), each on the extraction of the
 database before it; a round that reads no violation saves the database unchanged. Run 10 ran two,
-and a third on its database cleared what they left (trial E of ``runs/run10_closure.rst``). Where antenna, slew, load or fanout violations remain, a
-round adds diodes with a 20% margin, then acts on the extracted slew and load violators itself,
-judged against 0.95 ns in place of the 1.0 ns limit so that a net close to the limit is mended
-before the round's own route lays it again: the driver of a violating signal net is swapped for
-the size of its family with at least twice its drive and 1.5 times the ratio of its worst slew or
-load to the limit, a register or latch gets a ``buf_4`` beside
-its output instead (resizing it would route its clock and reset nets again), and a clock pin at 0.98
-ns or more gets a ``clkbuf_16`` halfway along its wire. ``repair_design`` is not run in a round:
+and a third on its database cleared what they left (trial E of ``runs/run10_closure.rst``). Where
+antenna, slew, load or fanout violations remain, a round adds diodes with a 20% margin, then acts
+on the extracted slew and load violators itself, judged against 0.95 ns in place of the 1.0 ns
+limit so that a net close to the limit is mended before the round's own route lays it again: the
+driver of a violating signal net is swapped for the size of its family with at least twice its
+drive and 1.5 times the ratio of its worst slew or load to the limit, a register or latch gets a
+``buf_4`` beside its output instead (resizing it would route its clock and reset nets again), and a
+clock net with a pin at 0.98 ns or more is split: its loads farther than 250 um from the driver
+are grouped within 300 um of each other, and each group gets a ``clkbuf_16`` halfway between the
+driver and the group (run 10: 5 repeaters on ``delaynet_25_clk``). ``repair_design`` is not run in a round:
 with the extraction read from SPEF it estimates the nets it judges by wire-load models (EST-0027);
 in run 09's second round it found 4 of the 12 pins that the extraction showed, and in a trial round
 on run 09's database a repeater that it inserted drove 82.5 fF at 1.513 ns once routed. The round
