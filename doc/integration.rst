@@ -488,14 +488,22 @@ in the README's Tools section, ``PDK_ROOT`` and ``FLOW_HOME`` set:
      - the block's constraints of each mode
 
 The Liberty models carry the SDC's on-chip-variation derates already (5% on cells, 10% on the
-SRAM), so the chip must not derate them again. They are written without the SDC's driving cells
+SRAM, and 5% on wire delays, which the model takes as each wire's resistance scaled by 1.05 for
+late and 0.95 for early paths), so the chip must not derate them again. They are written without the SDC's driving cells
 and its 20 fF board load on the inputs, so an input pin's capacitance is the block's own wire and
 gate (about 4 fF on ``rec_ready`` in run 09's model), and the chip's timing supplies its own drivers and wires.
 
 On run 10's database (``make views`` inside its ``make signoff``) every read-back check passes
 again, but the model at ss reads the ADC inputs 52 ps optimistic against flat timing (3.914 against
 3.862 ns on ``adc_data[103]``), over the 50 ps limit; the other interfaces agree within 21 ps (run
-10 record). Why the ADC inputs moved was not found. The table below is run 09's.
+10 record). The cause: ``write_timing_model`` sets the SDC's derates aside, and the models made up
+for the cell derates only, not for the 5% derate on wire delays; flat timing of run 10 without that
+wire derate reads 3.926 ns on ``adc_data[103]``, 12 ps from the model. Since then the models read
+the extraction with each wire's resistance scaled by 1 +- 5% for late and early paths. Rebuilt that
+way on run 10's database, the ss model agrees with flat timing within 35 ps on every interface
+(ADC inputs +0.031 ns, trigger inputs -0.035 ns, record link outputs -0.032 ns); scaling the
+resistance is close to the wire derate but not the same, since it also slows the slew that a wire
+passes on. The table below is run 09's.
 
 On run 09's database (views of commit 11d68e6) every read-back check passes: LEF and GDS hold the
 database's 369 signal pins on the same layers and edges and the 158 met5 straps, each Liberty model

@@ -35,20 +35,28 @@ foreach path [list $build_dir/final.odb $sram_lef $sram_lib] {
     }
 }
 
-# The SDC's OCV derates as {cells sram}, each the late factor less one; early must mirror late.
+# The SDC's OCV derates as {cells sram nets}, each the late factor less one; early must mirror late.
 proc sdc_derates {path} {
     set found {}
     foreach line [split [read_text $path] "\n"] {
         if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+(.*)$} $line -> side value rest]} {
             continue
         }
-        set target [expr {[string match *$::sram* $rest] ? "sram" : "cells"}]
-        dict set found $target $side $value
+        if {[string match *$::sram* $rest]} {
+            dict set found sram $side $value
+            continue
+        }
+        if {[string match *-cell_delay* $rest]} {
+            dict set found cells $side $value
+        }
+        if {[string match *-net_delay* $rest]} {
+            dict set found nets $side $value
+        }
     }
     set derates {}
-    foreach target {cells sram} {
+    foreach target {cells sram nets} {
         if {![dict exists $found $target late] || ![dict exists $found $target early]} {
-            fail "$path: no early and late cell derate for $target"
+            fail "$path: no early and late derate for $target"
         }
         set late [expr {[dict get $found $target late] - 1.0}]
         set early [expr {1.0 - [dict get $found $target early]}]
@@ -90,6 +98,33 @@ proc ocv_liberty {source target derate} {
     }
     set end [lindex $head 1]
     write_text $target "[string range $text 0 $end]$groups[string range $text [expr {$end + 1}] end]"
+}
+
+# A run-time copy of an extraction whose resistance unit is scaled by a factor, so that every
+# wire's RC delay scales with it while its capacitance, and so each driver's load, stays.
+proc scaled_spef {source target factor} {
+    set in [open $source]
+    set out [open $target w]
+    set found 0
+    set count 0
+    while {[gets $in line] >= 0} {
+        if {!$found && [regexp {^\*R_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> scale unit]} {
+            set line "*R_UNIT [format %.6g [expr {$scale * $factor}]] $unit"
+            set found 1
+        }
+        puts $out $line
+        if {[incr count] > 100 && !$found} {
+            break
+        }
+    }
+    if {$found} {
+        fcopy $in $out
+    }
+    close $in
+    close $out
+    if {!$found} {
+        fail "$source: no *R_UNIT in its header"
+    }
 }
 
 # The model's supply ports become supply pins, and the library says what it holds.
@@ -261,14 +296,39 @@ switch $step {
         puts "views: $count set_driving_cell and input set_load line(s) left out of $sdc($mode)"
         set sdc($mode) $work/$design.$mode.sdc
 
-        lassign [sdc_derates $sdc($mode)] cell_derate sram_derate
+        lassign [sdc_derates $sdc($mode)] cell_derate sram_derate net_derate
         ocv_liberty $corner_lib($corner) $work/[file tail $corner_lib($corner)] $cell_derate
         ocv_liberty $sram_lib $work/[file tail $sram_lib] $sram_derate
         set corner_lib($corner) $work/[file tail $corner_lib($corner)]
         set sram_lib $work/[file tail $sram_lib]
 
+        # Sign-off derates wire delays as well, which write_timing_model also sets aside: the
+        # late paths read the extraction with every resistance scaled by 1 + derate and the early
+        # paths by 1 - derate. That scales each wire's RC delay, and also the slew that the wire
+        # passes on, so it is close to the SDC's net derate without being the same; the Liberty
+        # against flat table measures what is left.
+        set spef_late $work/final.$corner.late.spef
+        set spef_early $work/final.$corner.early.spef
+        scaled_spef $spef $spef_late [expr {1.0 + $net_derate}]
+        scaled_spef $spef $spef_early [expr {1.0 - $net_derate}]
+        proc read_kit_scenes {modes} {
+            upvar #0 spef_late late spef_early early
+            set ::modes $modes
+            set ::sdc_unmatched {}
+            read_spef -name $late $late
+            read_spef -name $early $early
+            foreach mode $modes {
+                read_mode_sdc $mode
+            }
+            foreach mode $modes {
+                foreach corner $::corners {
+                    define_scene ${mode}_$corner -mode $mode -liberty [list $::corner_lib($corner) $::sram_lib] \
+                        -spef_min $early -spef_max $late
+                }
+            }
+        }
+
         set corners $corner
-        set scene_spef($corner) $spef
         open_stage views_$mode.$pvt final $mode
         set_propagated_clock [all_clocks]
         set ::clock_tree_built 1
@@ -279,7 +339,7 @@ switch $step {
         set library ${design}_${mode}_$pvt
         write_timing_model -scene ${mode}_$corner -library_name $library -cell_name $design $work/model.lib
         set comment "$design, mode $mode at $pvt, [file tail $spef];"
-        append comment " OCV derates included (cells $cell_derate, SRAM $sram_derate)"
+        append comment " OCV derates included (cells $cell_derate, SRAM $sram_derate, wire resistance $net_derate)"
         finish_model $work/model.lib $views_dir/lib/$design.$mode.$pvt.lib $library $comment
         puts "views: timing model $library written"
     }
