@@ -99,7 +99,7 @@ First review
        reached from below.
      - low
      - The south row stands about 20 um above the core edge.
-     - ``make check-floorplan``; sign-off ``routing`` passes in runs 04, 06 and 09
+     - ``make check-floorplan``; sign-off ``routing`` passes in runs 04, 06, 09 and 10
 
 Second review
 -------------
@@ -119,7 +119,8 @@ Second review
        young, so overwritten samples could go out as good data with a valid CRC.
      - high
      - Age is judged from a free-running sample count per channel that a sync never reloads, and a
-       window waiting for its packer keeps an age that saturates, so no stall can alias.
+       window waiting for its packer watches the delay-line writes and stays marked lost once its
+       start word is written again, so no stall can alias.
      - ``backpressure`` (long stall with a sync during it)
    * - 14
      - Windows opened 600 cycles apart, repeating every 2,275 cycles, keep each channel 45% open but

@@ -8,8 +8,9 @@ Conventions
 -----------
 
 A *pin cycle* of ``clk`` is the period during which an input is presented; the input is taken at
-the rising edge that ends it. Cycle numbers below count ``clk`` periods. Every ``clk`` input has
-its own port register, and every ``clk`` output leaves from a register.
+the rising edge that ends it. Cycle numbers below count ``clk`` periods. Every ``clk`` input but
+``rec_ready`` has its own port register, and every ``clk`` output leaves from a register.
+``rec_ready`` drives the load enables of the link output register and its skid buffer directly.
 
 Ports
 -----
@@ -313,7 +314,7 @@ reads of unmapped addresses return 0. Bits not listed read as 0.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0
+     - 0x01000004
      - 0 ``clk`` domain ready, 1 synced, 2 configuration transfer pending, 15:8 envelope flag per
        channel, 22:16 free blocks, 24 ``trig_busy``
    * - 0x020
@@ -368,7 +369,9 @@ reads of unmapped addresses return 0. Bits not listed read as 0.
      - 11:0 window length L of channel n (0 makes records with no samples)
 
 The counters are in the ``clk`` domain. They wrap at 2\ :sup:`16`, are cleared by ``rst_n`` only,
-and read as their value at most 1 us before the read.
+and read as their value at most 1 us before the read. After either reset, until the first status
+transfer from the ``clk`` domain has arrived, the counters read 0 and ``STATUS`` reads 0 in bits 1
+and 22:16 and 1 in bit 24.
 
 ``STATUS.envelope`` bit n is set when ``CH_DEPTH`` n + ``CH_LENGTH`` n + ``CH_LENGTH`` n / 16
 (integer division) + 40 is more than 1024.

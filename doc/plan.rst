@@ -44,7 +44,7 @@ Every unit is one module in one file under ``rtl/``.
    * - module
      - job
    * - ``nemesia_ecap``
-     - top: port registers for ADC, trigger bus and link, wiring
+     - top: port registers for ADC and trigger bus, sample alignment registers, wiring
    * - ``ecap_timebase``
      - central 48-bit time for the late check, sync reload, sequence count
    * - ``ecap_trigger_rx``
@@ -57,11 +57,12 @@ Every unit is one module in one file under ``rtl/``.
    * - ``ecap_delay_line``
      - write pointer, output position, port-0 scheduling of the SRAM
    * - ``ecap_window``
-     - one window: arm, 48-bit open compare, descriptor
+     - one window: arm, 48-bit open compare, descriptor, overwrite watch on its start sample
    * - ``ecap_gate``
-     - window allocation, retirement at a sync, open order, sample age and loss
+     - window allocation, retirement at a sync, open order, oldest waiting descriptor to the packer
    * - ``ecap_packer``
-     - reads the window's samples back, builds labelled 64-bit words, CRC-32
+     - reads the window's samples back, marks lost samples, builds labelled 64-bit words, CRC-32,
+       lag behind the output position
    * - ``ecap_commit``
      - round-robin grant over the packers, block allocation, record buffer write
    * - ``ecap_record_buffer``
@@ -102,9 +103,9 @@ Channel outputs to the commit arbiter, all from registers:
   presented in this cycle is taken at this edge. The arbiter never grants one packer in two
   consecutive cycles.
 
-Channel status outputs: ``ev_no_window`` (one pulse per refused arm), ``ev_retired[2:0]`` (windows
-retired in this cycle) and ``lag[10:0]`` (samples by which the packer trails the output position,
-0 when idle).
+Channel status outputs, all from registers: ``ev_no_window`` (one pulse per refused arm),
+``ev_retired[2:0]`` (windows retired in the cycle before) and ``lag[10:0]`` (samples by which the
+packer trails the output position, 0 when idle and 2047 while it sends a lost tail).
 
 A window opens in the cycle in which ``now`` equals its open time. Its first sample is the one of
 pin cycle c - D - 4, which reached the channel in cycle c - D - 2.
@@ -193,9 +194,10 @@ its place in the 1,024-sample delay line is written again, so the last sample bo
 
 The constant C covers the header, the read-ahead of the packer and the grant phase. Sweeping the
 depth with all eight channels triggered at once gave the smallest lossless C as 7 for L = 16, 5 for
-L = 64 and 200, and 7 for L = 512 (bench run ``envelope``). The specification takes C = 8. At the
-workload's L = 512 the edge is D = 466, and D = 600 loses the tail of every record, as the design
-review found.
+L = 64 and 200, and 7 for L = 512 (source run not recorded). The specification takes C = 8, and
+the bench run ``envelope`` triggers all eight channels at that edge for L = 512 and L = 16 with no
+sample allowed to be lost. At the workload's L = 512 the edge is D = 466, and D = 600 loses the
+tail of every record, as the design review found.
 
 The bound assumes idle packers at the opening. A packer that still owes B samples of an earlier
 record when the window opens starts the new record late. With all eight channels busy it works at
@@ -272,19 +274,19 @@ After flat synthesis only registers keep their unit's name, so an unnamed cell j
 three quarters of its labelled neighbours share, over nets of up to 32 loads, repeated until no cell
 changes. Logic between two units stays free. The regions are removed before repair, so that
 buffers, the clock tree and the legalizer are not fenced. The global placer counts the soft
-blockages between the SRAMs (about 0.1 mm2) as fixed area inside every region, so each region holds
-that much more than its cells.
+blockages between the SRAMs (about 0.1 mm2 in run 08) as fixed area inside every region, so each
+region holds that much more than its cells.
 
 The regions are switched off (``place_regions``). In the run 08 trial they placed as intended, but
-the half perimeter of all nets rose from 1.74 m to 3.79 m, timing-driven placement stopped in the
-resizer (RSZ-2008, on a grant from the commit arbiter to a far packer), and the repair after
+the half perimeter of all nets rose from 1.74 m (run 06) to 3.79 m, timing-driven placement stopped
+in the resizer (RSZ-2008, on a grant from the commit arbiter to a far packer), and the repair after
 placement had not finished after 27 minutes with the 1 mm wire limit (run 06: 104 s). Holding
 only the sample input and delay line by each SRAM (the second run 08 trial) let timing-driven
 placement run through, but the packers and windows stayed in the middle, and the placed database
 had more long nets (863 over 500 um, against 766 in run 09 without regions) and less setup slack
-(0.947 and 0.993 ns against 2.010 and 2.172 ns for ``clk`` and ``hclk``). What pulls the channel logic to the
-middle is its wiring to the shared units, so spreading it needs those buses pipelined per channel
-group, an RTL change that no report has called for yet.
+(0.947 and 0.993 ns for ``clk`` and ``hclk``, against 2.010 and 2.172 ns in run 09). What pulls the
+channel logic to the middle is its wiring to the shared units, so spreading it needs those buses
+pipelined per channel group, an RTL change that no report has called for yet.
 
 RTL freeze
 ----------
@@ -293,9 +295,10 @@ The RTL is frozen at commit ba65f07, the last commit that changed ``rtl/``. The 
 its netlist (``WINDOWS = 2``): 380,651 um2 of standard cells with every flop at its scan twin's
 area, plus 2,845,385 um2 of macros, at 46% utilization and 1.5:1 gives a die of 3,268.30 by
 2,178.72 um (7.121 mm2) and a core of 3,248.06 by 2,156.96 um, which the floorplan script builds
-(``reports/floorplan.txt``; these figures are run 02's, and the outline has not changed since). After the freeze, every RTL change needs a reason from a
-report, a review or a failing test, and the outline is computed again only if such a change moves
-the netlist's utilization by more than the half point that the floorplan check allows.
+(run 02, ``reports/floorplan.txt``; the outline has not changed since). After the freeze, every RTL
+change needs a reason from a report, a review or a failing test, and the outline is computed again
+only if such a change moves the netlist's utilization by more than the half point that the
+floorplan check allows.
 
 Clock structure
 ---------------
@@ -316,12 +319,16 @@ clock gates more than 80 um from their leaf driver, or with more than 0.18 ns of
 the slow corner, get leaf buffers in groups within 50 um. In run 09 this gave ``clk`` an insertion
 delay of 3.76 to 5.85 ns at ss, with port registers within -0.42 to +0.19 ns of the mean, SRAM
 clock pins within -0.23 to +0.35 ns and 123 ps of clock-pin slew at the typical corner (run 06:
-3.6 to 5.4 ns and 131 ps). The spread of 2.08 ns (1.81 ns in run 06) comes mostly from the
-clock-gated branches, which the tree builder balances only coarsely (in run 04's tree after
-repair, 0.57 ns among the ungated registers and 1.86 ns among the gated ones), and costs 3,816
-hold buffers in run 09. The tree builder's level balancing
+3.6 to 5.4 ns and 131 ps). The spread of 2.08 ns (2.09 ns in run 10, 1.81 ns in run 06) comes
+mostly from the clock-gated branches, which the tree builder balances only coarsely (in run 04's
+tree after repair, 0.57 ns among the ungated registers and 1.86 ns among the gated ones), and costs
+3,816 hold buffers in run 09 (3,877 in run 10). The tree builder's level balancing
 (``-balance_levels``) is obsolete in this tool version and changed nothing in the run 08 trial, so
 balancing the gated branches needs a tree built above the gates, which is still open.
+
+After routing, a closing round splits a clock net whose extracted slew reaches 0.98 ns at one of
+its pins, with ``clkbuf_16`` repeaters (Routing and repair, below). In run 10 this split
+``delaynet_25_clk``, whose driver is already the largest clock buffer.
 
 Wire estimates and stage margins
 --------------------------------
@@ -357,50 +364,61 @@ differences, which did not foresee run 09: its routed ``hclk`` slack fell to +0.
 ``hrdata`` output path, and four of six rows missed by 0.36 to 1.04 ns. The margins are now each
 stage's worst slack less the routed slack of run 09, the first run with the table at every stage
 (synthesis 1.28 and 5.14 ns, placement 1.02 and 1.44, tree 0.13 and 0.96, for ``clk`` and
-``hclk``); run 10, whose stages before routing repeat run 09's, checks them against its own routed
-slack. The table holds the
-global route's total wire capacitance within 10% of the extraction, but not each layer, because the
-global router lays more wire on met1 than the detailed router does (1,355 against 891 mm in run 06),
-so met1 reads 28% high and met2 19% low.
+``hclk``). Run 10, whose stages before routing repeat run 09's, checks them against its own routed
+slack, and every row lands within 0.076 ns of it. The table holds the global route's total wire
+capacitance within 10% of the extraction, but not each layer, because the global router lays more
+wire on met1 than the detailed router does. In run 06 that was 1,355 against 891 mm, so met1 read
+28% high and met2 19% low, and in run 10 met1 reads 30.6% high at ss.
 
 Routing and repair
 ------------------
 
-Global routing repairs slew, load and hold on its own parasitics, puts a buffer beside each SRAM
-output, adds antenna diodes with a 50% ratio margin, and repairs slew and load again after them.
+Global routing puts a buffer beside each SRAM output, repairs slew, load and hold on its own
+parasitics, adds antenna diodes with a 50% ratio margin, and repairs slew and load again after them.
 Detailed routing then runs with fill in place, and the ECO puts diodes on the router's antenna misses,
 repairs slew, load and hold on the extraction, and routes every signal net again from its guides.
 
-Three closing rounds follow (``CLOSING_LAST`` in the Makefile), each on the extraction of the
-database before it; a round that reads no violation saves the database unchanged. Run 10 ran two,
-and a third on its database cleared what they left (trial E of ``runs/run10_closure.rst``). Where
-antenna, slew, load or fanout violations remain, a round adds diodes with a 20% margin, then acts
-on the extracted slew and load violators itself, judged against 0.95 ns in place of the 1.0 ns
-limit so that a net close to the limit is mended before the round's own route lays it again: the
-driver of a violating signal net is swapped for the size of its family with at least twice its
-drive and 1.5 times the ratio of its worst slew or load to the limit, a register or latch gets a
-``buf_4`` beside its output instead (resizing it would route its clock and reset nets again), and a
-clock net with a pin at 0.98 ns or more is split: its loads farther than 250 um from the driver
-are grouped within 300 um of each other, and each group gets a ``clkbuf_16`` halfway between the
-driver and the group (run 10: 5 repeaters on ``delaynet_25_clk``). ``repair_design`` is not run in a round:
-with the extraction read from SPEF it estimates the nets it judges by wire-load models (EST-0027);
-in run 09's second round it found 4 of the 12 pins that the extraction showed, and in a trial round
-on run 09's database a repeater that it inserted drove 82.5 fF at 1.513 ns once routed. The round
-then repairs hold, legalizes only the new and resized cells, and routes again the nets of those cells
-and every net of the cells within 10 um of a pin on a changed net, keeping the other wires; antenna
-misses that its route leaves are repaired and routed once more in the same session.
+Three closing rounds follow (``CLOSING_LAST`` in the Makefile, ``closing3`` by default), the first
+on the ECO's extraction and each later one on the extraction of the round before it. A round
+that reads no violation saves the database unchanged. Where antenna, slew, load or fanout
+violations remain, a round adds diodes with a 20% margin, then acts on the extracted slew and load
+violators itself, judged against 0.95 ns in place of the 1.0 ns limit so that a net close to the
+limit is mended before the round's own route lays it again:
+
+* A clock net with a pin at 0.98 ns or more is split. Its loads farther than 250 um from the driver
+  are grouped within 300 um of each other, and each group gets a ``clkbuf_16`` halfway between the
+  driver and the group (run 10: 5 repeaters on ``delaynet_25_clk``).
+* The driver of a violating signal net is swapped for the smallest size of its family with at
+  least max(2, 1.5 x worst slew or load / limit) times its drive, or the largest size when none is
+  that strong. A ``clkbuf`` repeater on a signal net is upsized like any other driver.
+* A register or latch keeps its size and gets a ``buf_4`` beside its output instead, because
+  resizing it would route its clock and reset nets again.
+
+``repair_design`` is not run in a round: with the extraction read from SPEF it estimates the nets
+it judges by wire-load models (EST-0027). In run 09's second round it found 4 of the 12 pins that
+the extraction showed, and in a trial round on run 09's database (trial B of run 10) a repeater
+that it inserted drove 82.5 fF at 1.513 ns once routed. The round then repairs hold, legalizes
+only the new and resized cells, and routes again the nets of those cells and every net of the
+cells within 10 um of a pin on a changed net, keeping the other wires. Antenna misses that its
+route leaves are repaired and routed once more in the same session.
+
+Run 10 ran two rounds, of which the first still ran ``repair_design``, and a third round on its
+database cleared the slew and load pins that they left (trial E of ``runs/run10_closure.rst``).
+That round upsized to at least twice the drive. The rule that grows with the miss came after it
+and has not been run.
 
 The neighbours' nets lose their wires because a kept wire can cover every access point of a pin
-whose net is routed again, and the router then stops (DRT-1231): on run 06's database at flop reset
-pins behind a changed reset buffer, when only the changed nets were routed again. That does not
-prevent every stop. In run 09 the first round stopped twice on flop reset pins, and on run 09's ECO
-database the first round stopped at the same pin with two other choices of nets to strip (the nets
-guided over the zone's pins as well; only the nets whose every pin lies in the zone): that pin,
+whose net is routed again, and the router then stops (DRT-1231): on run 06's database in the run 08
+trial, at flop reset pins, when only the changed nets were routed again. That does not prevent
+every stop. In run 09 the first round stopped twice on flop reset pins, and on run 09's ECO
+database the first round stopped at the same pin with two other choices of nets to strip (trials
+C and D of run 10: the nets guided over the zone's pins as well; only the nets whose every pin lies
+in the zone). That pin,
 ``u_trigger_rx.channel_group[0].now_part[3].value[2]/RESET_B``, was on no changed net and in no
 zone, no cell within 30 um had changed, and in the trial that stripped only local nets none of its
-nets had lost its wires. The router derives
-the access points of every pin again in an incremental route, and some pins of the ECO's route have
-none left beside its kept wires. ``scripts/route_retry.sh`` therefore runs a round again after
-DRT-1231 with every net around the reported pin stripped, which routed through on the second
-attempt in run 08's trial round and on the third in run 09's first closing round. The trials on
-run 09's databases are recorded as run 10's trials (``runs/run10_closure.rst``).
+nets had lost its wires. The router derives the access points of every pin again in an incremental
+route, and some pins of the ECO's route have none left beside its kept wires.
+``scripts/route_retry.sh`` therefore runs a round again after DRT-1231 with every net around the
+reported pin stripped, which routed through on the third attempt in run 09's first closing round
+and on the second in run 10's. The trials on run 09's databases are recorded as run 10's trials
+(``runs/run10_closure.rst``).
