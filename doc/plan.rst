@@ -416,9 +416,21 @@ C and D of run 10: the nets guided over the zone's pins as well; only the nets w
 in the zone). That pin,
 ``u_trigger_rx.channel_group[0].now_part[3].value[2]/RESET_B``, was on no changed net and in no
 zone, no cell within 30 um had changed, and in the trial that stripped only local nets none of its
-nets had lost its wires. The router derives the access points of every pin again in an incremental
-route, and some pins of the ECO's route have none left beside its kept wires.
-``scripts/route_retry.sh`` therefore runs a round again after DRT-1231 with every net around the
-reported pin stripped, which routed through on the third attempt in run 09's first closing round
-and on the second in run 10's. The trials on run 09's databases are recorded as run 10's trials
-(``runs/run10_closure.rst``).
+nets had lost its wires. ``scripts/route_retry.sh`` therefore runs a round again after DRT-1231
+with every net around the reported pin stripped, which routed through on the third attempt in run
+09's first closing round and on the second in run 10's. The trials on run 09's databases are
+recorded as run 10's trials (``runs/run10_closure.rst``).
+
+The cause was read on run 10's ECO database and in the detailed router's source
+(``FlexDRWorker::initNet_term_helper``). The router works in boxes of 7 by 7 gcells (48.3 um here)
+in its first pass. In an incremental route a box takes in a pin that its net's kept wires reach
+inside the box, keeps only the access points that lie inside it, and stops with DRT-1231 when none
+does. The flop's ``RESET_B`` pin spans x = 1590.225 to 1593.955 um and so crosses the box
+edge at 1593.900 um (231 gcells of 6.9 um) by 55 nm, while its three access points lie at 1590.370,
+1593.670 and 1593.810 um. The kept met1 wire of its net (``net5744``) ends on that edge and its
+access stub runs from 1593.670 to 1593.970 um, so the box east of the edge takes the pin in with
+no access point. The ECO routes every net from its guides without kept wires and never meets the
+case, and the retry strips that net. A round could strip, before routing, the nets whose kept wires
+touch a pin across a box edge from all its access points; a first count with only the preferred
+access point of each pin (the Python database API gives no other) flags 3,097 pins in run 10's ECO
+database, too many to tell the real cases, so this is not in the flow yet.
