@@ -304,8 +304,9 @@ Clock structure
 ---------------
 
 ``clk`` enters at the west centre and feeds the port registers on the west, north and east edges,
-the ten SRAM clock pins and the channel logic in the band. The clock gates (``ecap_clock_gate``) sit
-in front of the window banks, the configuration shadows and the packer staging registers, with
+the twelve SRAM clock pins (``clk0`` of each delay line, ``clk0`` and ``clk1`` of each
+record-buffer SRAM) and the channel logic in the band. The clock gates (``ecap_clock_gate``) sit in
+front of the window banks, the configuration shadows and the packer staging registers, with
 their test enable on ``scan_en``. ``hclk`` serves only the AHB slave, the register file and the
 ``hclk`` half of the crossings, all in the east strip. The tree is built at the slow corner, with the
 SRAM clock pins and the port registers balanced against the rest, and the SDC is read again after
