@@ -423,15 +423,14 @@ with every net around the reported pin stripped, which routed through on the thi
 recorded as run 10's trials (``runs/run10_closure.rst``).
 
 The cause was read on run 10's ECO database and in the detailed router's source
-(``FlexDRWorker::initNet_term_helper``). The router works in boxes of 7 by 7 gcells (48.3 um here)
-in its first pass. In an incremental route a box takes in a pin that its net's kept wires reach
-inside the box, keeps only the access points that lie inside it, and stops with DRT-1231 when none
-does. The flop's ``RESET_B`` pin spans x = 1590.225 to 1593.955 um and so crosses the box
+(``FlexDRWorker::initNets_searchRepair`` and ``initNet_term_helper``). The router works in boxes
+of 7 by 7 gcells (48.3 um here) in its first pass. In an incremental route a box takes in every pin
+on which a kept wire segment of its net ends inside the box (an end on the box's edge counts), keeps
+only the pin's access points that lie inside the box, and stops with DRT-1231 when none does. The flop's ``RESET_B`` pin spans x = 1590.225 to 1593.955 um and so crosses the box
 edge at 1593.900 um (231 gcells of 6.9 um) by 55 nm, while its three access points lie at 1590.370,
-1593.670 and 1593.810 um. The kept met1 wire of its net (``net5744``) ends on that edge and its
-access stub runs from 1593.670 to 1593.970 um, so the box east of the edge takes the pin in with
-no access point. The ECO routes every net from its guides without kept wires and never meets the
-case, and the retry strips that net. A round could strip, before routing, the nets whose kept wires
-touch a pin across a box edge from all its access points; a first count with only the preferred
-access point of each pin (the Python database API gives no other) flags 3,097 pins in run 10's ECO
-database, too many to tell the real cases, so this is not in the flow yet.
+1593.670 and 1593.810 um. A kept met1 segment of its net (``net5744``) begins exactly on that edge,
+on the pin, and runs east, so the box east of the edge takes the pin in with no access point. The ECO routes every net from its guides without kept wires and never meets the
+case, and the retry strips that net. A round could strip, before routing, the nets whose kept segments
+end on a pin across a box edge from all its access points. The database's scripting interfaces give
+only each pin's preferred access point, and with that alone a count on run 10's ECO database flags
+2,476 pins, too many to tell the real cases, so this is not in the flow yet.
