@@ -170,13 +170,32 @@ proc violating_pins {report} {
     return $pins
 }
 
+# A buffer beside each signal output of an instance; returns the number inserted
+proc buffer_outputs {inst buffer} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [iterm_centre $iterm] x y
+        incr ::clock_leaf_count
+        insert_buffer -buffer_cell $buffer -net [sta::find_net [[$iterm getNet] getName]] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name closing_output_$::clock_leaf_count -net_name closing_output_$::clock_leaf_count
+        puts "closing: closing_output_$::clock_leaf_count ([string map [list $::cell_prefix {}] $buffer])\
+            after [$inst getName]"
+        incr count
+    }
+    return $count
+}
+
 # Drivers of the nets whose pins a report of slew and load violators lists, read on extracted
 # parasitics. repair_design judges slew on its own estimate of the wires, which reads low on a long
 # routed net: in run 09 the second closing round's repair found 4 of the 12 pins that the extraction
 # showed, and a buf_2 hold buffer on a 1 mm net stayed at 1.174 ns into sign-off. Each driver of a
 # listed net that is a standard cell of the kit (no clock net, no macro, no port) is swapped for the
 # smallest size of its family with the drive that its worst miss asks for (below), or the largest
-# one above it. Returns the number of cells swapped or buffered.
+# one above it, and one already at its family's largest size gets a buffer. Returns the number of
+# cells swapped or buffered.
 proc upsize_violating_drivers {report} {
     set drivers [dict create]
     set ratios [dict create]
@@ -220,21 +239,11 @@ proc upsize_violating_drivers {report} {
         # A register or latch keeps its size and gets a buffer beside its output: resizing it would
         # route its clock and reset nets again, and with them every register on those nets.
         if {[regexp {__(s?e?df|s?dl|sdlclkp|dlclkp)} $master_name]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    lassign [iterm_centre $iterm] x y
-                    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-                    incr ::clock_leaf_count
-                    insert_buffer -buffer_cell $::closing_output_buffer -net [sta::find_net [[$iterm getNet] getName]] \
-                        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-                        -buffer_name closing_output_$::clock_leaf_count -net_name closing_output_$::clock_leaf_count
-                    puts "closing: closing_output_$::clock_leaf_count after $name"
-                    incr buffered
-                }
-            }
+            incr buffered [buffer_outputs $inst $::closing_output_buffer]
             continue
         }
         if {![regexp {^(.+)_([0-9]+)$} $master_name -> family size] || ![dict exists $sizes $family]} {
+            puts "closing: $name ($master_name) left, no sizes of its family"
             continue
         }
         # the drive grows with the miss: at least twice, and 1.5 times the ratio of slew or load
@@ -247,7 +256,19 @@ proc upsize_violating_drivers {report} {
                 if {$candidate >= $factor * $size} break
             }
         }
-        if {$choice eq ""} continue
+        # A driver at the largest size of its family gets a buffer of that drive beside its
+        # output: in run 11 a clkdlybuf4s25_2 hold buffer drove an SRAM address net at 1.10 ns
+        # through two rounds, since this step found no larger size and left it.
+        if {$choice eq ""} {
+            set strength [expr {$factor * $size}]
+            set buffer ""
+            foreach candidate [lsort -integer [dict get $sizes ${::cell_prefix}buf]] {
+                set buffer ${::cell_prefix}buf_$candidate
+                if {$candidate >= $strength} break
+            }
+            incr buffered [buffer_outputs $inst $buffer]
+            continue
+        }
         replace_cell $name ${family}_$choice
         puts "closing: $name $master_name -> ${family}_$choice"
         incr swapped
