@@ -293,6 +293,11 @@ proc report_clock_tree {} {
         dict for {pin corners} [dict get $everything $clock] {
             set instance [get_full_name [$pin instance]]
             set is_register [dict exists $registers $clock $pin]
+            # An SRAM pin's active edge is the falling one, which launches dout, but the macro takes
+            # its inputs at the rising edge, the edge of the registers' mean, so that one is read.
+            if {!$is_register} {
+                set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+            }
             dict for {corner seconds} $corners {
                 set ns [sta::time_sta_ui $seconds]
                 if {!$is_register} {
@@ -328,7 +333,7 @@ proc report_clock_tree {} {
                 foreach entry [dict get $sram_times $corner] {
                     lappend offsets [expr {[lindex $entry 0] - $mean}]
                 }
-                puts $file [format "      SRAM clock pins %3d  from mean %+.3f to %+.3f ns" [llength $offsets] \
+                puts $file [format "      SRAM clock pins %3d  rising edge from mean %+.3f to %+.3f ns" [llength $offsets] \
                     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
             }
         }
