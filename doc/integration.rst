@@ -1,7 +1,8 @@
 Nemesia-ECAP integration
 ========================
 
-Nemesia-ECAP is a flat sky130hd hard block, ``nemesia_ecap``, with about 55,000 placed cells (55,404 in run 06, 54,342 in run 09) and ten
+Nemesia-ECAP is a flat sky130hd hard block, ``nemesia_ecap``, with about 54,000 placed cells
+(54,128 in run 11) and ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It has two clocks (``clk`` at 80 MHz for the samples,
 the trigger bus and the record link, ``hclk`` at 50 MHz for AHB-Lite), one supply pair on met5, and
 signal pins on met2 and met3 along three edges. The south edge has no pins, so that the digitizer
@@ -9,12 +10,13 @@ can place two blocks with their south edges abutted. This page gives what the ch
 block and what the block expects from the chip. What happens at the ports cycle by cycle is in
 ``interface.rst``.
 
-The release database is run 10's (``runs/run10_closure.rst``: commit 6d1c9e6 through the ECO,
-closing rounds of commits 8908128 and e7c9d35). The block is not signed off: 7 slew pins at ss and
-4 at tt on two nets and 1 load pin are still open (``signoff/pending``). Each figure names its run.
-The outline, pins and straps are the same in runs 06, 09 and 10, so their figures were read on run
-06 and not read again; the views, the clock insertion and the sign-off figures are run 10's where
-they say so.
+Release 1.0 is the database of run 11 (``runs/run11_release.rst``): ``make signoff`` in a clean
+clone of commit 0788bb8, moved during the run to commit f530448 by changes to the views script,
+documents and pending list only. The block is not signed off: its sign-off is SIGNOFF OPEN, with 2
+slew pins at ss on the record buffer's SRAM address inputs still open (``signoff/pending``), and
+``signoff run --release`` fails on that item. Each figure names its run. The outline, pins and
+straps are the same in every run since run 06, so their figures were read on run 06 and not read
+again; the views, the clock insertion and the sign-off figures are run 11's.
 
 Outline and placement
 ---------------------
@@ -194,16 +196,16 @@ The IR-drop limit is shared between the levels, since their drops add.
      - value
    * - block limit, from the strap ends to every cell and SRAM pin
      - 3% per rail
-   * - measured on ``VDD`` (run 09)
+   * - measured on ``VDD`` (run 11)
      - 0.363% (6.54 mV)
-   * - measured on ``VSS`` (run 09)
+   * - measured on ``VSS`` (run 11)
      - 0.342% (6.15 mV)
-   * - power at the workload (run 09, sign-off's power check)
-     - 142.2 mW, of which SRAMs 86.8 mW and clock 21.0 mW, so about 79 mA from 1.80 V per block
+   * - power at the workload (run 11, sign-off's power check)
+     - 142.3 mW, of which SRAMs 86.8 mW and clock 21.1 mW, so about 79 mA from 1.80 V per block
    * - SRAM power taken for the drop
      - 6 mW per macro, the specification's figure
 
-The block's share of the chip's budget is the 3% per rail that it was closed to. Run 06 used 0.364%
+The block's share of the chip's budget is the 3% per rail that it was closed to. Run 11 used 0.363%
 of it, but a later run may use more, so the chip should hold its own drop up to the strap ends
 within its budget less 3%.
 
@@ -224,7 +226,7 @@ balance its tree to the mean, since the port budgets count from the mean arrival
 registers (below). Both modes give the same delays, because the tree does not depend on
 ``test_mode`` or ``scan_en``.
 
-.. list-table:: Insertion delay in ns (run 10, ``make clock-report``, final database with its own extraction)
+.. list-table:: Insertion delay in ns (run 11, ``make clock-report``, final database with its own extraction)
    :header-rows: 1
 
    * - clock
@@ -236,53 +238,54 @@ registers (below). Both modes give the same delays, because the tree does not de
      - worst setup skew
    * - ``clk``
      - ``ss_100C_1v60``
-     - 3.769, 5.859
-     - 4.860, 5.565
-     - 4.810
-     - 2.090
-     - 3.414
+     - 3.553, 5.638
+     - 4.621, 5.286
+     - 4.569
+     - 2.086
+     - 3.314
    * - ``clk``
      - ``tt_025C_1v80``
-     - 2.108, 3.254
-     - 2.774, 3.147
-     - 2.707
-     - 1.146
-     - 2.105
+     - 1.974, 3.109
+     - 2.620, 2.970
+     - 2.555
+     - 1.135
+     - 2.040
    * - ``clk``
      - ``ff_n40C_1v95``
-     - 1.383, 2.128
-     - 1.826, 2.072
-     - 1.780
-     - 0.745
-     - 1.520
+     - 1.303, 2.044
+     - 1.735, 1.968
+     - 1.690
+     - 0.741
+     - 1.482
    * - ``hclk``
      - ``ss_100C_1v60``
-     - 2.985, 3.531
+     - 2.931, 3.497
      - none
-     - 3.140
-     - 0.546
-     - 2.506
+     - 3.112
+     - 0.566
+     - 2.459
    * - ``hclk``
      - ``tt_025C_1v80``
-     - 1.685, 1.991
+     - 1.655, 1.968
      - none
-     - 1.757
-     - 0.306
-     - 1.670
+     - 1.740
+     - 0.313
+     - 1.645
    * - ``hclk``
      - ``ff_n40C_1v95``
-     - 1.105, 1.300
+     - 1.089, 1.287
      - none
-     - 1.152
-     - 0.194
-     - 1.303
+     - 1.143
+     - 0.198
+     - 1.285
 
 The worst skew is as ``report_clock_skew`` gives it, with derates, uncertainty (0.4 ns on ``clk``,
 0.6 ns on ``hclk``) and CRPR. The spread comes mostly from the clock-gated branches, which arrive
-earliest, and 3,877 hold buffers (run 10; 3,816 in run 09, 4,497 in run 06) make up for it inside
-the block. The registers on port paths lie closer to the mean: ``clk`` from -0.417 to +0.194 ns
-and ``hclk`` from -0.155 to +0.391 ns at ss (run 09, the flow's final timing); sign-off's
-``clocks`` check, which holds them within 0.5 and 0.6 ns of the mean, passes on run 10.
+earliest, and 3,832 hold buffers (run 11; 3,877 in run 10, 4,497 in run 06) make up for it inside
+the block. Run 11's tree arrives about 0.24 ns earlier than run 10's at ss, with the same spread.
+The registers on port paths lie closer to the mean: ``clk`` from -0.337 to +0.211 ns and ``hclk``
+from -0.180 to +0.385 ns at ss (run 11, the flow's final timing); sign-off's ``clocks`` check,
+which holds them within 0.5 and 0.6 ns of the mean, passes on run 11.
 
 Port budgets
 ------------
@@ -342,10 +345,9 @@ ports timed against both clocks (``constraints/nemesia_ecap.shift.sdc``). The pa
 and ``hclk`` inside the block are bounded to 12.5 ns each way by ``set_max_delay``, with no hold
 check, in both modes.
 
-Sign-off of run 10 gave +1.073 ns of setup at ss (record-buffer SRAM read data into the link
-capture register), +0.780 ns on the ``hrdata`` outputs against their budget, and +0.040 ns of hold
-at ff over all paths in ``func``, and +10.643 and +0.040 ns in ``shift`` (run 09: +1.012, +0.725,
-+0.047).
+Sign-off of run 11 gave +1.096 ns of setup at ss (``rec_ready`` into the record buffer against its
+budget), +0.856 ns on the ``hrdata`` outputs against theirs, and +0.050 ns of hold at ff over all
+paths in ``func``, and +10.657 and +0.050 ns in ``shift`` (run 10: +1.073, +0.780, +0.040).
 
 Resets and start-up
 -------------------
@@ -452,8 +454,8 @@ in the README's Tools section, ``PDK_ROOT`` and ``FLOW_HOME`` set:
      - what it does
    * - ``make signoff``
      - the whole block from the RTL: synthesis to the final database, GDS, extraction at three RC
-       corners and timing in both modes, then ``signoff run`` and the project's own checks (3 h
-       19 min with 8 threads in run 06, 4 h 51 min to the end of the sign-off in run 09)
+       corners and timing in both modes, then ``signoff run`` and the project's own checks (6 h
+       18 min with 8 threads to the end of the sign-off in run 11, with three closing rounds)
    * - ``make views``
      - the hand-off views of that database in ``build/nemesia_ecap/views/``, and their read-back
        checks, from the database as it stands, which it never rebuilds
@@ -491,25 +493,15 @@ The Liberty models carry the SDC's on-chip-variation derates already (5% on cell
 SRAM, and 5% on wire delays, which the model takes as each wire's resistance scaled by 1.05 for
 late and 0.95 for early paths), so the chip must not derate them again. They are written without the SDC's driving cells
 and its 20 fF board load on the inputs, so an input pin's capacitance is the block's own wire and
-gate (about 4 fF on ``rec_ready`` in run 09's model), and the chip's timing supplies its own drivers and wires.
+gate (4 fF on ``rec_ready`` in run 11's model), and the chip's timing supplies its own drivers
+and wires.
 
-On run 10's database (``make views`` inside its ``make signoff``) every read-back check passes
-again, but the model at ss reads the ADC inputs 52 ps optimistic against flat timing (3.914 against
-3.862 ns on ``adc_data[103]``), over the 50 ps limit; the other interfaces agree within 21 ps (run
-10 record). The cause: ``write_timing_model`` sets the SDC's derates aside, and the models made up
-for the cell derates only, not for the 5% derate on wire delays; flat timing of run 10 without that
-wire derate reads 3.926 ns on ``adc_data[103]``, 12 ps from the model. Since then the models read
-the extraction with each wire's resistance scaled by 1 +- 5% for late and early paths. Rebuilt that
-way on run 10's database, the ss model agrees with flat timing within 35 ps on every interface
-(ADC inputs +0.031 ns, trigger inputs -0.035 ns, record link outputs -0.032 ns); scaling the
-resistance is close to the wire derate but not the same, since it also slows the slew that a wire
-passes on. The table below is run 09's.
-
-On run 09's database (views of commit 11d68e6) every read-back check passes: LEF and GDS hold the
-database's 369 signal pins on the same layers and edges and the 158 met5 straps, each Liberty model
-times every signal port but those left untimed by the SDC (35 in ``func``, 19 in ``shift``), both
-netlists link, and every loaded net has parasitics. The model at ss against flat timing of the same
-database, worst setup slack per interface (ns):
+On run 11's database (``make views`` inside its ``make signoff``) every read-back check passes:
+LEF and GDS hold the database's 369 signal pins on the same layers and edges and the 158 met5
+straps, each Liberty model times every signal port but those left untimed by the SDC (35 in
+``func``, 19 in ``shift``), both netlists link (54,138 instances without fill and taps), and every
+loaded net has parasitics. The model at ss against flat timing of the same database, worst setup
+slack per interface (ns):
 
 .. list-table::
    :header-rows: 1
@@ -519,39 +511,44 @@ database, worst setup slack per interface (ns):
      - Liberty model
      - difference
    * - ADC inputs
-     - 3.815
-     - 3.829
-     - +0.014
+     - 3.876
+     - 3.904
+     - +0.028
    * - trigger inputs
-     - 1.485
-     - 1.468
-     - -0.017
+     - 1.638
+     - 1.609
+     - -0.028
    * - ``trig_busy``
-     - 1.527
-     - 1.520
-     - -0.007
+     - 1.538
+     - 1.522
+     - -0.016
    * - ``rec_ready``
-     - 1.011
-     - 1.008
-     - -0.004
+     - 1.096
+     - 1.081
+     - -0.015
    * - record link outputs
-     - 4.812
-     - 4.795
-     - -0.017
+     - 4.723
+     - 4.691
+     - -0.032
    * - AHB-Lite inputs
-     - 2.604
-     - 2.619
-     - +0.015
+     - 2.633
+     - 2.649
+     - +0.016
    * - AHB-Lite outputs
-     - 0.724
-     - 0.722
-     - -0.002
+     - 0.856
+     - 0.837
+     - -0.019
+
+``write_timing_model`` sets the SDC's derates aside. The models made up for the cell derates from
+the start, but for the 5% derate on wire delays only since run 11: in run 10 the model read the ADC
+inputs 52 ps optimistic (3.914 against 3.862 ns on ``adc_data[103]``), and flat timing of run 10
+without the wire derate reads 3.926 ns there. Scaling each wire's resistance is close to that
+derate but not the same, since it also slows the slew that a wire passes on.
 
 The flow places no buffer beside the input pins, so some pins drive long wires to their first cell.
-In run 09 the model gives ``adc_data`` up to 118 fF, ``adc_ovr`` 103 fF and ``haddr`` 45 fF,
+In run 11 the model gives ``adc_data`` up to 118 fF, ``adc_ovr`` 103 fF and ``haddr`` 50 fF,
 against 4 to 12 fF on the trigger, reset, ``rec_ready`` and AHB control inputs. The model's setup
 constraints are single values, taken without the board's slow edge into such a load. In run 06
 the ``hwdata`` pins reached 185 fF and the AHB-Lite inputs read 103 ps optimistic in the model (58
 ps of it at ``hwdata[7]`` itself), so the chip should drive each input for the capacitance that
-its model gives. A buffer beside each input pin is still open. The clock figures above come from
-``make clock-report`` on run 09's database.
+its model gives. A buffer beside each input pin is still open.

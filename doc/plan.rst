@@ -391,7 +391,9 @@ limit is mended before the round's own route lays it again:
   driver and the group (run 10: 5 repeaters on ``delaynet_25_clk``).
 * The driver of a violating signal net is swapped for the smallest size of its family with at
   least max(2, 1.5 x worst slew or load / limit) times its drive, or the largest size when none is
-  that strong. A ``clkbuf`` repeater on a signal net is upsized like any other driver.
+  that strong. A ``clkbuf`` repeater on a signal net is upsized like any other driver, and a driver
+  already at its family's largest size gets a ``buf`` of that drive beside its output (since commit
+  8b4d8bd, after run 11).
 * A register or latch keeps its size and gets a ``buf_4`` beside its output instead, because
   resizing it would route its clock and reset nets again.
 
@@ -405,8 +407,9 @@ route leaves are repaired and routed once more in the same session.
 
 Run 10 ran two rounds, of which the first still ran ``repair_design``, and a third round on its
 database cleared the slew and load pins that they left (trial E of ``runs/run10_closure.rst``).
-That round upsized to at least twice the drive. The rule that grows with the miss came after it
-and has not been run.
+Run 11 ran all three rounds as above but for the buffer beside a driver at its largest size: they
+took the antenna nets from 24 to 0 and left two slew pins at ss, SRAM address inputs behind
+``clkdlybuf4s25_2`` hold buffers, which have no larger size (``runs/run11_release.rst``).
 
 The neighbours' nets lose their wires because a kept wire can cover every access point of a pin
 whose net is routed again, and the router then stops (DRT-1231): on run 06's database in the run 08

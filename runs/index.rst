@@ -107,3 +107,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.05%
+   * - `run11 <run11_release.rst>`_
+     - 0788bb8, moved to 0415ea0 and f530448 during the run (views script, documents, pending list; no flow file)
+     - release 1.0: ``make signoff`` from a clean checkout, three closing rounds, GDS and full sign-off: SIGNOFF OPEN (28 passed; electrical open, 2 slew pins at ss behind hold buffers); ``--release`` FAIL on that open item; every own check passes, views within 32 ps; trial F (a third round with commit 8b4d8bd)
+     - +1.096, output +0.856 (sign-off) / +1.094, +0.869 (flow)
+     - 0
+     - +0.050
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.05%
