@@ -22,8 +22,8 @@ moved forward during the run to commit f530448 by changes to the views script, t
 the pending list only, each before any stage that reads it. The flow, constraints and RTL are the
 same in both commits. Every figure below comes from that run unless it names another.
 
-Its sign-off, inside `make signoff` with `--record`, gave **SIGNOFF OPEN** (28 checks passed): every check passed but
-`electrical`, which is open under its row in [signoff/pending](signoff/pending):
+Its sign-off, inside `make signoff` with `--record`, gave **SIGNOFF OPEN**: 28 checks passed, and
+`electrical` is open under its row in [signoff/pending](signoff/pending):
 
 * electrical: 2 pins over the 1.0 ns slew limit at ss, in both modes, the record buffer's SRAM
   addresses `u_record_buffer.u_sram_high.u_macro/addr1[0]` (1.105 ns) and `addr1[1]` (1.073 ns),
@@ -89,7 +89,9 @@ models now carry the SDC's wire-delay derate as well (they read the ADC inputs 5
 run 10 without it). The cause of DRT-1231 is found (below), and the flow's clock report reads the
 SRAM clock pins at the right edge since commit ebafccc.
 
-@@CI@@
+A clean clone of commit ca9b15c, which holds every flow change after the release (commits 8b4d8bd
+and ebafccc), ran `bash .ci/run` with an empty HOME to the end with every target passing, in 26
+minutes while other runs shared the machine; the commits after it change records and documents.
 
 Open:
 
