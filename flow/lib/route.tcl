@@ -391,8 +391,10 @@ proc route_changed {before} {
 
 # Antenna diodes, buffers on clock wires and larger drivers for the extracted slew and load
 # violators, and hold repair on a routed database, then the changed cells' nets routed again with
-# the other wires kept. Antenna misses that this route leaves are repaired and routed
-# once more in the same session, since the check needs no extraction.
+# the other wires kept. Antenna misses that this route leaves are repaired and routed again in
+# the same session, since the check needs no extraction, until none is left or
+# closing_antenna_passes passes have run: one pass left one net 0.7% over the rule in a trial
+# round on run 11's database, on wires that the pass itself had routed.
 proc repair_routed_design {{violators ""}} {
     set before [cell_states]
     remove_fill
@@ -411,14 +413,19 @@ proc repair_routed_design {{violators ""}} {
     stage_step "routed again"
     capture $::report_dir/$::stage.antennas.txt {check_antennas}
 
-    if {[antenna_violations $::report_dir/$::stage.antennas.txt] > 0} {
+    set pass 0
+    while {[antenna_violations $::report_dir/$::stage.antennas.txt] > 0} {
+        if {[incr pass] > $::closing_antenna_passes} {
+            puts "closing: antenna misses left after $::closing_antenna_passes repair passes"
+            break
+        }
         set before [cell_states]
         remove_fill
         global_route -start_incremental
         insert_diodes $::closing_antenna_margin
         legalize_changed $before
         route_changed $before
-        stage_step "antennas repaired and routed again"
+        stage_step "antennas repaired and routed again (pass $pass)"
         capture $::report_dir/$::stage.antennas.txt {check_antennas}
     }
 }

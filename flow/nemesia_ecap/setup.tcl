@@ -137,6 +137,9 @@ set eco_neighbour_distance 10.0
 # Diodes after routing go on nets within 20% of the rule, since the incremental route that follows
 # lays the repaired nets again.
 set closing_antenna_margin 20
+# At most this many further passes of diodes and incremental route in a round for the misses that
+# the round's own route leaves.
+set closing_antenna_passes 3
 # Closing rounds judge slew against 0.95 ns in place of the 1.0 ns limit, so that a net close to the
 # limit gets its larger driver before the round's own route lays it again: in trial rounds on run
 # 09's database each round found pins that the round before had taken from 0.99 to 1.01 ns.
