@@ -403,7 +403,9 @@ the extraction showed, and in a trial round on run 09's database (trial B of run
 that it inserted drove 82.5 fF at 1.513 ns once routed. The round then repairs hold, legalizes
 only the new and resized cells, and routes again the nets of those cells and every net of the
 cells within 10 um of a pin on a changed net, keeping the other wires. Antenna misses that its
-route leaves are repaired and routed once more in the same session.
+route leaves are repaired and routed again in the same session until none is left, at most three
+more times (``closing_antenna_passes``, since commit bb3af65): in trial F on run 11's database a
+single pass left one net 0.7% over the rule.
 
 Run 10 ran two rounds, of which the first still ran ``repair_design``, and a third round on its
 database cleared the slew and load pins that they left (trial E of ``runs/run10_closure.rst``).
@@ -437,3 +439,12 @@ case, and the retry strips that net. A round could strip, before routing, the ne
 end on a pin across a box edge from all its access points. The database's scripting interfaces give
 only each pin's preferred access point, and with that alone a count on run 10's ECO database flags
 2,476 pins, too many to tell the real cases, so this is not in the flow yet.
+
+An ECO that routes only what it changed was tried on run 11's routed database with the closing
+rounds' procedure in place of the full strip (3 threads, beside run 12). Its repair changed 383
+cells, whose nets reach 3,528 cells spread over the die, and the 10 um neighbourhood of those
+took in the wires of 30,330 of the 45,670 routed signal nets. The first iteration of that route
+found 25,818 violations, against 26,560 in run 11's own ECO, which routed every net, and the trial
+was stopped there, because routing two thirds of the nets saves little over routing them all. The ECO therefore
+keeps its full strip, and its repair would have to touch fewer cells before an incremental route
+pays.
