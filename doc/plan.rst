@@ -327,6 +327,18 @@ tree after repair, 0.57 ns among the ungated registers and 1.86 ns among the gat
 (``-balance_levels``) is obsolete in this tool version and changed nothing in the run 08 trial, so
 balancing the gated branches needs a tree built above the gates, which is still open.
 
+Run 11's final database at ss shows where the balance is lost. Its 2,993 ungated registers lie
+within 4.135 to 5.286 ns, while the means of the 91 gated branches range from 3.579 to 5.364 ns.
+Below each gate the branch adds 0.76 to 1.68 ns, which hardly varies with the branch's mean
+(correlation 0.02), but the gates' own ``CLK`` pins are reached between 2.155 and 4.440 ns
+(correlation 0.90 with the branch's mean). The tree builder drives the 91 gates from a tree of
+their own ("for macros" in its log), three levels deep with 2.6 mm of wire to the average gate,
+and that long, shallow tree is where the spread comes from. A fix must give each gate an arrival
+of the registers' mean less its own branch delay, either by clustering the gates into a deeper tree
+or by hanging each gate on a register-tree buffer of the right depth after the tree is built, as
+is done for the SRAM clock pins. The counts come from a one-off OpenSTA script on that database
+(one corner, ``func``), not from a flow report.
+
 After routing, a closing round splits a clock net whose extracted slew reaches 0.98 ns at one of
 its pins, with ``clkbuf_16`` repeaters (Routing and repair, below). In run 10 this split
 ``delaynet_25_clk``, whose driver is already the largest clock buffer.
