@@ -424,6 +424,12 @@ database cleared the slew and load pins that they left (trial E of ``runs/run10_
 Run 11 ran all three rounds as above but for the buffer beside a driver at its largest size: they
 took the antenna nets from 24 to 0 and left two slew pins at ss, SRAM address inputs behind
 ``clkdlybuf4s25_2`` hold buffers, which have no larger size (``runs/run11_release.rst``).
+Run 12 ran two rounds with both later fixes, the buffer beside such a driver and the repeated
+antenna repair (``runs/run12_closure.rst``). Every SRAM pin and every net that a round read ended
+within the limit and no net was left over the antenna rule, but the second round's own route laid
+one net at 1.155 ns that no round read afterwards, so a third round stays the default. Each round
+took 92 and 69 minutes with 12 threads, DRT-1231 retries included, of which every incremental route
+cost 23 to 29 minutes however few nets it laid again.
 
 The neighbours' nets lose their wires because a kept wire can cover every access point of a pin
 whose net is routed again, and the router then stops (DRT-1231): on run 06's database in the run 08
