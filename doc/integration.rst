@@ -455,7 +455,8 @@ in the README's Tools section, ``PDK_ROOT`` and ``FLOW_HOME`` set:
    * - ``make signoff``
      - the whole block from the RTL: synthesis to the final database, GDS, extraction at three RC
        corners and timing in both modes, then ``signoff run`` and the project's own checks (6 h
-       18 min with 8 threads to the end of the sign-off in run 11, with three closing rounds)
+       16 min with 8 threads to the end of the sign-off in run 11, with three closing rounds;
+       5 h 20 min with 12 threads in run 12, with two)
    * - ``make views``
      - the hand-off views of that database in ``build/nemesia_ecap/views/``, and their read-back
        checks, from the database as it stands, which it never rebuilds

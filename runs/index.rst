@@ -116,3 +116,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.05%
+   * - `run12 <run12_closure.rst>`_
+     - bb3af65
+     - ``make signoff`` from a clean checkout with 12 threads, cut to two closing rounds (``CLOSING_LAST=closing2`` in its last ``make`` call) to fit its time: SIGNOFF OPEN (28 passed; electrical open, one net at 1.155 ns at ss laid by the second round's route); antenna 0 nets and the SRAM address pins within the limit; every own check passes, views within 34 ps; incremental ECO trial on run 11's database
+     - +1.075, output +0.774 (sign-off) / +1.069, +0.786 (flow)
+     - 0
+     - +0.049
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.05%

@@ -60,7 +60,8 @@ Wall time per stage (8 threads):
    * - ``signoff run --release``, beside it
      - about 4,600 (21:28 to 22:44 UTC)
 
-The whole ``make signoff`` took 6 h 18 min, of which the three closing rounds took 2 h 51 min.
+The whole ``make signoff`` took 6 h 16 min (16:27 to 22:43 UTC), of which the three closing rounds
+took 2 h 51 min.
 
 Run 11 departs from run 10 in the clock-tree stage: its detailed placement mirrored 16,965 cells
 against 16,966, so the tree repair added 54 hold buffers against 55 and the global route differs

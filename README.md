@@ -7,7 +7,7 @@ CRC-32, and sends them out in labelled 64-byte blocks over a 64-bit valid/ready 
 and status are on AHB-Lite at 50 MHz. It is one flat block, `nemesia_ecap`, with about 37,000
 standard cells and ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![final layout, run 11](runs/run11_layout.png)
+![final layout, run 12](runs/run12_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst), the
 review table is [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
@@ -15,55 +15,51 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the database of run 11
-([runs/run11_release.rst](runs/run11_release.rst)), the best routed database so far: `make signoff`
-in a clean clone of commit 0788bb8 (empty build folder, empty HOME, the lock beside the checkout),
-moved forward during the run to commit f530448 by changes to the views script, the documents and
-the pending list only, each before any stage that reads it. The flow, constraints and RTL are the
-same in both commits. Every figure below comes from that run unless it names another.
+The design is **not signed off**. The latest full run is run 12
+([runs/run12_closure.rst](runs/run12_closure.rst)): `make signoff` with 12 threads in a clean clone
+of commit bb3af65 (empty build folder, empty HOME, the lock beside the checkout), which was cut to
+two closing rounds (`CLOSING_LAST=closing2` for its last `make` call) to fit its time. Every figure
+below comes from that run unless it names another. Its sign-off, inside `make signoff` with
+`--record`, gave **SIGNOFF OPEN**: 28 checks passed, and `electrical` is open under its row
+in [signoff/pending](signoff/pending):
 
-Its sign-off, inside `make signoff` with `--record`, gave **SIGNOFF OPEN**: 28 checks passed, and
-`electrical` is open under its row in [signoff/pending](signoff/pending):
+* electrical: one net over the 1.0 ns slew limit at ss, in both modes, at 1.155 ns on its 8 pins,
+  the output of `u_ahb_regs.channel_register[4].depth[4]`. The second closing round's own route
+  laid it after that round had read its extraction, and no third round ran to read it.
 
-* electrical: 2 pins over the 1.0 ns slew limit at ss, in both modes, the record buffer's SRAM
-  addresses `u_record_buffer.u_sram_high.u_macro/addr1[0]` (1.105 ns) and `addr1[1]` (1.073 ns),
-  behind two `clkdlybuf4s25_2` hold buffers. The closing rounds read both nets and left them,
-  because their upsizing found no larger size of that cell and skipped the driver.
+Run 12 is the first full run with the buffer beside a driver at its largest size (commit 8b4d8bd)
+and with antenna repair repeated inside each round (commit bb3af65). Both did what they were for:
+the SRAM address pins that run 11 left are within the limit, and each round ended with no net over
+the antenna rule. Every own check of the same `make signoff` passed. [runs/signoff.csv](runs/signoff.csv)
+is from run 12. `signoff run --release` was not run on it, since an open item fails the release bars.
 
-[runs/signoff.csv](runs/signoff.csv) is from that run. `signoff run --release` on the same
-database, run beside it, gave **SIGNOFF FAIL** (29 passed; `electrical` failed, since an open
-item fails the release bars). Every own check of the same `make signoff` passed: scan shift,
-four-state reset, floorplan and scan targets, RC table, stage margins, clock-tree report and the
-hand-off views with the Liberty model within 32 ps of flat timing.
+Release 1.0 is still the database of run 11 ([runs/run11_release.rst](runs/run11_release.rst)),
+`make signoff` in a clean clone of commit 0788bb8 with three closing rounds: SIGNOFF OPEN (28
+passed; 2 slew pins at ss behind hold buffers), `--release` FAIL on that item, every own check
+passing. [doc/integration.rst](doc/integration.rst) gives run 11's figures.
 
-Commit 8b4d8bd, after the release, puts a buffer beside a driver that has no larger size. A third
-closing round with it on a copy of run 11's second-round database (trial F in the record)
-cleared the two slew pins, with `electrical` and `slack` passing in sign-off, but its own route
-left one antenna net 0.7% over the rule (`antenna` failed there). The fix has not run in a full
-`make signoff`, so the block stays not signed off until a clean run of a later commit passes.
-
-| target | specification | measured (run 11) | state |
+| target | specification | measured (run 12) | state |
 |---|---|---|---|
-| `clk` setup at `ss_100C_1v60`, OCV 5% (SRAM 10%), 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +1.096 ns, `rec_ready` into the record buffer against its port budget (run 10: +1.073) | met |
-| `hclk` setup, 0.6 ns uncertainty | 20 ns, slack >= 0 | +0.856 ns, register bank to `hrdata[9]` against its port budget (run 10: +0.780) | met |
-| hold and removal, every corner | slack >= 0 | hold +0.050 ns at `ff_n40C_1v95`, +0.093 ns at tt, +0.185 ns at ss; removal +0.087 ns at ff | met |
-| scan shift mode, both clocks 50 ns | slack >= 0 | setup +10.657 ns, hold +0.050 ns | met |
+| `clk` setup at `ss_100C_1v60`, OCV 5% (SRAM 10%), 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +1.075 ns, record-buffer SRAM read into the link's capture register, an estimate on the SRAM's typical view (run 11: +1.096) | met |
+| `hclk` setup, 0.6 ns uncertainty | 20 ns, slack >= 0 | +0.774 ns, register bank to `hrdata[9]` against its port budget (run 11: +0.856) | met |
+| hold and removal, every corner | slack >= 0 | hold +0.049 ns at `ff_n40C_1v95`, +0.068 ns at tt, +0.147 ns at ss; removal +0.063 ns at ff | met |
+| scan shift mode, both clocks 50 ns | slack >= 0 | setup +10.635 ns, hold +0.049 ns | met |
 | clock-pin slew | 150 ps at `tt_025C_1v80` | sign-off `clocks` passes | met |
-| port registers against the mean clock arrival | 500 ps with macros | sign-off `clocks` passes in both modes at every corner; `clk` -0.337 to +0.211 ns at ss (flow) | met |
-| slew and load limits | Liberty and SDC, every corner | 2 slew pins at ss (1.105 and 1.073 ns, SRAM addresses behind hold buffers), none at tt and ff, no load pin (run 10: 11 slew pins and 1 load pin) | open (pending) |
+| port registers against the mean clock arrival | 500 ps with macros | sign-off `clocks` passes in both modes at every corner; `clk` -0.355 to +0.266 ns at ss (flow) | met |
+| slew and load limits | Liberty and SDC, every corner | 8 slew pins of one net at ss (1.155 ns, a register output laid by the last closing round), none at tt and ff, no load pin (run 11: 2 slew pins at ss) | open (pending) |
 | antenna | no net over the rule | 0 nets | met |
 | DRC, LVS, routing | no marker, match, no open or short | DRC pass (236 KLayout rules), LVS pass, routing pass | met |
-| static IR drop, 6 mW per SRAM, fed at both ends of every met5 strap | 3% per rail | 0.363% on `VDD`, 0.342% on `VSS` at 142.3 mW | met |
+| static IR drop, 6 mW per SRAM, fed at both ends of every met5 strap | 3% per rail | 0.363% on `VDD`, 0.342% on `VSS` at 142.4 mW | met |
 | outline | 1.5:1 at 46% utilization; die area a locked goal | 3268.30 x 2178.72 um (7,120,711 um2), 46.05% (run 02's floorplan, unchanged); sign-off `goals` passes | met, fixed at RTL freeze |
 | pin edges, macro rows, south edge pinless, scan chains | as planned | floorplan check passes on the final database | met |
-| cells (ceiling) | at most 76,000; planned near 38,000 | 36,894 synthesized, 54,128 placed with taps, tree, repair buffers and diodes | met |
+| cells (ceiling) | at most 76,000; planned near 38,000 | 36,894 synthesized, 54,448 placed with taps, tree, repair buffers and diodes | met |
 | workload open share | `bench_open_pct >= 45` | 45.3 (bench run `workload`) | met |
 | workload loss | `bench_lost_samples <= 0` | 0 (bench run `workload`) | met |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off `bench`, `coverage` and `mutants` pass | met |
 | global route | no overflow, signals on met1 to met4 | 0 overflow on every layer | met |
-| RC table | global-route wire capacitance within 10% of extracted | +0.4% at every corner; per layer at ss met1 +30.7%, met2 -18.6%, met3 -12.8%, met4 -5.2% | met (own check) |
-| stage margins | each stage within 0.3 ns of routed slack | every row within 0.137 ns (margins derived on run 09) | met (own check) |
-| hand-off views | every view read back; Liberty within 50 ps of flat timing at ss | every read-back check passes; the model within 32 ps on every interface (run 10: 52 ps on the ADC inputs) | met (own check) |
+| RC table | global-route wire capacitance within 10% of extracted | +0.3% at ss; per layer met1 +30.8%, met2 -18.5%, met3 -12.7%, met4 -7.1% | met (own check) |
+| stage margins | each stage within 0.3 ns of routed slack | every row within 0.079 ns (margins derived on run 09) | met (own check) |
+| hand-off views | every view read back; Liberty within 50 ps of flat timing at ss | every read-back check passes; the model within 34 ps on every interface | met (own check) |
 
 There is one level, so flat timing across a hierarchy does not apply.
 
@@ -72,58 +68,63 @@ There is one level, so flat timing across a hierarchy does not apply.
 The RTL is frozen at commit ba65f07, the last that changed `rtl/`. The outline comes from its
 netlist at 46% utilization and 1.5:1: a die of 3,268.30 by 2,178.72 um, 7.121 mm2
 ([doc/plan.rst](doc/plan.rst), RTL freeze), now a locked goal. After the freeze, every RTL change
-needs a reason from a report, a review or a failing test. None of run 11's misses calls for one.
+needs a reason from a report, a review or a failing test. None of run 12's misses calls for one.
 
 ## Closed and open
 
 Closed: specification and review table, reference model, RTL of every unit at full size, the
 self-checking bench with coverage and mutants, SDC for `func` and `shift`, generated cell lists,
 the flow from synthesis to GDS with a make target for each stage and `make signoff`, which ran end
-to end from a clean checkout in runs 06, 09 and 11; the scan shift simulation and the four-state
-reset run on the final netlist, IR drop fed where the chip's met5 grid meets the block's straps,
-the RC table and the stage-margin table with their checks, the clock-tree report, and the hand-off
-views with their read-back checks and the Liberty model against flat timing. Each project check is
-seen to fail on a broken input (`tests/cases`). In run 11 the closing rounds took the antenna misses
-to 0 and every slew and load pin but two to the limit, and every own check passed. The Liberty
-models now carry the SDC's wire-delay derate as well (they read the ADC inputs 52 ps optimistic in
-run 10 without it). The cause of DRT-1231 is found (below), and the flow's clock report reads the
-SRAM clock pins at the right edge since commit ebafccc.
+to end from a clean checkout in runs 06, 09, 11 and 12; the scan shift simulation and the
+four-state reset run on the final netlist, IR drop fed where the chip's met5 grid meets the block's
+straps, the RC table and the stage-margin table with their checks, the clock-tree report, and the
+hand-off views with their read-back checks and the Liberty model against flat timing. Each project
+check is seen to fail on a broken input (`tests/cases`). In run 12 the closing rounds left no net
+over the antenna rule and every net that they read within the slew and load limits, SRAM address
+pins behind hold buffers included, and every own check passed. The Liberty models carry the SDC's
+wire-delay derate, and the flow's clock report and the clock-tree report agree on the SRAM clock
+pins.
 
-A clean clone of commit ca9b15c, which holds every flow change after the release (commits 8b4d8bd
-and ebafccc), ran `bash .ci/run` with an empty HOME to the end with every target passing, in 26
-minutes while other runs shared the machine; the commits after it change records and documents.
+A clean clone of commit 86ee52f, which holds every flow change (the last is bb3af65), ran
+`bash .ci/run` with an empty HOME to the end with every target passing, in 21 minutes while run
+12's sign-off shared the machine; the commits after it change records and documents.
 
 Open:
 
-* The sign-off miss of run 11 in [signoff/pending](signoff/pending), above, and its fix (commit
-  8b4d8bd), which no full run has used.
+* The sign-off miss of run 12 in [signoff/pending](signoff/pending), above. The last closing round's
+  route is not extracted and read again before the final database, so a net that it lays long is
+  first judged by the sign-off; run 12 stopped after two rounds, and the default of three gives one
+  more round to catch such a net, but the last round can still leave one.
+* Time: run 12 took 5 h 20 min with 12 threads for two rounds, of which the rounds took 2 h 40
+  min. Each incremental route in a round costs 23 to 29 minutes however few nets it lays again, a
+  DRT-1231 retry 13 to 20 minutes, and the sign-off about 75 minutes (its DRC), so a full run with
+  three rounds needs about 7 hours.
 * Release bars: `signoff run --release` fails while an item is open.
 * DRT-1231: a closing round's incremental route stops when a kept wire segment of a net ends on a
   pin inside one of the router's 7 by 7 gcell boxes while all of that pin's access points lie in
-  the next box (runs 09 and 10 at a `RESET_B` pin crossing the box edge at 1593.900 um, run 11's
-  third round at another crossing 1980.300 um). `scripts/route_retry.sh` strips that net and routes
-  through on the next attempt (about 14 minutes lost in run 11). Stripping such nets ahead of time
-  needs every access point of a pin, which the database's scripting interfaces do not give, so the
-  ECO still routes every signal net again (38 minutes in run 11).
-* The last closing round's route is not extracted again before the final database, so whatever it
-  moves is judged first by the sign-off, and a round repairs the antenna misses of its own route in
-  one pass only: in trial F that pass left one net 0.7% over the rule.
-* Antennas at global route: 7,527 diodes on 948 nets, up to 55 on one net, since a `diode_2` adds
+  the next box (runs 09, 10 and 12 at a `RESET_B` pin crossing the box edge at 1593.900 um, run
+  11's third round at another crossing 1980.300 um). Run 12's second round stopped at a `RESET_B`
+  pin of the same register group that crosses no such edge, which that cause does not explain.
+  `scripts/route_retry.sh` strips the net and routes through on the next attempt. The ECO still
+  routes every signal net again (34 minutes in run 12): an ECO that routed only its changes was
+  tried on run 11's database and would have routed two thirds of the nets anyway.
+* Antennas at global route: 7,755 diodes on 952 nets, up to 55 on one net, since a `diode_2` adds
   little to the ratio that the kit allows; wires are not yet broken by layer or buffer before
   diodes are added.
-* The clock tree spreads about 2.1 ns at ss (2.086 ns in run 11, 1.81 ns in run 06), almost all of it between clock-gated
-  branches, which costs about 3,900 hold buffers. The tree builder's level balancing is obsolete in
-  this tool version; a tree built above the gates is not written yet. The flow clock report's fix
-  (commit ebafccc) has not run in a full `make signoff`.
+* The clock tree spreads about 2.1 ns at ss (2.078 ns in run 12, 1.81 ns in run 06), almost all of
+  it from the tree builder's shallow tree to the 91 clock gates, whose `CLK` pins are reached
+  between 2.155 and 4.440 ns at ss in run 11, and it costs about 3,850 hold buffers (3,867 in run 12). The tree
+  builder's level balancing is obsolete in this tool version; a gate tree balanced to each branch's
+  delay is not written yet ([doc/plan.rst](doc/plan.rst), Clock structure).
 * The placer packs most channel logic into one cluster in the middle of the band. Placement
   regions by data flow were tried (run 08) and doubled the wire length, so they stay off; the
   channel logic is held there by its wiring to the shared units.
-* Some input pins drive long wires to their first cell (up to 118 fF on `adc_data` in run 09's
+* Some input pins drive long wires to their first cell (up to 118 fF on `adc_data` in run 11's
   model); a buffer beside each input pin is not placed yet.
 * The RC table was fitted on run 06 and not refitted on a later extraction; its check passes, and
   met1 alone reads about 30% high.
 * The Liberty models take the wire-delay derate as a 5% change of each wire's resistance, which
-  also slows the slew that a wire passes on; they agree with flat timing within 32 ps.
+  also slows the slew that a wire passes on; they agree with flat timing within 34 ps.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first
   samples, as the interface states.
 * The constant C = 8 of the window envelope rests on a sweep whose source run is not recorded
@@ -149,7 +150,7 @@ kit model's per-access messages.
 | `bash .ci/run` | the CI test: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute` | flow stages to global route, each restarting from the previous database in `build/nemesia_ecap/` (`THREADS=8` for more threads) |
-| `make route`, `eco`, `closing`, `final`, `gds`, `extract`, `final-timing` | detailed route with fill; the ECO (diodes for the router's antenna misses, slew, load and hold repair on the routed database's extraction, then every signal net routed again from its guides); closing rounds (`CLOSING_LAST`, default `closing3`: each on the extraction of the round before, diodes, clock nets split, drivers upsized, or buffered when they are registers or at their largest size, for slew and load judged at 0.95 ns, hold repair, then the changed nets and their neighbours routed again, and antenna misses of that route repaired in the same session); the final database, DEF and netlist, the GDS, extraction at three RC corners, and timing of both modes at every corner. A routing stage that stops on a pin without access point (DRT-1231) is run again by `scripts/route_retry.sh` with the wires around that pin destroyed |
+| `make route`, `eco`, `closing`, `final`, `gds`, `extract`, `final-timing` | detailed route with fill; the ECO (diodes for the router's antenna misses, slew, load and hold repair on the routed database's extraction, then every signal net routed again from its guides); closing rounds (`CLOSING_LAST`, default `closing3`: each on the extraction of the round before, diodes, clock nets split, drivers upsized, or buffered when they are registers or at their largest size, for slew and load judged at 0.95 ns, hold repair, then the changed nets and their neighbours routed again, and antenna misses of that route repaired and routed again in the same session until none is left, at most three more times); the final database, DEF and netlist, the GDS, extraction at three RC corners, and timing of both modes at every corner. A routing stage that stops on a pin without access point (DRT-1231) is run again by `scripts/route_retry.sh` with the wires around that pin destroyed |
 | `make signoff` | the whole level to GDS, then `signoff run signoff/nemesia_ecap.toml`, the own checks, the clock-tree report and the hand-off views (`scripts/signoff.sh`); summary in `build/nemesia_ecap/reports/signoff_summary.txt` |
 | `make views` | GDS, LEF, Liberty (func at ss, tt and ff, shift at ss), netlists with and without supplies, SPEF at three corners and SDC per mode in `build/nemesia_ecap/views/`, each read back by the tool that consumes it, and the Liberty model against flat timing at ss |
 | `make clock-report` | insertion, spread and skew of each clock at each corner and mode of the final database, and the hold-buffer count, in `build/nemesia_ecap/reports/clock_tree.txt` |
