@@ -131,10 +131,11 @@ $(eval $(call closing_round,4,closing3))
 # run 10 ended after two rounds, and a third round with the code of commit d8ed47e cleared its
 # last slew and load pins in trial E (runs/run10_closure.rst)
 CLOSING_LAST ?= closing3
-$(BUILD)/final.odb: $(BUILD)/$(CLOSING_LAST).odb $(FLOW)/route.tcl $(FLOW_LIB)
+# The final stage writes the database, its DEF and its netlist together. They are one grouped
+# target: as a rule of their own without a recipe, the DEF and netlist were never seen to change
+# when the database was rebuilt over an earlier one, so the stream was not made again (run 12).
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/$(CLOSING_LAST).odb $(FLOW)/route.tcl $(FLOW_LIB)
 	$(TIME) env ROUTE_STEP=final FINAL_FROM=$(CLOSING_LAST) env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
-
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 $(BUILD)/reports/final.timing.txt: $(BUILD)/final.slow.spef
 	for mode in func shift; do \

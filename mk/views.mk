@@ -44,11 +44,10 @@ $(VIEWS)/spef/$(DESIGN).%.spef: $(VIEWS)/sources.txt
 	mkdir -p $(dir $@)
 	cp $(BUILD)/final.$*.spef $@
 
-$(VIEW_LEF): $(VIEWS)/sources.txt $(VIEW_SCRIPTS)
+# the physical step writes the LEF, both netlists and the database pin list together
+$(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_CHECK) &: $(VIEWS)/sources.txt $(VIEW_SCRIPTS)
 	$(TIME) env VIEW_STEP=physical STAGE_SCRIPT=scripts/views.tcl \
 	    $(OPENROAD) -log $(BUILD)/logs/views.physical.log flow/source.tcl
-
-$(VIEW_NETLISTS) $(VIEW_CHECK): $(VIEW_LEF)
 
 $(VIEWS)/sdc/$(DESIGN).%.sdc: $(VIEWS)/sources.txt $(VIEW_SCRIPTS)
 	$(TIME) env VIEW_STEP=sdc VIEW_MODE=$* STAGE_SCRIPT=scripts/views.tcl \
