@@ -2,7 +2,7 @@ Nemesia-ECAP integration
 ========================
 
 Nemesia-ECAP is a flat sky130hd hard block, ``nemesia_ecap``, with about 54,000 placed cells
-(54,128 in run 11) and ten
+(54,454 in run 12) and ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It has two clocks (``clk`` at 80 MHz for the samples,
 the trigger bus and the record link, ``hclk`` at 50 MHz for AHB-Lite), one supply pair on met5, and
 signal pins on met2 and met3 along three edges. The south edge has no pins, so that the digitizer
@@ -10,13 +10,13 @@ can place two blocks with their south edges abutted. This page gives what the ch
 block and what the block expects from the chip. What happens at the ports cycle by cycle is in
 ``interface.rst``.
 
-Release 1.0 is the database of run 11 (``runs/run11_release.rst``): ``make signoff`` in a clean
-clone of commit 0788bb8, moved during the run to commit f530448 by changes to the views script,
-documents and pending list only. The block is not signed off: its sign-off is SIGNOFF OPEN, with 2
-slew pins at ss on the record buffer's SRAM address inputs still open (``signoff/pending``), and
-``signoff run --release`` fails on that item. Each figure names its run. The outline, pins and
+Release 1.0 is the final database of run 12 (``runs/run12_release.rst``): ``make signoff`` in a
+clean clone of commit bb3af65 with three closing rounds, its stream and sign-off made after the
+clone moved to commit 51a4219, which changes only how ``make`` groups the final stage's files. The
+block is signed off: its sign-off gave SIGNOFF PASS with nothing pending, and ``signoff run
+--release`` on the same database SIGNOFF PASS. Each figure names its run. The outline, pins and
 straps are the same in every run since run 06, so their figures were read on run 06 and not read
-again; the views, the clock insertion and the sign-off figures are run 11's.
+again; the views, the clock insertion and the sign-off figures are run 12's.
 
 Outline and placement
 ---------------------
@@ -196,16 +196,16 @@ The IR-drop limit is shared between the levels, since their drops add.
      - value
    * - block limit, from the strap ends to every cell and SRAM pin
      - 3% per rail
-   * - measured on ``VDD`` (run 11)
+   * - measured on ``VDD`` (run 12)
      - 0.363% (6.54 mV)
-   * - measured on ``VSS`` (run 11)
+   * - measured on ``VSS`` (run 12)
      - 0.342% (6.15 mV)
-   * - power at the workload (run 11, sign-off's power check)
-     - 142.3 mW, of which SRAMs 86.8 mW and clock 21.1 mW, so about 79 mA from 1.80 V per block
+   * - power at the workload (run 12, sign-off's power check)
+     - 142.4 mW, of which SRAMs 86.8 mW and clock 21.1 mW, so about 79 mA from 1.80 V per block
    * - SRAM power taken for the drop
      - 6 mW per macro, the specification's figure
 
-The block's share of the chip's budget is the 3% per rail that it was closed to. Run 11 used 0.363%
+The block's share of the chip's budget is the 3% per rail that it was closed to. Run 12 used 0.363%
 of it, but a later run may use more, so the chip should hold its own drop up to the strap ends
 within its budget less 3%.
 
@@ -226,7 +226,7 @@ balance its tree to the mean, since the port budgets count from the mean arrival
 registers (below). Both modes give the same delays, because the tree does not depend on
 ``test_mode`` or ``scan_en``.
 
-.. list-table:: Insertion delay in ns (run 11, ``make clock-report``, final database with its own extraction)
+.. list-table:: Insertion delay in ns (run 12, ``make clock-report``, final database with its own extraction)
    :header-rows: 1
 
    * - clock
@@ -238,54 +238,54 @@ registers (below). Both modes give the same delays, because the tree does not de
      - worst setup skew
    * - ``clk``
      - ``ss_100C_1v60``
-     - 3.553, 5.638
-     - 4.621, 5.286
-     - 4.569
-     - 2.086
-     - 3.314
+     - 3.750, 5.839
+     - 4.833, 5.537
+     - 4.787
+     - 2.089
+     - 3.413
    * - ``clk``
      - ``tt_025C_1v80``
-     - 1.974, 3.109
-     - 2.620, 2.970
-     - 2.555
-     - 1.135
-     - 2.040
+     - 2.097, 3.243
+     - 2.757, 3.131
+     - 2.694
+     - 1.146
+     - 2.104
    * - ``clk``
      - ``ff_n40C_1v95``
-     - 1.303, 2.044
-     - 1.735, 1.968
-     - 1.690
-     - 0.741
-     - 1.482
+     - 1.378, 2.123
+     - 1.818, 2.064
+     - 1.773
+     - 0.745
+     - 1.520
    * - ``hclk``
      - ``ss_100C_1v60``
-     - 2.931, 3.497
+     - 2.974, 3.529
      - none
-     - 3.112
-     - 0.566
-     - 2.459
+     - 3.137
+     - 0.555
+     - 2.506
    * - ``hclk``
      - ``tt_025C_1v80``
-     - 1.655, 1.968
+     - 1.678, 1.990
      - none
-     - 1.740
-     - 0.313
-     - 1.645
+     - 1.755
+     - 0.312
+     - 1.672
    * - ``hclk``
      - ``ff_n40C_1v95``
-     - 1.089, 1.287
+     - 1.101, 1.299
      - none
-     - 1.143
+     - 1.150
      - 0.198
-     - 1.285
+     - 1.304
 
 The worst skew is as ``report_clock_skew`` gives it, with derates, uncertainty (0.4 ns on ``clk``,
 0.6 ns on ``hclk``) and CRPR. The spread comes mostly from the clock-gated branches, which arrive
-earliest, and 3,832 hold buffers (run 11; 3,877 in run 10, 4,497 in run 06) make up for it inside
-the block. Run 11's tree arrives about 0.24 ns earlier than run 10's at ss, with the same spread.
-The registers on port paths lie closer to the mean: ``clk`` from -0.337 to +0.211 ns and ``hclk``
-from -0.180 to +0.385 ns at ss (run 11, the flow's final timing); sign-off's ``clocks`` check,
-which holds them within 0.5 and 0.6 ns of the mean, passes on run 11.
+earliest, and 3,870 hold buffers (run 12; 3,832 in run 11, 4,497 in run 06) make up for it inside
+the block. Run 12's tree arrives about 0.22 ns later than run 11's at ss, with the same spread.
+The registers on port paths lie closer to the mean: ``clk`` from -0.357 to +0.261 ns and ``hclk``
+from -0.163 to +0.393 ns at ss (run 12, the flow's final timing); sign-off's ``clocks`` check,
+which holds them within 0.5 and 0.6 ns of the mean, passes on run 12.
 
 Port budgets
 ------------
@@ -345,9 +345,9 @@ ports timed against both clocks (``constraints/nemesia_ecap.shift.sdc``). The pa
 and ``hclk`` inside the block are bounded to 12.5 ns each way by ``set_max_delay``, with no hold
 check, in both modes.
 
-Sign-off of run 11 gave +1.096 ns of setup at ss (``rec_ready`` into the record buffer against its
-budget), +0.856 ns on the ``hrdata`` outputs against theirs, and +0.050 ns of hold at ff over all
-paths in ``func``, and +10.657 and +0.050 ns in ``shift`` (run 10: +1.073, +0.780, +0.040).
+Sign-off of run 12 gave +1.075 ns of setup at ss (``rec_ready`` into the record buffer against its
+budget), +0.762 ns on the ``hrdata`` outputs against theirs, and +0.045 ns of hold at ff over all
+paths in ``func``, and +10.629 and +0.045 ns in ``shift`` (run 11: +1.096, +0.856, +0.050).
 
 Resets and start-up
 -------------------
@@ -456,7 +456,7 @@ in the README's Tools section, ``PDK_ROOT`` and ``FLOW_HOME`` set:
      - the whole block from the RTL: synthesis to the final database, GDS, extraction at three RC
        corners and timing in both modes, then ``signoff run`` and the project's own checks (6 h
        16 min with 8 threads to the end of the sign-off in run 11, with three closing rounds;
-       5 h 20 min with 12 threads in run 12, with two)
+       5 h 48 min of stages with 12 threads in run 12, with three, over four ``make`` calls)
    * - ``make views``
      - the hand-off views of that database in ``build/nemesia_ecap/views/``, and their read-back
        checks, from the database as it stands, which it never rebuilds
@@ -494,13 +494,13 @@ The Liberty models carry the SDC's on-chip-variation derates already (5% on cell
 SRAM, and 5% on wire delays, which the model takes as each wire's resistance scaled by 1.05 for
 late and 0.95 for early paths), so the chip must not derate them again. They are written without the SDC's driving cells
 and its 20 fF board load on the inputs, so an input pin's capacitance is the block's own wire and
-gate (4 fF on ``rec_ready`` in run 11's model), and the chip's timing supplies its own drivers
+gate (4 fF on ``rec_ready`` in run 12's model), and the chip's timing supplies its own drivers
 and wires.
 
-On run 11's database (``make views`` inside its ``make signoff``) every read-back check passes:
+On run 12's database (``make views`` inside its ``make signoff``) every read-back check passes:
 LEF and GDS hold the database's 369 signal pins on the same layers and edges and the 158 met5
 straps, each Liberty model times every signal port but those left untimed by the SDC (35 in
-``func``, 19 in ``shift``), both netlists link (54,138 instances without fill and taps), and every
+``func``, 19 in ``shift``), both netlists link (54,464 instances without fill and taps), and every
 loaded net has parasitics. The model at ss against flat timing of the same database, worst setup
 slack per interface (ns):
 
@@ -512,32 +512,32 @@ slack per interface (ns):
      - Liberty model
      - difference
    * - ADC inputs
-     - 3.876
-     - 3.904
-     - +0.028
+     - 3.889
+     - 3.884
+     - -0.005
    * - trigger inputs
-     - 1.638
-     - 1.609
-     - -0.028
+     - 1.554
+     - 1.520
+     - -0.034
    * - ``trig_busy``
-     - 1.538
-     - 1.522
-     - -0.016
+     - 1.439
+     - 1.412
+     - -0.026
    * - ``rec_ready``
-     - 1.096
-     - 1.081
-     - -0.015
+     - 1.074
+     - 1.053
+     - -0.021
    * - record link outputs
-     - 4.723
-     - 4.691
-     - -0.032
+     - 4.745
+     - 4.711
+     - -0.034
    * - AHB-Lite inputs
-     - 2.633
-     - 2.649
+     - 2.613
+     - 2.629
      - +0.016
    * - AHB-Lite outputs
-     - 0.856
-     - 0.837
+     - 0.761
+     - 0.743
      - -0.019
 
 ``write_timing_model`` sets the SDC's derates aside. The models made up for the cell derates from
@@ -547,8 +547,8 @@ without the wire derate reads 3.926 ns there. Scaling each wire's resistance is 
 derate but not the same, since it also slows the slew that a wire passes on.
 
 The flow places no buffer beside the input pins, so some pins drive long wires to their first cell.
-In run 11 the model gives ``adc_data`` up to 118 fF, ``adc_ovr`` 103 fF and ``haddr`` 50 fF,
-against 4 to 12 fF on the trigger, reset, ``rec_ready`` and AHB control inputs. The model's setup
+In run 12 the model gives ``adc_data`` up to 118 fF, ``adc_ovr`` 103 fF and ``haddr`` 45 fF,
+against 4 to 8 fF on the trigger, reset, ``rec_ready`` and AHB control inputs. The model's setup
 constraints are single values, taken without the board's slow edge into such a load. In run 06
 the ``hwdata`` pins reached 185 fF and the AHB-Lite inputs read 103 ps optimistic in the model (58
 ps of it at ``hwdata[7]`` itself), so the chip should drive each input for the capacitance that

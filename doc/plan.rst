@@ -429,7 +429,11 @@ antenna repair (``runs/run12_closure.rst``). Every SRAM pin and every net that a
 within the limit and no net was left over the antenna rule, but the second round's own route laid
 one net at 1.155 ns that no round read afterwards, so a third round stays the default. Each round
 took 92 and 69 minutes with 12 threads, DRT-1231 retries included, of which every incremental route
-cost 23 to 29 minutes however few nets it laid again.
+cost 23 to 29 minutes however few nets it laid again. The same run then went on to the third
+round (``runs/run12_release.rst``): it put a ``buf_4`` beside that register and two others,
+upsized 5 drivers, added 3 hold buffers, routed 3,638 nets around its 11 changed cells again in 15
+minutes without a stop and left no net over the antenna rule, and the final extraction showed no
+pin over a slew or load limit at any corner. That database passed sign-off and is release 1.0.
 
 The neighbours' nets lose their wires because a kept wire can cover every access point of a pin
 whose net is routed again, and the router then stops (DRT-1231): on run 06's database in the run 08

@@ -125,3 +125,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.05%
+   * - `run12 release <run12_release.rst>`_
+     - bb3af65; stream and sign-off at 51a4219 (grouped make targets, no flow file)
+     - release 1.0: the same clone as run 12 on to the default third closing round, GDS and full sign-off: SIGNOFF PASS (29 passed) with an empty pending list, ``--release`` SIGNOFF PASS (30 passed); every own check passes, views within 34 ps; DRT-1231 cause completed (the router's shifted box tilings)
+     - +1.075, output +0.762 (sign-off) / +1.069, +0.774 (flow)
+     - 0
+     - +0.045
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.05%

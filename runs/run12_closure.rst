@@ -19,6 +19,9 @@ the database that ``final`` starts from, so the result is what a single call wit
 routing by a third ``make`` call of the same targets in the same clone, which the last call then
 found up to date.
 
+The same clone went on afterwards to the default third round, whose database was signed off and
+is release 1.0 (``runs/run12_release.rst``). What follows is the two-round database.
+
 Its sign-off (``--record``) gave **SIGNOFF OPEN**: 28 checks passed and ``electrical`` is open
 under its row in ``signoff/pending`` (one net at 1.155 ns at ss, below). Every own check passed.
 ``signoff run --release`` was not run, since an open item fails the release bars, and the block is
@@ -132,8 +135,10 @@ The first round stopped at
 crosses the router's box edge at x = 1593.900 um, and the retry routed through. The second round
 stopped at ``u_trigger_rx.channel_group[0].now_part[3].value[8]/RESET_B``, a flop of the same
 group, whose pin spans x = 1604.025 to 1607.755 um in the final DEF and crosses no edge of the
-48.3 um boxes counted from the origin. The cause recorded for run 11 therefore does not explain
-this stop, and it was not looked into further. The two stops cost 13 and 20 minutes.
+48.3 um boxes counted from the origin. The cause recorded for run 11 therefore seemed not to explain
+this stop. Read afterwards, it does: the router shifts its boxes from pass to pass, and the stop
+came in the pass whose box edge lies at 1607.700 um, inside the pin (``runs/run12_release.rst``).
+The two stops cost 13 and 20 minutes.
 
 Sign-off
 --------

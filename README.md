@@ -7,7 +7,7 @@ CRC-32, and sends them out in labelled 64-byte blocks over a 64-bit valid/ready 
 and status are on AHB-Lite at 50 MHz. It is one flat block, `nemesia_ecap`, with about 37,000
 standard cells and ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![final layout, run 12](runs/run12_layout.png)
+![final layout, run 12, release 1.0](runs/run12_release_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst), the
 review table is [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is
@@ -15,47 +15,44 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The latest full run is run 12
-([runs/run12_closure.rst](runs/run12_closure.rst)): `make signoff` with 12 threads in a clean clone
-of commit bb3af65 (empty build folder, empty HOME, the lock beside the checkout), which was cut to
-two closing rounds (`CLOSING_LAST=closing2` for its last `make` call) to fit its time. Every figure
-below comes from that run unless it names another. Its sign-off, inside `make signoff` with
-`--record`, gave **SIGNOFF OPEN**: 28 checks passed, and `electrical` is open under its row
-in [signoff/pending](signoff/pending):
+The design is **signed off**. Release 1.0 is the final database of run 12
+([runs/run12_release.rst](runs/run12_release.rst)): `make signoff` with 12 threads in a clean clone
+of commit bb3af65 (empty build folder, empty HOME, the lock beside the checkout), with the default
+three closing rounds. Its `make` was called four times in that clone, as the record lists: cut to
+two rounds once to fit the time available and signed off there (SIGNOFF OPEN,
+[runs/run12_closure.rst](runs/run12_closure.rst)), then carried on to the third round; before its
+stream the clone moved to commit 51a4219, whose make files make the final DEF and netlist one
+target with the final database, since the third call had left the two-round stream in place.
+Between bb3af65 and the commit of this README no flow script, constraint or RTL file differs, and
+the make files differ only by that grouping. Every figure below comes from the release database unless it names another run.
 
-* electrical: one net over the 1.0 ns slew limit at ss, in both modes, at 1.155 ns on its 8 pins,
-  the output of `u_ahb_regs.channel_register[4].depth[4]`. The second closing round's own route
-  laid it after that round had read its extraction, and no third round ran to read it.
+Its sign-off, inside `make signoff` with `--record`, gave **SIGNOFF PASS** (29 checks passed, 5
+with nothing to judge) with an empty [signoff/pending](signoff/pending), and `signoff run
+--release` on the same database gave **SIGNOFF PASS** (30 passed). Every own check of the same
+`make signoff` passed: scan shift, the four-state reset run, floorplan and scan targets, RC table,
+stage margins, the clock-tree report and the hand-off views, with their broken-input cases.
+[runs/signoff.csv](runs/signoff.csv) is from that sign-off, and
+[doc/integration.rst](doc/integration.rst) gives the release's figures.
 
-Run 12 is the first full run with the buffer beside a driver at its largest size (commit 8b4d8bd)
-and with antenna repair repeated inside each round (commit bb3af65). Both did what they were for:
-the SRAM address pins that run 11 left are within the limit, and each round ended with no net over
-the antenna rule. Every own check of the same `make signoff` passed. [runs/signoff.csv](runs/signoff.csv)
-is from run 12. `signoff run --release` was not run on it, since an open item fails the release bars.
-
-Release 1.0 is still the database of run 11 ([runs/run11_release.rst](runs/run11_release.rst)),
-`make signoff` in a clean clone of commit 0788bb8 with three closing rounds: SIGNOFF OPEN (28
-passed; 2 slew pins at ss behind hold buffers), `--release` FAIL on that item, every own check
-passing. [doc/integration.rst](doc/integration.rst) gives run 11's figures.
-
-| target | specification | measured (run 12) | state |
+| target | specification | measured (run 12, release 1.0) | state |
 |---|---|---|---|
-| `clk` setup at `ss_100C_1v60`, OCV 5% (SRAM 10%), 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +1.075 ns, record-buffer SRAM read into the link's capture register, an estimate on the SRAM's typical view (run 11: +1.096) | met |
-| `hclk` setup, 0.6 ns uncertainty | 20 ns, slack >= 0 | +0.774 ns, register bank to `hrdata[9]` against its port budget (run 11: +0.856) | met |
-| hold and removal, every corner | slack >= 0 | hold +0.049 ns at `ff_n40C_1v95`, +0.068 ns at tt, +0.147 ns at ss; removal +0.063 ns at ff | met |
-| scan shift mode, both clocks 50 ns | slack >= 0 | setup +10.635 ns, hold +0.049 ns | met |
+| `clk` setup at `ss_100C_1v60`, OCV 5% (SRAM 10%), 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +1.075 ns, `rec_ready` into the record buffer against its port budget (run 11: +1.096) | met |
+| `hclk` setup, 0.6 ns uncertainty | 20 ns, slack >= 0 | +0.762 ns, register bank to `hrdata[9]` against its port budget (run 11: +0.856) | met |
+| hold and removal, every corner | slack >= 0 | hold +0.045 ns at `ff_n40C_1v95`, +0.068 ns at tt, +0.149 ns at ss; removal +0.064 ns at ff | met |
+| scan shift mode, both clocks 50 ns | slack >= 0 | setup +10.629 ns, hold +0.045 ns | met |
 | clock-pin slew | 150 ps at `tt_025C_1v80` | sign-off `clocks` passes | met |
-| port registers against the mean clock arrival | 500 ps with macros | sign-off `clocks` passes in both modes at every corner; `clk` -0.355 to +0.266 ns at ss (flow) | met |
-| slew and load limits | Liberty and SDC, every corner | 8 slew pins of one net at ss (1.155 ns, a register output laid by the last closing round), none at tt and ff, no load pin (run 11: 2 slew pins at ss) | open (pending) |
+| port registers against the mean clock arrival | 500 ps with macros | sign-off `clocks` passes in both modes at every corner; `clk` -0.357 to +0.261 ns at ss (flow) | met |
+| slew and load limits | Liberty and SDC, every corner | no pin over a limit at any corner (run 11: 2 slew pins at ss; run 12 after two rounds: 8 pins of one net at ss) | met |
 | antenna | no net over the rule | 0 nets | met |
 | DRC, LVS, routing | no marker, match, no open or short | DRC pass (236 KLayout rules), LVS pass, routing pass | met |
 | static IR drop, 6 mW per SRAM, fed at both ends of every met5 strap | 3% per rail | 0.363% on `VDD`, 0.342% on `VSS` at 142.4 mW | met |
 | outline | 1.5:1 at 46% utilization; die area a locked goal | 3268.30 x 2178.72 um (7,120,711 um2), 46.05% (run 02's floorplan, unchanged); sign-off `goals` passes | met, fixed at RTL freeze |
 | pin edges, macro rows, south edge pinless, scan chains | as planned | floorplan check passes on the final database | met |
-| cells (ceiling) | at most 76,000; planned near 38,000 | 36,894 synthesized, 54,448 placed with taps, tree, repair buffers and diodes | met |
+| cells (ceiling) | at most 76,000; planned near 38,000 | 36,894 synthesized, 54,454 placed with taps, tree, repair buffers and diodes | met |
 | workload open share | `bench_open_pct >= 45` | 45.3 (bench run `workload`) | met |
 | workload loss | `bench_lost_samples <= 0` | 0 (bench run `workload`) | met |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | sign-off `bench`, `coverage` and `mutants` pass | met |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 30 passed | met |
 | global route | no overflow, signals on met1 to met4 | 0 overflow on every layer | met |
 | RC table | global-route wire capacitance within 10% of extracted | +0.3% at ss; per layer met1 +30.8%, met2 -18.5%, met3 -12.7%, met4 -7.1% | met (own check) |
 | stage margins | each stage within 0.3 ns of routed slack | every row within 0.079 ns (margins derived on run 09) | met (own check) |
@@ -68,7 +65,7 @@ There is one level, so flat timing across a hierarchy does not apply.
 The RTL is frozen at commit ba65f07, the last that changed `rtl/`. The outline comes from its
 netlist at 46% utilization and 1.5:1: a die of 3,268.30 by 2,178.72 um, 7.121 mm2
 ([doc/plan.rst](doc/plan.rst), RTL freeze), now a locked goal. After the freeze, every RTL change
-needs a reason from a report, a review or a failing test. None of run 12's misses calls for one.
+needs a reason from a report, a review or a failing test. No RTL change was made after it.
 
 ## Closed and open
 
@@ -79,47 +76,47 @@ to end from a clean checkout in runs 06, 09, 11 and 12; the scan shift simulatio
 four-state reset run on the final netlist, IR drop fed where the chip's met5 grid meets the block's
 straps, the RC table and the stage-margin table with their checks, the clock-tree report, and the
 hand-off views with their read-back checks and the Liberty model against flat timing. Each project
-check is seen to fail on a broken input (`tests/cases`). In run 12 the closing rounds left no net
-over the antenna rule and every net that they read within the slew and load limits, SRAM address
-pins behind hold buffers included, and every own check passed. The Liberty models carry the SDC's
-wire-delay derate, and the flow's clock report and the clock-tree report agree on the SRAM clock
-pins.
+check is seen to fail on a broken input (`tests/cases`). Closure: run 12's release database
+passes sign-off and the release bars with nothing pending, and every own check. Its three closing
+rounds left no net over the antenna rule and no pin over a slew or load limit, SRAM address pins
+behind hold buffers included. The Liberty models carry the SDC's wire-delay derate, and the flow's
+clock report and the clock-tree report agree on the SRAM clock pins.
 
-A clean clone of commit 86ee52f, which holds every flow change (the last is bb3af65), ran
-`bash .ci/run` with an empty HOME to the end with every target passing, in 21 minutes while run
-12's sign-off shared the machine; the commits after it change records and documents.
+A clean clone of commit 86ee52f ran `bash .ci/run` with an empty HOME to the end with every
+target passing, in 21 minutes. Commit 51a4219, after it, changes how `make` groups the final
+stage's files; CI has not yet run on a commit that holds it.
 
 Open:
 
-* The sign-off miss of run 12 in [signoff/pending](signoff/pending), above. The last closing round's
-  route is not extracted and read again before the final database, so a net that it lays long is
-  first judged by the sign-off; run 12 stopped after two rounds, and the default of three gives one
-  more round to catch such a net, but the last round can still leave one.
-* Time: run 12 took 5 h 20 min with 12 threads for two rounds, of which the rounds took 2 h 40
-  min. Each incremental route in a round costs 23 to 29 minutes however few nets it lays again, a
-  DRT-1231 retry 13 to 20 minutes, and the sign-off about 75 minutes (its DRC), so a full run with
-  three rounds needs about 7 hours.
-* Release bars: `signoff run --release` fails while an item is open.
-* DRT-1231: a closing round's incremental route stops when a kept wire segment of a net ends on a
-  pin inside one of the router's 7 by 7 gcell boxes while all of that pin's access points lie in
-  the next box (runs 09, 10 and 12 at a `RESET_B` pin crossing the box edge at 1593.900 um, run
-  11's third round at another crossing 1980.300 um). Run 12's second round stopped at a `RESET_B`
-  pin of the same register group that crosses no such edge, which that cause does not explain.
-  `scripts/route_retry.sh` strips the net and routes through on the next attempt. The ECO still
-  routes every signal net again (34 minutes in run 12): an ECO that routed only its changes was
-  tried on run 11's database and would have routed two thirds of the nets anyway.
+* The last closing round's route is not extracted and read again inside the flow before the final
+  database, so a net that it lays long is first judged by the sign-off. Run 12's two-round
+  database had one such net; after its third round a `report_check_types` run on the final
+  extraction found none, by hand before the sign-off, not as a flow step.
+* Time: run 12's stages took 5 h 48 min with 12 threads for three rounds (4 h 53 min to the final
+  timing, 55 min of sign-off, which is mostly DRC), of which two DRT-1231 stops cost 32 minutes.
+  Each incremental route in a round costs 15 to 29 minutes however few nets it lays again. A
+  clean run with its stops takes about six hours, and run 12 was split over four `make` calls in
+  the same clone.
+* DRT-1231: a closing round's incremental route stops when a net's kept wire is cut on an edge of
+  the router's worker boxes inside one of that net's pins. The boxes are 7 by 7 gcells, and their
+  tiling shifts by 0, -2, -5 and -6 gcells from pass to pass, so the edge can be any of four gcell
+  lines in seven (runs 09 to 11 and run 12's first round at 1593.900 or 1980.300 um in the first
+  pass; run 12's second round at 1607.700 um in the third pass). In run 12 the flow still met them
+  with `scripts/route_retry.sh`, which strips the net and routes through on the next attempt. The
+  ECO still routes every signal net again (34 minutes in run 12): an ECO that routed only its
+  changes was tried on run 11's database and would have routed two thirds of the nets anyway.
 * Antennas at global route: 7,755 diodes on 952 nets, up to 55 on one net, since a `diode_2` adds
   little to the ratio that the kit allows; wires are not yet broken by layer or buffer before
   diodes are added.
-* The clock tree spreads about 2.1 ns at ss (2.078 ns in run 12, 1.81 ns in run 06), almost all of
+* The clock tree spreads about 2.1 ns at ss (2.089 ns in run 12, 1.81 ns in run 06), almost all of
   it from the tree builder's shallow tree to the 91 clock gates, whose `CLK` pins are reached
-  between 2.155 and 4.440 ns at ss in run 11, and it costs about 3,850 hold buffers (3,867 in run 12). The tree
-  builder's level balancing is obsolete in this tool version; a gate tree balanced to each branch's
+  between 2.155 and 4.440 ns at ss in run 11, and it costs about 3,900 hold buffers (3,870 in run
+  12). The tree builder's level balancing is obsolete in this tool version; a gate tree balanced to each branch's
   delay is not written yet ([doc/plan.rst](doc/plan.rst), Clock structure).
 * The placer packs most channel logic into one cluster in the middle of the band. Placement
   regions by data flow were tried (run 08) and doubled the wire length, so they stay off; the
   channel logic is held there by its wiring to the shared units.
-* Some input pins drive long wires to their first cell (up to 118 fF on `adc_data` in run 11's
+* Some input pins drive long wires to their first cell (up to 118 fF on `adc_data` in run 12's
   model); a buffer beside each input pin is not placed yet.
 * The RC table was fitted on run 06 and not refitted on a later extraction; its check passes, and
   met1 alone reads about 30% high.
