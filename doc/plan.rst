@@ -457,10 +457,31 @@ only the pin's access points that lie inside the box, and stops with DRT-1231 wh
 edge at 1593.900 um (231 gcells of 6.9 um) by 55 nm, while its three access points lie at 1590.370,
 1593.670 and 1593.810 um. A kept met1 segment of its net (``net5744``) begins exactly on that edge,
 on the pin, and runs east, so the box east of the edge takes the pin in with no access point. The ECO routes every net from its guides without kept wires and never meets the
-case, and the retry strips that net. A round could strip, before routing, the nets whose kept segments
-end on a pin across a box edge from all its access points. The database's scripting interfaces give
-only each pin's preferred access point, and with that alone a count on run 10's ECO database flags
-2,476 pins, too many to tell the real cases, so this is not in the flow yet.
+case, and the retry strips that net. A test by access points alone cannot find these pins: the
+database's scripting interfaces give only each pin's preferred access point, and with that a count
+on run 10's ECO database flags 2,476 pins, too many to tell the real cases.
+
+Run 12's two stops gave the rest of the cause (``runs/run12_release.rst``). The router does not
+keep one tiling of boxes: its iteration table shifts the 7-gcell tiling by 0, -2, -5 and -6 gcells
+from pass to pass, so a box edge lies on every gcell line whose index is 0, 5, 2 or 1 modulo 7.
+Run 12's first round stopped in its first pass (offset 0) at ``value[2]/RESET_B``, where a kept
+segment of ``net5744`` ends on the edge at 1593.900 um (gcell 231). Its second round stopped in its
+third pass (offset -5) at ``value[8]/RESET_B`` of the same group and net, whose kept met1 wire runs
+over the pin (x = 1604.025 to 1607.755 um) and is cut at 1607.700 um, gcell 233, an edge of the
+tiling at offset -5; the first round's retry had laid ``net5744`` again with that cut. Each stop is
+a net whose kept wire is cut on a box edge of some pass inside one of its own pins, which the wire
+alone shows, without access points.
+
+After release 1.0, every route with kept wires first strips the wires of such nets, keeping
+their guides (``box_edge_pin_nets`` in ``flow/lib/route.tcl``: a point of the net's kept wire that
+lies inside one of its pins, on a gcell line of one of the four tilings). On the databases before
+the three known stops it flags 370 to 392 nets, among them every net of the three stops, and a
+scan takes 12 to 15 s. Run 12's second round, run again with it from that run's first-round
+database and extraction with 12 threads (outside ``make``), stripped 302 such nets beyond the
+7,949 around its changed cells and routed through without a stop, to the end of its route in
+1,272 s from the start of the stage; in run 12 the same round stopped after 1,174 s and its retry
+took another 1,434 s to the same point. ``scripts/route_retry.sh`` stays behind it for a stop of
+another kind.
 
 An ECO that routes only what it changed was tried on run 11's routed database with the closing
 rounds' procedure in place of the full strip (3 threads, beside run 12). Its repair changed 383

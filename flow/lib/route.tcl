@@ -58,11 +58,89 @@ proc find_instance {name} {
     return $inst
 }
 
+# Nets whose kept wire has a point inside one of the net's own pins on an edge of the detailed
+# router's worker boxes. The router works in boxes of worker_box_gcells gcells, tiled from the
+# gcell grid's origin shifted by each of worker_box_offsets gcells in turn, and cuts a wire where
+# it leaves a box. A kept wire that runs over a pin and is cut on that pin has left the router
+# without an access point at the pin in the next incremental route (DRT-1231): at the stops of
+# run 11's third closing round and of run 12's two rounds, each a flop's RESET_B pin that its
+# reset net passed through, cut at x = 1980.300, 1593.900 and 1607.700 um (gcells 287, 231 and
+# 233 of 6.9 um, on the edges of the tilings at offsets 0, 0 and -5). On the databases before those
+# stops the test flagged 370 to 392 nets, the nets of all three pins among them.
+proc box_edge_pin_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "box_edge_pin_nets: the database has no gcell grid"
+    }
+    if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+        error "box_edge_pin_nets: the gcell grid is not one pattern on each axis"
+    }
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    set edge_residues {}
+    foreach offset $::worker_box_offsets {
+        lappend edge_residues [expr {$offset % $::worker_box_gcells}]
+    }
+    set on_edge {{c origin step residues box} {
+        if {($c - $origin) % $step != 0} {
+            return 0
+        }
+        return [expr {[lsearch $residues [expr {(($c - $origin) / $step) % $box}]] >= 0}]
+    }}
+    set nets {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set points {}
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lappend points {*}[lrange [$decoder getPoint] 0 1]
+            }
+        }
+        set hit 0
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            foreach {x y} $points {
+                if {$x > $x0 && $x < $x1 && $y >= $y0 && $y <= $y1
+                    && [apply $on_edge $x $x_origin $x_step $edge_residues $::worker_box_gcells]} {
+                    set hit 1
+                    break
+                }
+                if {$y > $y0 && $y < $y1 && $x >= $x0 && $x <= $x1
+                    && [apply $on_edge $y $y_origin $y_step $edge_residues $::worker_box_gcells]} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # With wires kept from an earlier route, the router can stop on a pin of an unchanged cell that
-# has no access point left (DRT-1231), and the error ends the session. scripts/route_retry.sh
-# then lists the pin in STAGE.access_pins and runs the stage again, and the wires of that cell's
-# nets and its neighbours' are destroyed ahead of every route, their guides being kept.
+# has no access point left (DRT-1231), and the error ends the session. The nets that
+# box_edge_pin_nets finds lose their wires ahead of every route, their guides being kept. If the
+# router stops all the same, scripts/route_retry.sh lists the pin in STAGE.access_pins and runs the
+# stage again, and the wires of that cell's nets and its neighbours' are destroyed as well.
 proc route_detail {drc_report} {
+    set edge_nets [box_edge_pin_nets]
+    foreach net $edge_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "route_detail: [llength $edge_nets] nets with a kept wire cut on a worker box edge inside\
+        one of their pins lose their wires"
     set pins_file $::build_dir/$::stage.access_pins
     if {[file exists $pins_file]} {
         set file [open $pins_file]

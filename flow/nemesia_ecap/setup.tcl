@@ -134,6 +134,10 @@ set macro_output_offset 3.0
 # detailed route
 set droute_end_iter 64
 set eco_neighbour_distance 10.0
+# The detailed router's worker boxes, in gcells, and the shifts of their tiling over its iterations
+# (the router's fixed iteration table in this tool version), for box_edge_pin_nets
+set worker_box_gcells 7
+set worker_box_offsets {0 -2 -5 -6}
 # Diodes after routing go on nets within 20% of the rule, since the incremental route that follows
 # lays the repaired nets again.
 set closing_antenna_margin 20

@@ -102,8 +102,10 @@ Open:
   tiling shifts by 0, -2, -5 and -6 gcells from pass to pass, so the edge can be any of four gcell
   lines in seven (runs 09 to 11 and run 12's first round at 1593.900 or 1980.300 um in the first
   pass; run 12's second round at 1607.700 um in the third pass). In run 12 the flow still met them
-  with `scripts/route_retry.sh`, which strips the net and routes through on the next attempt. The
-  ECO still routes every signal net again (34 minutes in run 12): an ECO that routed only its
+  with `scripts/route_retry.sh`, which strips the net and routes through on the next attempt. Since
+  release 1.0, each route with kept wires first strips every net whose kept wire is cut so inside
+  one of its pins (about 300 to 390 nets), which let run 12's second round, run again from its first
+  round's database, route through without a stop; no full run has used it yet. The ECO still routes every signal net again (34 minutes in run 12): an ECO that routed only its
   changes was tried on run 11's database and would have routed two thirds of the nets anyway.
 * Antennas at global route: 7,755 diodes on 952 nets, up to 55 on one net, since a `diode_2` adds
   little to the ratio that the kit allows; wires are not yet broken by layer or buffer before
