@@ -480,8 +480,11 @@ scan takes 12 to 15 s. Run 12's second round, run again with it from that run's 
 database and extraction with 12 threads (outside ``make``), stripped 302 such nets beyond the
 7,949 around its changed cells and routed through without a stop, to the end of its route in
 1,272 s from the start of the stage; in run 12 the same round stopped after 1,174 s and its retry
-took another 1,434 s to the same point. ``scripts/route_retry.sh`` stays behind it for a stop of
-another kind.
+took another 1,434 s to the same point. Its route left 8 nets over the antenna rule against run
+12's 6, and its repair passes took them to 1, 1 and 0, where run 12's one pass had reached 0, so the
+whole round took 4,803 s against run 12's 4,126 s with the retry (a CI run shared the machine
+during its first two passes). Each pass stripped 304 to 314 such nets again and none stopped.
+``scripts/route_retry.sh`` stays behind it for a stop of another kind.
 
 An ECO that routes only what it changed was tried on run 11's routed database with the closing
 rounds' procedure in place of the full strip (3 threads, beside run 12). Its repair changed 383
