@@ -339,6 +339,14 @@ or by hanging each gate on a register-tree buffer of the right depth after the t
 is done for the SRAM clock pins. The counts come from a one-off OpenSTA script on that database
 (one corner, ``func``), not from a flow report.
 
+Run 11's figures also size the two halves of such a fix. Against the ungated registers' mean of
+4.521 ns, the mean of 48 of the 91 gated branches is earlier and that of 43 later. Delay alone, in front of each
+early gate (0.274 ns on average, 0.941 ns at most), would bring every early branch's mean to the
+ungated mean and cut the spread over all registers from 2.085 to 1.503 ns, by arithmetic on those
+arrivals with nothing rebuilt. The rest of the spread is in the late branches, whose registers
+reach 5.638 ns against 5.286 ns for the latest ungated one, and only an earlier tap for their gates
+removes it. Neither half is written yet.
+
 After routing, a closing round splits a clock net whose extracted slew reaches 0.98 ns at one of
 its pins, with ``clkbuf_16`` repeaters (Routing and repair, below). In run 10 this split
 ``delaynet_25_clk``, whose driver is already the largest clock buffer.
