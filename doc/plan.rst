@@ -345,7 +345,49 @@ early gate (0.274 ns on average, 0.941 ns at most), would bring every early bran
 ungated mean and cut the spread over all registers from 2.085 to 1.503 ns, by arithmetic on those
 arrivals with nothing rebuilt. The rest of the spread is in the late branches, whose registers
 reach 5.638 ns against 5.286 ns for the latest ungated one, and only an earlier tap for their gates
-removes it. Neither half is written yet.
+removes it.
+
+The first half is written as ``balance_clock_gates`` (``flow/lib/clock.tcl``), which the tree
+stage runs after the port budgets are read on the built tree when ``cts_balance_gates`` is set. It
+walks each register's clock pin up to its first gate, and in front of each gate whose branch mean
+lies more than 0.08 ns before the ungated registers' mean it puts a ``clkdlybuf4s25_2`` (0.25 ns or
+more to go) or a ``clkbuf_4``, one a pass, measuring again between passes. On run 12's placed
+database, outside ``make`` with 12 threads (trial G), it found 21 early and 57 late branches at ss on
+the placement's parasitic estimates and put 34 cells in front of gates in three passes. Against
+run 12's own tree stage, read by the flow's tree-stage report in ``func`` at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - run 12
+     - trial G
+   * - ``clk`` insertion min, mean, max (ns)
+     - 3.821, 5.019, 5.983
+     - 4.627, 5.104, 5.983
+   * - spread (ns)
+     - 2.162
+     - 1.356
+   * - port registers from the mean (ns)
+     - -0.332 to +0.122
+     - -0.418 to +0.037
+   * - hold buffers, functional and shift repair
+     - 3,086 and 55
+     - 1,963 and 59
+   * - ``clk`` setup slack (ns)
+     - +1.123
+     - +1.026
+
+A first version of the trial, with a ``clkdlybuf4s50_2`` for 0.45 ns or more and a ``clkbuf_2``
+below 0.25 ns (29 cells), gave the same tree-stage figures within 2 ps with 2,056 hold buffers in
+place of 2,022, and was taken through global route: no overflow, 3,271,110 um of wire (run 12: 3,292,093), ``clk`` setup
++0.958 ns against +1.110 ns, spread 1.304 against 1.953 ns at ss, and the port registers -0.400 to
++0.009 ns from the mean against -0.287 to +0.097 ns. The port registers are ungated and among the
+earliest sinks, so raising the early branches moves the mean away from them; in run 12 they moved
+a further 0.07 ns from global route to the final database, which would bring them near the 0.5 ns
+that sign-off's ``clocks`` check allows. The step therefore stays off (``cts_balance_gates 0``)
+until the port registers move with the mean and a full run has passed with it. The second half, an
+earlier tap for the late gates, is not written.
 
 After routing, a closing round splits a clock net whose extracted slew reaches 0.98 ns at one of
 its pins, with ``clkbuf_16`` repeaters (Routing and repair, below). In run 10 this split

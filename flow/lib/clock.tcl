@@ -132,3 +132,133 @@ proc buffer_far_sinks {max_distance max_slew group_size max_group buffer} {
     }
     puts "leaf buffers added: $added, of which $sram_pins for SRAM clock pins"
 }
+
+# Clock-gated branches against the rest. The tree builder drives the clock gates from a shallow
+# tree of their own, so a gated branch's registers can be reached well before or after the
+# ungated ones (run 11: branch means from 3.579 to 5.364 ns against an ungated mean of 4.521 ns at
+# ss). Each gate whose branch is early on average gets delay cells in front of its CLK pin, one a
+# pass, until its branch's mean is within clock_gate_tolerance of the ungated registers' mean.
+# A late branch is left as it is. Arrivals are the midpoint of the early and late rising arrival
+# in the current scene, with the parasitics as estimated.
+
+proc clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path eq "NULL"} {
+            return ""
+        }
+        lappend times [sta::time_sta_ui [$path arrival]]
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# The first clock gate above a clock pin, or "" for an ungated one
+proc clock_gate_above {iterm} {
+    set current $iterm
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$current getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return $inst
+        }
+        set current [$inst findITerm A]
+        if {$current eq "NULL"} {
+            return ""
+        }
+    }
+    error "clock_gate_above: no clock source within 64 levels of [[$iterm getInst] getName]"
+}
+
+# Mean arrival of the ungated sinks and of each gate's sinks; returns {ungated_mean gate_means}
+proc clock_branch_means {sinks} {
+    sta::worst_slack_cmd max
+    set ungated {}
+    set branches [dict create]
+    foreach {pin gate} $sinks {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} continue
+        if {$gate eq ""} {
+            lappend ungated $arrival
+        } else {
+            dict lappend branches $gate $arrival
+        }
+    }
+    if {[llength $ungated] == 0} {
+        error "clock_branch_means: no ungated sink with an arrival"
+    }
+    set means [dict create]
+    dict for {gate arrivals} $branches {
+        dict set means $gate [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    }
+    return [list [expr {[tcl::mathop::+ {*}$ungated] / double([llength $ungated])}] $means]
+}
+
+proc balance_clock_gates {clock} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst findITerm GCLK] ne "NULL"} continue
+        set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        if {$iterm eq "NULL"} continue
+        set gate [clock_gate_above $iterm]
+        lappend sinks $pin [expr {$gate eq "" ? "" : [$gate getName]}]
+    }
+    lassign [clock_branch_means $sinks] target means
+    set early 0
+    dict for {gate mean} $means {
+        if {$target - $mean > $::clock_gate_tolerance} {
+            incr early
+        }
+    }
+    puts [format "clock %s: %d gated branches, %d early, ungated mean %.3f ns" $clock [dict size $means] \
+        $early $target]
+    set inserted 0
+    for {set pass 1} {$pass <= $::clock_gate_passes} {incr pass} {
+        set acted 0
+        dict for {gate mean} $means {
+            set delay [expr {$target - $mean}]
+            if {$delay <= $::clock_gate_tolerance} continue
+            set cell [expr {$delay >= $::clock_gate_long_delay ? $::clock_gate_delay_cell : $::clock_gate_short_cell}]
+            set inst [$block findInst $gate]
+            lassign [$inst getLocation] x y
+            incr inserted
+            insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name [sta::find_instance $gate]]/CLK] \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name clock_gate_delay_$inserted -net_name clock_gate_delay_$inserted
+            incr acted
+        }
+        if {$acted == 0} break
+        estimate_parasitics -placement
+        lassign [clock_branch_means $sinks] target means
+        puts "clock $clock: pass $pass, $acted delay cells in front of clock gates"
+    }
+    set late 0
+    set worst 0.0
+    dict for {gate mean} $means {
+        set offset [expr {$mean - $target}]
+        if {$offset > $::clock_gate_tolerance} {
+            incr late
+        }
+        set worst [expr {max($worst, abs($offset))}]
+    }
+    puts [format "clock %s: %d delay cells in all; %d branches still late, worst branch mean %.3f ns from the ungated mean" \
+        $clock $inserted $late $worst]
+    return $inserted
+}

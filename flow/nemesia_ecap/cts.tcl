@@ -99,6 +99,15 @@ switch $step {
         read_tree_sdc -placement
         stage_step "constraints read on the tree"
 
+        # Clock-gated branches that arrive early get delay in front of their gate, when
+        # cts_balance_gates is set; the mean arrival moves, so the port budgets are read again.
+        if {$cts_balance_gates} {
+            balance_clock_gates clk
+            detailed_placement
+            read_tree_sdc -placement
+            stage_step "clock gates balanced, constraints read again"
+        }
+
         # setup, then hold at both corners
         repair_timing -setup -setup_margin $setup_margin
         stage_step "setup repaired"

@@ -107,6 +107,18 @@ set cts_far_sink_distance 80
 # times the typical slew, and routed wires added about 7% after the tree in run 04.
 set cts_sink_slew 0.18
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+# Delay in front of the clock gates whose branch is early (balance_clock_gates): a hold-list delay
+# cell for 0.25 ns or more, a clock-list buffer below, at most six cells a gate, until the
+# branch's mean is within 0.08 ns of the ungated registers' mean at ss. Off: on run 12's placement
+# it cut the spread at the tree stage from 2.162 to 1.356 ns at ss and the hold buffers from 3,141
+# to 2,022, but left the port registers 0.400 ns before the mean at global route against 0.287 ns,
+# close to sign-off's 0.5 ns, and no full run has used it (doc/plan.rst, Clock structure).
+set cts_balance_gates 0
+set clock_gate_tolerance 0.08
+set clock_gate_long_delay 0.25
+set clock_gate_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
+set clock_gate_short_cell sky130_fd_sc_hd__clkbuf_4
+set clock_gate_passes 6
 set sram_clock_pins {clk0 clk1}
 
 # repair on the built tree

@@ -82,10 +82,10 @@ rounds left no net over the antenna rule and no pin over a slew or load limit, S
 behind hold buffers included. The Liberty models carry the SDC's wire-delay derate, and the flow's
 clock report and the clock-tree report agree on the SRAM clock pins.
 
-Release 1.0 is commit e6e036a (tag `release-1.0`). A clean clone of commit 0fa1bb2, which holds
-every flow change (the make files' grouped targets of 51a4219 and the DRT-1231 strip after the
-release), ran `bash .ci/run` with an empty HOME to the end with every target passing, in 20
-minutes; the commits after it change records and documents.
+Release 1.0 is commit e6e036a (tag `release-1.0`). A clean clone of commit 0fa1bb2, which holds the
+make files' grouped targets of 51a4219 and the DRT-1231 strip after the release, ran `bash .ci/run`
+with an empty HOME to the end with every target passing, in 20 minutes; the clock-gate step after
+it is off by default.
 
 Open:
 
@@ -115,8 +115,12 @@ Open:
 * The clock tree spreads about 2.1 ns at ss (2.089 ns in run 12, 1.81 ns in run 06), almost all of
   it from the tree builder's shallow tree to the 91 clock gates, whose `CLK` pins are reached
   between 2.155 and 4.440 ns at ss in run 11, and it costs about 3,900 hold buffers (3,870 in run
-  12). The tree builder's level balancing is obsolete in this tool version; a gate tree balanced to each branch's
-  delay is not written yet ([doc/plan.rst](doc/plan.rst), Clock structure).
+  12). The tree builder's level balancing is obsolete in this tool version. Delay in front of the
+  early gates (`cts_balance_gates`, off by default) cut the spread at the tree stage from 2.162 to
+  1.356 ns and the hold buffers from 3,141 to 2,022 on run 12's placement, but moved the port
+  registers to 0.400 ns before the mean at global route, close to sign-off's 0.5 ns; it stays off
+  until they move with the mean and a full run passes with it, and an earlier tap for the late
+  gates is not written ([doc/plan.rst](doc/plan.rst), Clock structure).
 * The placer packs most channel logic into one cluster in the middle of the band. Placement
   regions by data flow were tried (run 08) and doubled the wire length, so they stay off; the
   channel logic is held there by its wiring to the shared units.
