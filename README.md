@@ -82,10 +82,10 @@ rounds left no net over the antenna rule and no pin over a slew or load limit, S
 behind hold buffers included. The Liberty models carry the SDC's wire-delay derate, and the flow's
 clock report and the clock-tree report agree on the SRAM clock pins.
 
-Release 1.0 is commit e6e036a (tag `release-1.0`). A clean clone of commit 0fa1bb2, which holds the
-make files' grouped targets of 51a4219 and the DRT-1231 strip after the release, ran `bash .ci/run`
-with an empty HOME to the end with every target passing, in 20 minutes; the clock-gate step after
-it is off by default.
+Release 1.0 is commit e6e036a (tag `release-1.0`). A clean clone of commit 972f1ad, which holds
+every flow change (the make files' grouped targets of 51a4219, and after the release the DRT-1231
+strip and the clock-gate step, which is off by default), ran `bash .ci/run` with an empty HOME to
+the end with every target passing, in 19 minutes; the commits after it change documents only.
 
 Open:
 
@@ -107,8 +107,9 @@ Open:
   release 1.0, each route with kept wires first strips every net whose kept wire is cut so inside
   one of its pins (about 300 to 390 nets), which let run 12's second round, run again from its first
   round's database, route through without a stop (its antenna passes then took longer than run
-  12's, so the round saved no time there); no full run has used it yet. The ECO still routes every signal net again (34 minutes in run 12): an ECO that routed only its
-  changes was tried on run 11's database and would have routed two thirds of the nets anyway.
+  12's, so the round saved no time there); no full run has used it yet. The ECO still routes
+  every signal net again (34 minutes in run 12): an ECO that routed only its changes was tried on
+  run 11's database and would have routed two thirds of the nets anyway.
 * Antennas at global route: 7,755 diodes on 952 nets, up to 55 on one net, since a `diode_2` adds
   little to the ratio that the kit allows; wires are not yet broken by layer or buffer before
   diodes are added.
