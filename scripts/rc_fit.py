@@ -104,6 +104,12 @@ def main():
         fail("usage: rc_fit.py ROUTED_NETS TABLE REPORT [GLOBAL_NETS]")
     nets_path, table_path, report_path = sys.argv[1:4]
     meta, columns, names, data = read_nets(nets_path, True)
+
+    # A run named in RC_SOURCE stands in the table's header for the folder of its databases.
+    def label(database):
+        run = os.environ.get("RC_SOURCE", "")
+        return f"{os.path.basename(database)} of {run}" if run else database
+
     directions = meta["directions"]
     corners = [name[:-3] for name in columns if name.endswith("_ff")]
     metals = [name for name in columns if name in directions and data[:, columns.index(name)].sum() > 0]
@@ -122,12 +128,14 @@ def main():
                                          data[:, columns.index(f"{corner}_ohm")], metals, cuts, f"{corner}, routed wire")
         report += lines
 
-    # Global-route wire runs between gcell centres and comes out longer than the routed wire (2.83
-    # against 2.37 m in run 04). With global-route lengths given, the capacitance that set_layer_rc
-    # gives the estimate is scaled at each corner so that the estimate over these nets equals the
-    # extraction. Resistance and set_wire_rc, which serves placement estimates, keep the fit to the
-    # routed wire.
-    scale = {corner: 1.0 for corner in corners}
+    # Global-route wire runs between gcell centres and is laid on other layers than the detailed
+    # router's: in run 12 the global route had 1,322 mm of met1 against 854 mm routed, and 763 mm of
+    # met2 against 790 mm. With global-route lengths given, each layer is fitted on its own. Its
+    # share of the extraction (the routed fit's capacitance and resistance per um times its routed
+    # wire) is divided by its global-route wire, so that the global route's estimate matches the
+    # extraction on every layer and therefore in total. Vias and set_wire_rc, which serves placement
+    # estimates, keep the fit to the routed wire.
+    estimate_fits = routed_fits
     source = "routed wire"
     if len(sys.argv) == 5:
         global_meta, global_columns, global_names, global_data = read_nets(sys.argv[4], False)
@@ -137,13 +145,48 @@ def main():
             fail(f"only {len(both)} of {len(names)} routed nets are in {sys.argv[4]}")
         picked = global_data[[row[names[index]] for index in both]]
         global_lengths = picked[:, [global_columns.index(name) for name in metals]]
+        global_um = global_lengths.sum(axis=0)
+        routed_um = lengths[both].sum(axis=0)
+        for name, length in zip(metals, global_um):
+            if length <= 0:
+                fail(f"{sys.argv[4]}: no global-route wire on {name}")
         report += [f"global route of {global_meta['database']}, {len(both)} of the nets",
-                   f"  {'um':8}" + "".join(f"{length:10.0f}" for length in global_lengths.sum(axis=0))]
+                   "  The extracted capacitance is shared over the layers as the routed fit's capacitance per um",
+                   "  times the routed wire. The global-route estimate is given against that share with one scale",
+                   "  for every layer (one_pct, the table up to release 1.0) and with each layer fitted (layer_pct).",
+                   f"  {'corner':8} {'layer':6} {'routed_mm':>10} {'global_mm':>10} {'extract_pF':>11}"
+                   f" {'one_pct':>8} {'layer_pct':>9} {'fF/um':>8} {'ohm/um':>8}"]
+
+        estimate_fits = {}
+        net_lines = []
+        long_nets = global_lengths.sum(axis=1) > 10
         for corner in corners:
-            estimate = (global_lengths @ routed_fits[corner][0]).sum()
-            scale[corner] = data[both, columns.index(f"{corner}_ff")].sum() / estimate
-            report.append(f"{corner}: global-route capacitance scaled by {scale[corner]:.4f}")
-        source = f"routed wire, with the capacitance scaled to the global route of {global_meta['database']}"
+            cap_per_um, res_per_um, res_per_via = routed_fits[corner]
+            net_cap = data[both, columns.index(f"{corner}_ff")]
+            layer_cap = cap_per_um * routed_um
+            layer_cap *= net_cap.sum() / layer_cap.sum()
+            estimate_fits[corner] = (layer_cap / global_um, res_per_um * routed_um / global_um, res_per_via)
+
+            # one scale for every layer, for comparison
+            one_scale = cap_per_um * net_cap.sum() / (global_um @ cap_per_um)
+            for index, name in enumerate(metals):
+                share = layer_cap[index]
+                report.append(f"  {corner:8} {name:6} {routed_um[index] / 1e3:10.1f} {global_um[index] / 1e3:10.1f}"
+                              f" {share / 1e3:11.3f} {(one_scale[index] * global_um[index] / share - 1) * 100:+8.1f}"
+                              f" {(estimate_fits[corner][0][index] * global_um[index] / share - 1) * 100:+9.1f}"
+                              f" {estimate_fits[corner][0][index]:8.4f} {estimate_fits[corner][1][index]:8.4f}")
+            report.append(f"  {corner:8} {'total':6} {routed_um.sum() / 1e3:10.1f} {global_um.sum() / 1e3:10.1f}"
+                          f" {net_cap.sum() / 1e3:11.3f} {((one_scale @ global_um) / net_cap.sum() - 1) * 100:+8.1f}"
+                          f" {((estimate_fits[corner][0] @ global_um) / net_cap.sum() - 1) * 100:+9.1f}")
+            # Short nets read far too high on gcell-centre wire, so the median, not the spread, is given.
+            medians = [np.median(np.abs(global_lengths[long_nets] @ per_um / net_cap[long_nets] - 1)) * 100
+                       for per_um in (one_scale, estimate_fits[corner][0])]
+            net_lines.append(f"  {corner}: median per-net error of the global-route estimate {medians[0]:.1f}% with"
+                             f" one scale, {medians[1]:.1f}% with each layer fitted, over nets above 10 um")
+
+        report += net_lines
+        source = (f"routed wire, with each layer's capacitance and resistance scaled to its wire in the global route of"
+                  f" {label(global_meta['database'])}")
 
     # Placement estimates take the routed mix of layers for signals, and the clock layers for clocks.
     def mix(corner, chosen):
@@ -159,9 +202,9 @@ def main():
         return [index for index, name in enumerate(metals) if directions[name] == direction and name in among]
 
     def corner_lines(corner, option, indent):
-        cap_per_um, res_per_um, res_per_via = routed_fits[corner]
+        cap_per_um, res_per_um, res_per_via = estimate_fits[corner]
         result = [f"{indent}set_layer_rc{option} -layer {name} -resistance {res / 1e3:.4e}"
-                  f" -capacitance {cap * scale[corner] / 1e3:.4e}"
+                  f" -capacitance {cap / 1e3:.4e}"
                   for name, res, cap in zip(metals, res_per_um, cap_per_um)]
         result += [f"{indent}set_layer_rc{option} -via {name} -resistance {res / 1e3:.4e}"
                    for name, res in zip(cuts, res_per_via) if res > 0]
@@ -172,7 +215,7 @@ def main():
         return result
 
     # Units are those of the first Liberty read, kohm and pF.
-    lines = [f"# Generated by scripts/rc_fit.py from {meta['database']}, do not edit"]
+    lines = [f"# Generated by scripts/rc_fit.py from {label(meta['database'])}, do not edit"]
     lines += textwrap.wrap(f"Fitted to {len(data)} extracted signal nets on the {source}. Wire is in kohm/um"
                            " and pF/um, vias in kohm.", 98, initial_indent="# ", subsequent_indent="# ")
     lines += ["", f"# {corners[0]}, also the default of every scene and the database's layers"]
