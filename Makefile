@@ -223,3 +223,4 @@ xprop: $(XPROP_NETLIST)
 include mk/closure.mk
 include mk/clock.mk
 include mk/views.mk
+include mk/closing.mk

@@ -1,4 +1,5 @@
-# Clock tree report of the final database, every clock at every corner and mode
+# Clock tree report of the final database, every clock at every corner and mode, against the
+# release targets in flow/nemesia_ecap/setup.tcl
 
 CLOCK_KIT     ?= $(dir $(BUILD))kit
 CLOCK_PARTS   ?= $(BUILD)/clock
@@ -24,7 +25,7 @@ clock-report:
 	env CLOCK_STEP=table CLOCK_PARTS=$(CLOCK_PARTS) CLOCK_REPORT=$(CLOCK_REPORT) \
 	    tclsh scripts/clock_tree_report.tcl
 
-# the report fed a missing and a cut-off SPEF, and its table a cut line and a clock without sinks,
-# each expected to fail
+# the report fed a missing and a cut-off SPEF, its table a cut line, a clock without sinks, a missing
+# delay line and a miss of each release target, each expected to fail
 clock-report-cases:
 	env BUILD=$(BUILD) CLOCK_KIT=$(CLOCK_KIT) CASE_DIR=$(CLOCK_CASES) tests/cases/clock_report_bad_inputs.sh

@@ -1,104 +1,75 @@
 # Clock insertion delay, spread, skew and hold buffers of the final database
-set root_dir [file normalize [file dirname [info script]]/..]
-source $root_dir/flow/nemesia_ecap/setup.tcl
-foreach file [glob $root_dir/flow/lib/*.tcl] {
-    source $file
-}
+set check_name clock_tree
+source [file dirname [info script]]/final_checks.tcl
 
-proc fail {message} {
-    puts "FAIL clock_tree: $message"
-    exit 1
-}
-
-proc setting {name default} {
-    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
-}
-
-proc corner_name {corner} {
-    if {![regexp {__(\w+)\.lib$} $::corner_lib($corner) -> name]} {
-        fail "no corner name in $::corner_lib($corner)"
+# The input port that drives a pin through buffers and inverters alone, or "" behind any other cell
+proc input_port {iterm} {
+    set port [driving_port $iterm]
+    if {$port eq "" || $port in $::clocks} {
+        return ""
     }
-    return $name
+    if {[[[ord::get_db_block] findBTerm $port] getIoType] ne "INPUT"} {
+        return ""
+    }
+    return $port
+}
+
+# Output ports that a net reaches through buffers and inverters alone
+proc output_ports {net {depth 0}} {
+    if {$net eq "NULL" || $depth >= 64} {
+        return {}
+    }
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[passing_input $inst] ne $iterm || [$inst findITerm GCLK] ne "NULL"} continue
+        set output [output_iterm $inst]
+        if {$output ne ""} {
+            lappend found {*}[output_ports [$output getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
+proc span {low high} {
+    return [format "%+.3f to %+.3f" $low $high]
 }
 
 set step [setting CLOCK_STEP measure]
-set modes_all {func shift}
 
 switch $step {
     measure {
-        # One corner and one mode a session: with several corners loaded, latencies can mix them.
-        set corner [setting CLOCK_CORNER ""]
-        set mode [setting CLOCK_MODE ""]
-        set output [setting CLOCK_OUT ""]
-        if {$corner ni $report_corners || $mode ni $modes_all || $output eq ""} {
-            fail "CLOCK_CORNER (one of $report_corners), CLOCK_MODE (func or shift) and CLOCK_OUT are needed"
-        }
-        set kit_dir [file normalize [setting CLOCK_KIT $root_dir/build/kit]]
-        set sram_lef $kit_dir/$sram.lef
-        set sram_lib $kit_dir/$sram.lib
-        set database $build_dir/final.odb
-        set spef $build_dir/final.$corner.spef
-        foreach path [list $database $spef $sram_lef $sram_lib $sdc($mode)] {
-            if {![file isfile $path]} {
-                fail "no $path"
-            }
-        }
-        file delete $output
-        file mkdir $build_dir/logs
-
-        # database, parasitics and constraints, as the final timing check reads them
-        set corners [list $corner]
-        set scene_spef($corner) $spef
-        set scene ${mode}_$corner
-        if {[catch {open_stage clock_report final $mode} message]} {
-            fail "reading $database, $spef and the $mode SDC stopped ($message)"
-        }
-        set_propagated_clock [all_clocks]
-        set ::clock_tree_built 1
-        sta::set_cmd_scene [sta::find_scene $scene]
-        read_mode_sdc $mode
-        if {[llength $sdc_unmatched] > 0} {
-            fail "SDC names that match nothing: [join $sdc_unmatched {; }]"
-        }
+        open_final_scene CLOCK clock_report
         sta::worst_slack_cmd max
         sta::worst_slack_cmd min
 
         # Every net of the clock network must carry extracted parasitics, which a cut or foreign
         # SPEF leaves out.
-        set text [capture $build_dir/logs/clock_report.$scene.annotation.txt {
-            report_parasitic_annotation -report_unannotated
-        } 0]
-        if {![regexp {Found (\d+) unannotated drivers} $text]} {
-            fail "unread parasitic annotation report of $spef"
-        }
-        set missing {}
-        foreach line [split $text "\n"] {
-            set name [string trim $line]
-            if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers} $name]} continue
-            set pin [sta::find_pin $name]
-            if {$pin eq "NULL"} {
-                fail "unread pin '$name' in the parasitic annotation report"
-            }
-            if {![sta::is_clock $pin]} continue
-            # The tree's dummy loads (clkload) drive nothing, so they have no parasitics to miss.
-            set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-            set drives [$edges has_next]
-            $edges finish
-            if {$drives} {
-                lappend missing $name
-            }
-        }
-        if {[llength $missing] > 0} {
-            fail "[llength $missing] clock drivers without parasitics in $spef, first [lindex $missing 0]"
-        }
+        check_parasitics clock
 
         # insertion delay at each register and SRAM clock pin
         set block [ord::get_db_block]
+        set roles {}
+        if {[catch {sram_roles} found]} {
+            fail $found
+        }
+        dict for {role inst} $found {
+            dict set roles [$inst getName] $role
+        }
         set rows {}
         set lines [list "scene $mode [corner_name $corner] $database $spef"]
+        set offset_lines {}
         foreach clock $clocks {
             set register_times {}
             set macro_times {}
+            set latencies {}
+            set macro_pins {}
             foreach pin [all_registers -clock $clock -clock_pins] {
                 set name [get_full_name $pin]
                 set inst [sta::sta_to_db_inst [$pin instance]]
@@ -125,12 +96,14 @@ switch $step {
                 set latency [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
                 if {[[$inst getMaster] isBlock]} {
                     lappend macro_times $latency
+                    lappend macro_pins [list $name [$inst getName] $latency]
                 } else {
                     lappend register_times $latency
+                    dict set latencies $inst $latency
                 }
             }
-            if {[llength $register_times] + [llength $macro_times] == 0} {
-                fail "$clock has no sinks in $scene"
+            if {[llength $register_times] == 0} {
+                fail "$clock has no register sinks in $scene"
             }
             set row "clock $clock registers [llength $register_times] macros [llength $macro_times]"
             foreach {label values} [list register $register_times macro $macro_times] {
@@ -141,12 +114,57 @@ switch $step {
                     append row " ${label}_min - ${label}_max -"
                 }
             }
+            set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
             set all [concat $register_times $macro_times]
             set low [tcl::mathfunc::min {*}$all]
             set high [tcl::mathfunc::max {*}$all]
-            append row [format " mean %.3f spread %.3f" [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
-                [expr {$high - $low}]]
+            append row [format " register_mean %.3f mean %.3f spread %.3f" $register_mean \
+                [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [expr {$high - $low}]]
             dict set rows $clock $row
+
+            # SRAM clock pins against the register mean
+            foreach entry $macro_pins {
+                lassign $entry name inst_name latency
+                if {![dict exists $roles $inst_name]} {
+                    fail "$name is on no SRAM of the delay lines or the record buffer"
+                }
+                lappend offset_lines [format "sram %s %s %s %.3f" $clock [dict get $roles $inst_name] $name \
+                    [expr {$latency - $register_mean}]]
+            }
+
+            # Port registers: a register whose D pin an input port drives, or whose output reaches an
+            # output port, with only buffers and inverters between.
+            set groups [dict create input {} output {}]
+            dict for {inst latency} $latencies {
+                set offset [expr {$latency - $register_mean}]
+                set data [$inst findITerm D]
+                if {$data ne "NULL"} {
+                    set port [input_port $data]
+                    if {$port ne ""} {
+                        dict lappend groups input [list $offset [$inst getName] $port]
+                    }
+                }
+                set ports {}
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lappend ports {*}[output_ports [$iterm getNet]]
+                    }
+                }
+                if {[llength $ports] > 0} {
+                    dict lappend groups output [list $offset [$inst getName] [lindex [lsort $ports] 0]]
+                }
+            }
+            dict for {group found} $groups {
+                if {[llength $found] == 0} {
+                    lappend offset_lines "ports $clock $group count 0 min - max - earliest - - latest - -"
+                    continue
+                }
+                set found [lsort -real -index 0 $found]
+                lassign [lindex $found 0] early early_inst early_port
+                lassign [lindex $found end] late late_inst late_port
+                lappend offset_lines [format "ports %s %s count %d min %.3f max %.3f earliest %s %s latest %s %s" \
+                    $clock $group [llength $found] $early $late $early_inst $early_port $late_inst $late_port]
+            }
         }
 
         # worst skew as report_clock_skew gives it, setup and hold
@@ -173,16 +191,54 @@ switch $step {
         foreach clock $clocks {
             lappend lines [dict get $rows $clock]
         }
+        lappend lines {*}$offset_lines
 
-        # hold buffers, which repair_timing names hold<N>
+        # Hold buffers, by the name that repair_timing gives them (hold<N>) and by the hold-cell list.
+        # A cell of the list whose output the timer counts as part of a clock network is a delay cell
+        # of the tree (in front of a clock gate, say), not a hold buffer.
         set hold_masters [cell_list hold_cells]
+        set clock_masters [cell_list clock_buffers]
         set count 0
         set masters {}
+        set listed 0
+        set listed_named 0
+        set listed_masters {}
+        set on_clock 0
+        set clock_buffers 0
         foreach inst [$block getInsts] {
-            if {[regexp {^hold\d+$} [$inst getName]]} {
+            set master [[$inst getMaster] getName]
+            set named [regexp {^hold\d+$} [$inst getName]]
+            if {$named} {
                 incr count
-                dict incr masters [[$inst getMaster] getName]
+                dict incr masters $master
             }
+            if {$master ni $hold_masters && $master ni $clock_masters} continue
+            set driver [output_iterm $inst]
+            if {$driver eq ""} {
+                fail "[$inst getName] ($master) has no output pin"
+            }
+            set pin_name "[$inst getName]/[[$driver getMTerm] getName]"
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "NULL"} {
+                fail "no timing pin for $pin_name"
+            }
+            set clock_pin [sta::is_clock $pin]
+            if {$master in $clock_masters} {
+                incr clock_buffers $clock_pin
+                continue
+            }
+            if {$clock_pin} {
+                incr on_clock
+                continue
+            }
+            incr listed
+            incr listed_named $named
+            dict incr listed_masters $master
+        }
+        # With no clock buffer on a clock network the timer has traced no tree, and the count above
+        # would take every delay cell of the tree for a hold buffer.
+        if {$clock_buffers == 0} {
+            fail "no cell of the clock-buffer list is on a clock network in $scene"
         }
         set foreign 0
         dict for {master number} $masters {
@@ -191,12 +247,9 @@ switch $step {
             }
         }
         lappend lines "hold_buffers $count outside_list $foreign masters [join $masters { }]"
+        lappend lines "hold_cells $listed named_hold $listed_named clock_network $on_clock masters [join $listed_masters { }]"
 
-        set file [open $output.part w]
-        puts $file [join $lines "\n"]
-        close $file
-        file rename -force $output.part $output
-        puts [join $lines "\n"]
+        write_result $output $lines
     }
     table {
         # The table of every clock, corner and mode from the sessions' results
@@ -207,37 +260,51 @@ switch $step {
         set optional "(?:$number|-)"
         set table {}
         set hold ""
+        set hold_listed ""
         set sources {}
-        set table_corners {slow typical fast}
-        if {[lsort $table_corners] ne [lsort $report_corners]} {
-            fail "the table lists $table_corners, the flow reports at $report_corners"
+        set srams {}
+        set ports {}
+        set table_corners [table_corners]
+        foreach name {target_clk_spread target_delay_line_offset target_input_register_offset
+                target_output_register_offset target_port_register_window target_hold_buffers} {
+            if {![info exists $name]} {
+                fail "no setting $name in flow/nemesia_ecap/setup.tcl"
+            }
         }
         foreach mode $modes_all {
             foreach corner $table_corners {
                 set path $parts/clock_tree.$mode.$corner.txt
-                if {![file isfile $path]} {
-                    fail "no result for $mode at $corner ($path)"
-                }
-                set file [open $path]
-                set lines [split [string trim [read $file]] "\n"]
-                close $file
                 set seen {}
-                foreach line $lines {
-                    if {[regexp {^scene (\S+) (\S+) (\S+) (\S+)$} $line -> line_mode name database spef]} {
-                        if {$line_mode ne $mode} {
-                            fail "$path holds mode $line_mode"
-                        }
+                foreach line [split [read_result $path "result for $mode at $corner"] "\n"] {
+                    set fields [scene_fields $line $path $mode]
+                    if {[llength $fields] > 0} {
+                        lassign $fields name database spef
                         set corner_names($corner) $name
-                        dict set sources [file tail $spef] $name
                         lappend seen scene
-                    } elseif {[regexp "^clock (\\S+) registers (\\d+) macros (\\d+) register_min ($optional) register_max ($optional) macro_min ($optional) macro_max ($optional) mean ($number) spread ($number) setup_skew ($number) hold_skew ($number)$" \
-                            $line -> clock registers macros register_min register_max macro_min macro_max mean spread setup hold_skew]} {
+                    } elseif {![info exists corner_names($corner)]} {
+                        fail "$path: '$line' before the scene line"
+                    } elseif {[regexp "^clock (\\S+) registers (\\d+) macros (\\d+) register_min ($optional) register_max ($optional) macro_min ($optional) macro_max ($optional) register_mean ($number) mean ($number) spread ($number) setup_skew ($number) hold_skew ($number)$" \
+                            $line -> clock registers macros register_min register_max macro_min macro_max register_mean \
+                            mean spread setup hold_skew]} {
                         if {$registers + $macros == 0} {
                             fail "$path: $clock has no sinks"
                         }
                         lappend table [list $clock $mode $corner_names($corner) $registers $macros $register_min \
-                            $register_max $macro_min $macro_max $mean $spread $setup $hold_skew]
+                            $register_max $macro_min $macro_max $register_mean $mean $spread $setup $hold_skew]
                         lappend seen $clock
+                    } elseif {[regexp "^sram (\\S+) (dl\[0-7\]|rb\[01\]) (\\S+) ($number)$" $line -> clock role pin offset]} {
+                        dict set srams $pin role $role
+                        dict set srams $pin clock $clock
+                        dict set srams $pin $mode $corner $offset
+                        lappend seen $role
+                    } elseif {[regexp "^ports (\\S+) (input|output) count (\\d+) min ($optional) max ($optional) earliest (\\S+) (\\S+) latest (\\S+) (\\S+)$" \
+                            $line -> clock group count low high early_inst early_port late_inst late_port]} {
+                        if {($count == 0) != ($low eq "-") || ($count == 0) != ($high eq "-")} {
+                            fail "$path: unread line '$line'"
+                        }
+                        lappend ports [list $clock $group $mode $corner $count $low $high $early_inst $early_port \
+                            $late_inst $late_port]
+                        lappend seen "$clock $group"
                     } elseif {[regexp {^hold_buffers (\d+) outside_list (\d+) masters ((?:\S+ \d+ ?)*)$} $line -> count foreign masters]} {
                         set found "$count $foreign [string trim $masters]"
                         if {$hold ne "" && $hold ne $found} {
@@ -245,11 +312,22 @@ switch $step {
                         }
                         set hold $found
                         lappend seen hold_buffers
+                    } elseif {[regexp {^hold_cells (\d+) named_hold (\d+) clock_network (\d+) masters ((?:\S+ \d+ ?)*)$} $line -> count named on_clock masters]} {
+                        set found "$count $named $on_clock [string trim $masters]"
+                        if {$hold_listed ne "" && $hold_listed ne $found} {
+                            fail "$path: hold-list cells $found, another session counted $hold_listed"
+                        }
+                        set hold_listed $found
+                        lappend seen hold_cells
                     } else {
                         fail "$path: unread line '$line'"
                     }
                 }
-                foreach item [concat scene $clocks hold_buffers] {
+                set expected [concat scene $clocks hold_buffers hold_cells dl0 dl1 dl2 dl3 dl4 dl5 dl6 dl7 rb0 rb1]
+                foreach clock $clocks {
+                    lappend expected "$clock input" "$clock output"
+                }
+                foreach item $expected {
                     if {$item ni $seen} {
                         fail "$path has no $item line"
                     }
@@ -259,19 +337,105 @@ switch $step {
         if {![info exists database]} {
             fail "no session named its database"
         }
+        dict for {pin values} $srams {
+            foreach mode $modes_all {
+                foreach corner $table_corners {
+                    if {![dict exists $values $mode $corner]} {
+                        fail "no offset of $pin in $mode at $corner"
+                    }
+                }
+            }
+        }
 
-        set file [open $output w]
-        puts $file "Clock tree of $database, one openroad session for each corner and mode"
-        puts $file "parasitics: [join [lmap {spef name} $sources {expr {"$spef ($name)"}}] {, }]"
+        # release targets, each judged over both modes
+        set short {}
+        foreach corner $table_corners {
+            dict set short $corner [lindex [split $corner_names($corner) _] 0]
+        }
+        set verdicts {}
+        set failures {}
+        set spread {}
+        foreach row $table {
+            lassign $row clock mode name
+            if {$clock eq "clk" && $mode eq "func"} {
+                dict set spread $name [lindex $row 11]
+            }
+        }
+        if {[dict size $spread] != [llength $table_corners]} {
+            fail "no clk spread in func at every corner"
+        }
+        set ss $corner_names(slow)
+        judge "clk spread, func, ss (tt, ff)" [format "<= %.3f" $target_clk_spread] \
+            [format "%.3f (%.3f, %.3f)" [dict get $spread $ss] [dict get $spread $corner_names(typical)] \
+                [dict get $spread $corner_names(fast)]] \
+            [expr {[dict get $spread $ss] <= $target_clk_spread}]
+
+        set offsets {}
+        dict for {pin values} $srams {
+            if {[string match dl* [dict get $values role]]} {
+                foreach mode $modes_all {
+                    lappend offsets [list [dict get $values $mode slow] $pin]
+                }
+            }
+        }
+        set offsets [lsort -real -index 0 $offsets]
+        lassign $target_delay_line_offset low high
+        set early [lindex $offsets 0 0]
+        set late [lindex $offsets end 0]
+        judge "delay-line SRAM clock pins, ss" [span $low $high] "[span $early $late] ([expr {[llength $offsets] / [llength $modes_all]}] pins)" \
+            [expr {$early >= $low && $late <= $high}]
+
+        foreach group {input output} setting {target_input_register_offset target_output_register_offset} \
+                label {"direct-input registers, ss" "output registers, ss"} {
+            lassign [set $setting] low high
+            set early ""
+            set late ""
+            foreach row $ports {
+                lassign $row clock row_group mode corner count row_low row_high
+                if {$row_group ne $group || $corner ne "slow" || $count == 0} continue
+                set early [expr {$early eq "" ? $row_low : min($early, $row_low)}]
+                set late [expr {$late eq "" ? $row_high : max($late, $row_high)}]
+            }
+            if {$early eq ""} {
+                judge $label [span $low $high] "none found" 0
+            } else {
+                judge $label [span $low $high] [span $early $late] [expr {$early >= $low && $late <= $high}]
+            }
+        }
+
+        set worst ""
+        foreach row $ports {
+            lassign $row clock group mode corner count low high
+            if {$count == 0} continue
+            foreach value [list $low $high] {
+                if {$worst eq "" || abs($value) > abs([lindex $worst 0])} {
+                    set worst [list $value "$clock $group, $mode [dict get $short $corner]"]
+                }
+            }
+        }
+        if {$worst eq ""} {
+            judge "port registers, every corner" [format "|offset| <= %.3f" $target_port_register_window] "none found" 0
+        } else {
+            judge "port registers, every corner" [format "|offset| <= %.3f" $target_port_register_window] \
+                [format "%+.3f (%s)" {*}$worst] [expr {abs([lindex $worst 0]) <= $target_port_register_window}]
+        }
+
+        set listed [lindex $hold_listed 0]
+        judge "hold buffers by the hold-cell list" [format "<= %d" $target_hold_buffers] $listed \
+            [expr {$listed <= $target_hold_buffers}]
+
+        # the report
+        set file [open_report $output "Clock tree"]
         puts $file "insertion delay: midpoint of the early and late arrival of the rising clock edge at each"
         puts $file "register and SRAM clock pin, so that the SDC's equal early and late derates cancel (ns)"
         puts $file "mean and spread: over every sink, registers and SRAMs together; spread is latest minus earliest (ns)"
+        puts $file "register mean: over the registers alone, the reference of every offset below (ns)"
         puts $file "skew: worst of report_clock_skew, setup and hold, uncertainty and CRPR included; hold skew is"
         puts $file "source minus target latency, as the command prints it (ns)"
         puts $file ""
-        set format "%-5s %-6s %-13s %9s %5s %8s %8s %8s %8s %7s %7s %10s %9s"
-        puts $file [format $format clock mode corner registers srams reg_min reg_max sram_min sram_max mean spread \
-            setup_skew hold_skew]
+        set format "%-5s %-6s %-13s %9s %5s %8s %8s %8s %8s %8s %7s %7s %10s %9s"
+        puts $file [format $format clock mode corner registers srams reg_min reg_max sram_min sram_max reg_mean mean \
+            spread setup_skew hold_skew]
         foreach clock $clocks {
             foreach row $table {
                 if {[lindex $row 0] eq $clock} {
@@ -279,13 +443,80 @@ switch $step {
                 }
             }
         }
+
+        puts $file ""
+        puts $file "SRAM clock pins from the register mean of their clock (ns)"
+        set columns {}
+        foreach mode $modes_all {
+            foreach corner $table_corners {
+                lappend columns "$mode/[dict get $short $corner]"
+            }
+        }
+        set format "%-4s %-5s %-58s[string repeat { %8s} [llength $columns]]"
+        puts $file [format $format role clock pin {*}$columns]
+        set pins [lsort -index 0 [lmap pin [dict keys $srams] {list "[dict get $srams $pin role] $pin" $pin}]]
+        foreach pin [lmap entry $pins {lindex $entry 1}] {
+            set values {}
+            foreach mode $modes_all {
+                foreach corner $table_corners {
+                    lappend values [format %+.3f [dict get $srams $pin $mode $corner]]
+                }
+            }
+            puts $file [format $format [dict get $srams $pin role] [dict get $srams $pin clock] $pin {*}$values]
+        }
+
+        puts $file ""
+        puts $file "Port registers from the register mean of their clock (ns): input, a register whose D pin an"
+        puts $file "input port drives; output, a register that drives an output port; buffers and inverters between"
+        puts $file "them are allowed, any other cell is not"
+        set format "%-5s %-6s %-6s[string repeat { %6s %7s %7s} [llength $modes_all]]"
+        set header {}
+        foreach mode $modes_all {
+            lappend header ${mode}_n ${mode}_min ${mode}_max
+        }
+        puts $file [format $format clock group corner {*}$header]
+        foreach clock $clocks {
+            foreach group {input output} {
+                foreach corner $table_corners {
+                    set values {}
+                    foreach row $ports {
+                        lassign $row row_clock row_group mode row_corner count low high
+                        if {$row_clock ne $clock || $row_group ne $group || $row_corner ne $corner} continue
+                        lappend values $count
+                        foreach value [list $low $high] {
+                            if {$count} {
+                                lappend values [format %+.3f $value]
+                            } else {
+                                lappend values -
+                            }
+                        }
+                    }
+                    puts $file [format $format $clock $group [dict get $short $corner] {*}$values]
+                }
+            }
+        }
+        foreach row $ports {
+            lassign $row clock group mode corner count low high early_inst early_port late_inst late_port
+            if {$mode ne "func" || $corner ne "slow" || $count == 0} continue
+            puts $file "$clock $group at ss: earliest $early_inst ($early_port), latest $late_inst ($late_port)"
+        }
+
         lassign $hold count foreign
         set masters [lrange $hold 2 end]
         puts $file ""
         puts $file [format "hold buffers: %d instances named hold<N> (%s), %d of them on a master outside flow/cells/hold_cells.txt" \
             $count [join [lmap {master number} $masters {expr {"$number $master"}}] {, }] $foreign]
+        lassign $hold_listed listed named on_clock
+        set masters [lrange $hold_listed 3 end]
+        puts $file [format "hold buffers by the list: %d instances of a master in flow/cells/hold_cells.txt, %d of them named hold<N>" \
+            $listed $named]
+        puts $file "masters: [join [lmap {master number} $masters {expr {"$number $master"}}] {, }]"
+        puts $file [format "not counted: %d instances of those masters that drive a clock network, as delay cells of the tree" \
+            $on_clock]
+        puts $file ""
+        write_targets $file "Release targets" "%-38s %-20s %-40s %s"
         close $file
-        puts [exec cat $output]
+        finish_report $output $failures
     }
     default {
         fail "unknown CLOCK_STEP $step"

@@ -163,6 +163,7 @@ set hold_groups [list \
     "dont-use" $dont_use \
     "clock buffers, kept for the tree" {clkbuf_*} \
     "drive 4 and up, area with little delay" {*_4 *_6 *_8 *_12 *_16} \
+    "plain buffers, left to the wire and load repair so that every hold-list cell is a hold buffer" {buf_1 buf_2} \
     "over 0.8 ns at ss, a fifth of the trigger bus budget" {dlygate4sd3_1 clkdlybuf4s50_*} \
 ]
 lassign [remove hold_cells $buffers $hold_groups] hold_cells

@@ -44,14 +44,22 @@ main() {
     own scan_sim make $built scan-sim SCAN_DB=$build/final.odb SCAN_CHAINS=$build/reports/scan_chains.txt
     own xprop make $built xprop XPROP_NETLIST=$build/final.v
     own floorplan make $built check-floorplan CHECK_DB=$build/final.odb
+    own floorplan_cases make $built check-floorplan-cases
     own rc_table make $built rc-check
     own stage_margins make $built stage-margins
+    own closure_cases make $built closure-cases
 
     # clock tree report and hand-off views of the final database
     own clock_report make $built clock-report
     own clock_report_cases make $built clock-report-cases
     own views make $built views
     own views_cases make $built views-cases
+
+    # antenna diodes, and slew, load and antennas on the final extraction
+    own diodes make $built diode-check
+    own diodes_cases make $built diode-check-cases
+    own final_drv make $built final-drv
+    own final_drv_cases make $built final-drv-cases
 
     wait $signoff_pid
     code=$?

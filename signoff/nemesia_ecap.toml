@@ -82,3 +82,12 @@ scheme = "qualified"
 from = ["u_cfg_cdc.status_snapshot"]
 to = ["u_cfg_cdc.status_hclk"]
 reason = "held in the clk snapshot from the request until its acknowledge returns; copied in hclk only by the gate on the synchronized request"
+
+# release 1.1: area and power recovered on the same RTL (release 1.0, run 12: 142.4 mW and 520,911 um2)
+[[goal]]
+figure = "power_mw"
+max = 138.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 495000
