@@ -156,7 +156,7 @@ They run east to west across the whole core and cross every SRAM, where they joi
 the SRAM's ``vccd1`` and ``vssd1`` rings. Under them are met4 straps every 27.14 um and the met1
 rails of the cell rows.
 
-.. list-table:: met5 straps (run 06)
+.. list-table:: met5 straps of release 1.0 (run 06)
    :header-rows: 1
 
    * - net
@@ -182,10 +182,23 @@ The chip's met5 grid must meet every strap at both of its ends, on the west and 
 the straps stop 10.12 um inside the outline. Sign-off fed the block there, 0.8 um
 inside each strap end (``signoff/nemesia_ecap.sources.toml``, written by
 ``scripts/power_sources.tcl``), so the measured drop below holds only for a chip grid that feeds
-both ends of all 158 straps. Across the joint of the two blocks the lowest straps of the two are
-48.96 um apart (``VSS`` to ``VSS``), which is 1.8 times the strap pitch, so one chip grid on a
-single 27.2 um pitch cannot line up with both blocks. The chip needs the grid in each block's own
-phase.
+both ends of all 158 straps.
+
+The twin abuts the south edge in MX, so a strap h above that edge faces the twin's copy of it 2h
+away. One chip grid on the 27.2 um pitch meets both blocks only if 2h is a whole number of pitches
+for each net. The current flow puts the lowest ``VSS`` strap 27.2 um and the lowest ``VDD`` strap
+40.8 um above the south edge (``met5_offset`` of 16.32 um above the core edge). The two lowest
+``VSS`` straps are then 54.4 um apart across the joint, which is two pitches, and the two lowest
+``VDD`` straps 81.6 um, three pitches. A chip grid with ``VSS`` at whole pitches from the joint and
+``VDD`` halfway between them therefore meets every strap of both blocks. ``make check-floorplan``
+fails a database on which this does not hold.
+
+The straps of the current flow lie 2.72 um north of those in the table, which are release 1.0's.
+The flow's grid stage (``pdn.odb`` of the current flow, built on run 12's floorplan, to be restated
+by the release 1.1 run) has 79 straps of each net between the same ends, ``VSS`` from 27.20 to
+2,148.80 um and ``VDD`` from 40.80 to 2,162.40 um. In release 1.0 the lowest straps of the two
+blocks are 48.96 um apart, 1.8 pitches, and a chip that takes release 1.0 needs the grid in each
+block's own phase.
 
 The IR-drop limit is shared between the levels, since their drops add.
 

@@ -7,8 +7,12 @@ RC_GLOBAL_NETS ?= $(BUILD)/rc/$(basename $(notdir $(RC_GROUTE_DB))).nets.txt
 RC_TABLE       ?= $(FLOW)/rc_table.tcl
 RC_REPORT      ?= $(BUILD)/reports/rc_check.txt
 RC_PYTHON      ?= /usr/bin/python3
-# Global-route wire to which the fit scales the table's capacitance; empty for the routed fit alone
-RC_FIT_SCALE   ?= $(RC_GLOBAL_NETS)
+# Global-route wire to which each layer of the table is fitted; empty for the routed fit alone
+RC_FIT_GLOBAL  ?= $(RC_GLOBAL_NETS)
+# A run named here (RC_SOURCE="run 12") stands in the table's header for its databases' folder.
+RC_SOURCE      ?=
+# The extraction reads no RC table, so a new fit keeps the net files.
+RC_NET_INPUTS  := scripts/rc_extract.tcl $(filter-out $(FLOW)/rc_table.tcl,$(FLOW_LIB))
 
 MARGIN_REPORTS ?= $(BUILD)/reports
 MARGIN_FINAL   ?= $(MARGIN_REPORTS)/final.timing.txt
@@ -18,19 +22,20 @@ MARGIN_OUT     ?= $(MARGIN_REPORTS)/stage_margins.txt
 .PHONY: rc-fit rc-check stage-margins closure-cases
 
 # wire per layer of each signal net, routed with its extracted parasitics, or global
-$(RC_NETS): $(RC_ROUTED_DB) scripts/rc_extract.tcl $(FLOW_LIB)
+$(RC_NETS): $(RC_ROUTED_DB) $(RC_NET_INPUTS)
 	mkdir -p $(dir $@) $(BUILD)/logs
 	$(TIME) env RC_STEP=routed RC_ROUTED_DB=$(RC_ROUTED_DB) RC_NETS=$@ \
 	    $(OPENROAD) -log $(BUILD)/logs/rc_extract.log scripts/rc_extract.tcl
 
-$(RC_GLOBAL_NETS): $(RC_GROUTE_DB) scripts/rc_extract.tcl $(FLOW_LIB)
+$(RC_GLOBAL_NETS): $(RC_GROUTE_DB) $(RC_NET_INPUTS)
 	mkdir -p $(dir $@) $(BUILD)/logs
 	$(TIME) env RC_STEP=global RC_GROUTE_DB=$(RC_GROUTE_DB) RC_GLOBAL_NETS=$@ \
 	    $(OPENROAD) -log $(BUILD)/logs/rc_global.log scripts/rc_extract.tcl
 
 # The table is committed, so it is written only here and never as a prerequisite of the check.
-rc-fit: $(RC_NETS) $(RC_FIT_SCALE) scripts/rc_fit.py
-	$(RC_PYTHON) scripts/rc_fit.py $(RC_NETS) $(RC_TABLE) $(BUILD)/reports/rc_fit.txt $(RC_FIT_SCALE)
+rc-fit: $(RC_NETS) $(RC_FIT_GLOBAL) scripts/rc_fit.py
+	env RC_SOURCE="$(RC_SOURCE)" $(RC_PYTHON) scripts/rc_fit.py $(RC_NETS) $(RC_TABLE) $(BUILD)/reports/rc_fit.txt \
+	    $(RC_FIT_GLOBAL)
 
 rc-check: $(RC_GROUTE_DB) $(RC_NETS) scripts/rc_check.tcl
 	$(TIME) env RC_GROUTE_DB=$(RC_GROUTE_DB) RC_NETS=$(RC_NETS) RC_TABLE=$(RC_TABLE) RC_REPORT=$(RC_REPORT) \
@@ -51,3 +56,14 @@ closure-cases: $(RC_GROUTE_DB) $(RC_NETS)
 	tests/cases/stage_margins_wrong_slack.sh
 	env RC_GROUTE_DB=$(RC_GROUTE_DB) RC_NETS=$(RC_NETS) RC_TABLE=$(RC_TABLE) OPENROAD="$(OPENROAD)" \
 	    tests/cases/rc_check_wrong_table.sh
+
+# The floorplan check fed the power-grid database with its met5 straps moved to release 1.0's phase
+# and with none, each expected to fail on the joint with the twin. The database is read as it
+# stands, so that a missing one fails the case instead of starting the flow again.
+FLOORPLAN_CASE_DB ?= $(BUILD)/pdn.odb
+
+.PHONY: check-floorplan-cases
+
+check-floorplan-cases:
+	env CASE_DB=$(FLOORPLAN_CASE_DB) CASE_DIR=$(dir $(BUILD))floorplan_cases OPENROAD="$(OPENROAD)" \
+	    tests/cases/floorplan_moved_straps.sh

@@ -213,6 +213,74 @@ foreach net [$block getNets] {
 }
 verdict routing_layers $problems "flow settings: signals $signal_layers, clocks $clock_layers, supplies on met1 rails and $supply_layers"
 
+# met5 straps across the south joint
+# The twin abuts the south edge in MX, so a strap h above the edge faces its twin's copy 2h away.
+# One chip grid meets the straps of both blocks only if 2h is a whole number of pitches for the
+# lowest strap of each net, which also keeps VDD and VSS on the same tracks of that grid in both.
+proc off_grid {value pitch} {
+    set remainder [expr {fmod($value, $pitch)}]
+    if {$remainder < 0} {
+        set remainder [expr {$remainder + $pitch}]
+    }
+    return [expr {min($remainder, $pitch - $remainder)}]
+}
+
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set problems {}
+set lowest {}
+set pitches {}
+foreach net_name {VSS VDD} {
+    set heights {}
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "met5" || [$box getDX] <= [$box getDY]} continue
+                dict set heights [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}] 1
+            }
+        }
+    }
+    set heights [lsort -real [dict keys $heights]]
+    if {[llength $heights] < 2} {
+        lappend problems "$net_name has [llength $heights] met5 straps, too few for a pitch"
+        continue
+    }
+
+    set pitch [$die dy]
+    foreach below [lrange $heights 0 end-1] above [lrange $heights 1 end] {
+        set pitch [expr {min($pitch, $above - $below)}]
+    }
+    set base [lindex $heights 0]
+    foreach height $heights {
+        if {[off_grid [expr {$height - $base}] $pitch] > $grid} {
+            lappend problems [format "%s strap at %.3f um is off its own %.3f um pitch" $net_name [um $height] [um $pitch]]
+        }
+    }
+    set joint [expr {2 * $base}]
+    if {[off_grid $joint $pitch] > $grid} {
+        lappend problems [format "%s straps %.3f um apart across the joint, %.3f pitches" \
+            $net_name [um $joint] [expr {$joint / $pitch}]]
+    }
+    dict set lowest $net_name $base
+    dict set pitches $net_name $pitch
+    puts [format "     %s: %d straps from %.3f to %.3f um above the south edge, pitch %.3f um,\
+        %.3f um to the twin's lowest (%.2f pitches)" $net_name [llength $heights] [um $base] \
+        [um [lindex $heights end]] [um $pitch] [um $joint] [expr {$joint / $pitch}]]
+}
+
+if {[dict size $lowest] == 2} {
+    set pitch [dict get $pitches VSS]
+    if {abs([dict get $pitches VDD] - $pitch) > $grid} {
+        lappend problems [format "VDD pitch %.3f um, VSS pitch %.3f um" [um [dict get $pitches VDD]] [um $pitch]]
+    }
+    set detail [format "lowest VSS strap %.2f um and VDD strap %.2f um above the south edge, %.2f and %.2f um to\
+        the twin's across the joint, pitch %.2f um, within %.3f um" [um [dict get $lowest VSS]] [um [dict get $lowest VDD]] \
+        [um [expr {2 * [dict get $lowest VSS]}]] [um [expr {2 * [dict get $lowest VDD]}]] [um $pitch] [um $grid]]
+} else {
+    set detail "met5 straps of VDD and VSS on one grid with the MX twin at the south edge"
+}
+verdict met5_joint $problems $detail
+
 # scan
 set problems {}
 set scan_enable [[$block findBTerm scan_en] getNet]
