@@ -133,25 +133,400 @@ proc buffer_far_sinks {max_distance max_slew group_size max_group buffer} {
     puts "leaf buffers added: $added, of which $sram_pins for SRAM clock pins"
 }
 
-# Clock-gated branches against the rest. The tree builder drives the clock gates from a shallow
-# tree of their own, so a gated branch's registers can be reached well before or after the
-# ungated ones (run 11: branch means from 3.579 to 5.364 ns against an ungated mean of 4.521 ns at
-# ss). Each gate whose branch is early on average gets delay cells in front of its CLK pin, one a
-# pass, until its branch's mean is within clock_gate_tolerance of the ungated registers' mean.
-# A late branch is left as it is. Arrivals are the midpoint of the early and late rising arrival
-# in the current scene, with the parasitics as estimated.
+# Balancing through the clock gates
+#
+# The tree builder hangs the clock gates on a tree of their own and balances it only coarsely
+# against the registers' tree (run 12: gated branches from 0.7 ns before to 0.7 ns after the
+# ungated registers at ss). Each group of sinks below one driver is moved here to a target arrival:
+# a clock gate's registers to the mean of the ungated registers, each SRAM clock pin and each group
+# of port registers to that mean plus an offset of its own. A late group's driver is tapped one
+# level further up the tree, an early one gets a delay cell in front, one action a group and pass,
+# until every group is within tolerance. Arrivals are the late rising arrival in the session's
+# scenes, which is the slow corner's.
 
-proc clock_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-        if {$path eq "NULL"} {
-            return ""
-        }
-        lappend times [sta::time_sta_ui [$path arrival]]
+proc late_clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
     }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean_late_arrival {iterms} {
+    set times {}
+    foreach iterm $iterms {
+        set arrival [late_clock_arrival [sta_pin $iterm]]
+        if {$arrival ne ""} {
+            lappend times $arrival
+        }
+    }
+    if {[llength $times] == 0} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+# Clock pins of the registers and SRAMs below a net, through buffers and clock gates
+proc sinks_below {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [output_iterm $inst]
+            if {[passing_input $inst] eq $iterm && $output ne "" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Connects the input of a group's driver to the net in front of its present driver, one level
+# nearer the root, and removes a tree buffer that is left without loads. Returns 0 where the
+# level above is a clock gate or the clock port's own net.
+proc tap_one_level_up {input} {
+    set net [$input getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    set above [passing_input [$driver getInst]]
+    if {$above eq "" || [[$driver getInst] findITerm GCLK] ne "NULL"} {
+        return 0
+    }
+    set upper [$above getNet]
+    if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
+        return 0
+    }
+    set pin [sta_pin $input]
+    disconnect_pin [sta::find_net [$net getName]] $pin
+    connect_pin [sta::find_net [$upper getName]] $pin
+    # Through the timer's own edits, so that the parasitic estimates stay consistent
+    if {[llength [sinks_below $net]] == 0 && [llength [$net getITerms]] == 1} {
+        set net_name [$net getName]
+        delete_instance [sta::find_instance [[$driver getInst] getName]]
+        delete_net [sta::find_net $net_name]
+    }
+    return 1
+}
+
+# Port registers of a clock, or of every clock for "": those whose D input an input port reaches
+# through buffers only, and those whose Q output reaches an output port so; their clock pins
+proc direct_port_registers {clock} {
+    set block [ord::get_db_block]
+    set inputs {}
+    set outputs {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $::clocks} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            set nets [list $net]
+            while {[llength $nets] > 0} {
+                set nets [lassign $nets current]
+                foreach iterm [$current getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[passing_input $inst] eq $iterm && [$inst findITerm GCLK] eq "NULL"} {
+                        set output [output_iterm $inst]
+                        if {$output ne "" && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+                        lappend inputs [$inst findITerm CLK]
+                    }
+                }
+            }
+        } elseif {[$bterm getIoType] eq "OUTPUT"} {
+            for {set depth 0} {$depth < 16} {incr depth} {
+                set driver [net_driver $net]
+                if {$driver eq ""} break
+                set inst [$driver getInst]
+                if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+                    lappend outputs [$inst findITerm CLK]
+                    break
+                }
+                set above [passing_input $inst]
+                if {$above eq "" || [$above getNet] eq "NULL"} break
+                set net [$above getNet]
+            }
+        }
+    }
+    set result {}
+    foreach list [list $inputs $outputs] {
+        set kept {}
+        foreach iterm [lsort -unique $list] {
+            if {$clock eq "" || [driving_port $iterm] eq $clock} {
+                lappend kept $iterm
+            }
+        }
+        lappend result $kept
+    }
+    return $result
+}
+
+# Ungated port registers on one leaf net get a leaf buffer of their own, so that their arrival
+# can be set apart from their neighbours'. Returns the new buffers' input pins.
+proc split_port_leaves {iterms buffer} {
+    set by_net [dict create]
+    foreach iterm $iterms {
+        if {[behind_clock_gate $iterm]} continue
+        dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+    set inputs {}
+    dict for {net group} $by_net {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach iterm $group {
+            lassign [iterm_centre $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [sta_pin $iterm]
+        }
+        set count [llength $group]
+        set leaf [insert_leaf_buffer $buffer $pins [lindex $group 0] [expr {$sum_x / $count}] \
+            [expr {$sum_y / $count}]]
+        lappend inputs [passing_input $leaf]
+    }
+    return $inputs
+}
+
+# Tree buffers whose output net has no load left, up each branch until none is found
+proc remove_unloaded_clock_buffers {} {
+    set block [ord::get_db_block]
+    set masters [concat [cell_list clock_buffers] $::clock_gate_delay_cell $::clock_gate_short_cell]
+    set removed 0
+    while {1} {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $masters} continue
+            set output [output_iterm $inst]
+            if {$output eq "" || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                lappend found [list [$inst getName] [$net getName]]
+            }
+        }
+        if {[llength $found] == 0} break
+        foreach entry $found {
+            lassign $entry inst_name net_name
+            delete_instance [sta::find_instance $inst_name]
+            delete_net [sta::find_net $net_name]
+            incr removed
+        }
+    }
+    return $removed
+}
+
+proc balance_clock_tree {clock} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+
+    # groups: driver input pin, sinks, offset from the target
+    lassign [direct_port_registers $clock] input_registers output_registers
+    set groups {}
+    set gated_ports [dict create]
+    foreach {kind iterms offset} [list input $input_registers $::clock_input_offset \
+            output $output_registers $::clock_output_offset] {
+        foreach iterm $iterms {
+            set gate [clock_gate_above $iterm]
+            if {$gate ne ""} {
+                dict set gated_ports [$gate getName] $offset
+            }
+        }
+        foreach input [split_port_leaves $iterms $::cts_leaf_buffer] {
+            lappend groups [list $input [sinks_below [[output_iterm [$input getInst]] getNet]] $offset $kind]
+        }
+    }
+    set port_pins [concat $input_registers $output_registers]
+    foreach inst [$block getInsts] {
+        set gclk [$inst findITerm GCLK]
+        if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+        if {[driving_port [$inst findITerm CLK]] ne $clock} continue
+        set offset [expr {[dict exists $gated_ports [$inst getName]] ? [dict get $gated_ports [$inst getName]] : 0.0}]
+        lappend groups [list [$inst findITerm CLK] [sinks_below [$gclk getNet]] $offset gate]
+    }
+    foreach inst [sram_insts] {
+        foreach pin $::sram_clock_pins {
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] eq "NULL" || [driving_port $iterm] ne $clock} continue
+            set driver [net_driver [$iterm getNet]]
+            if {$driver eq "" || [llength [sinks_below [$iterm getNet]]] != 1} {
+                error "balance_clock_tree: [$inst getName]/$pin has no leaf buffer of its own"
+            }
+            lappend groups [list [passing_input [$driver getInst]] [list $iterm] $::clock_sram_offset sram]
+        }
+    }
+
+    # target: mean of the ungated registers that are not port registers
+    set reference {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+        if {$iterm eq "NULL" || $iterm in $port_pins || [behind_clock_gate $iterm]} continue
+        lappend reference $iterm
+    }
+    set counts [dict create]
+    foreach group $groups {
+        dict incr counts [lindex $group 3]
+    }
+    puts "clock $clock: [llength $reference] ungated registers as reference; groups: $counts"
+
+    set tolerance $::clock_group_tolerance
+    set delay_cells 0
+    set hops 0
+    set hopped [dict create]
+
+    # Late groups first: each is tapped at the nearest level of its branch whose arrival is early
+    # enough for the group, judged by the arrival at that level's buffer input.
+    sta::worst_slack_cmd max
+    set target [mean_late_arrival $reference]
+    foreach group $groups {
+        lassign $group input sinks offset kind
+        set mean [mean_late_arrival $sinks]
+        if {$mean eq ""} continue
+        set error [expr {$mean - ($target + $offset)}]
+        if {$error <= $tolerance} continue
+        set here [late_clock_arrival [sta_pin $input]]
+        set net [$input getNet]
+        set levels 0
+        while {$levels < $::clock_tap_levels} {
+            set driver [net_driver $net]
+            if {$driver eq "" || [[$driver getInst] findITerm GCLK] ne "NULL"} break
+            set above [passing_input [$driver getInst]]
+            if {$above eq "" || [$above getNet] eq "NULL" || [llength [[$above getNet] getBTerms]] > 0} break
+            set net [$above getNet]
+            incr levels
+            if {$here - [late_clock_arrival [sta_pin $above]] >= $error} break
+        }
+        if {$levels > 0} {
+            set pin [sta_pin $input]
+            disconnect_pin [sta::find_net [[$input getNet] getName]] $pin
+            connect_pin [sta::find_net [$net getName]] $pin
+            incr hops
+            dict set hopped $input 1
+        }
+    }
+    set removed [remove_unloaded_clock_buffers]
+    estimate_parasitics -placement
+    puts [format "clock %s: target %.3f ns, %d late groups tapped further up, %d buffers left without loads removed" \
+        $clock $target $hops $removed]
+
+    # delay of each cell at ss, as first guessed and then as measured
+    set cell_delay [dict create $::clock_gate_delay_cell 0.5 $::clock_gate_short_cell 0.15]
+
+    # Then delay cells in front of the early groups, one a group and pass. A group that ends late
+    # loses the delay cell in front of it, or is tapped one level further up, a few times at most.
+    for {set pass 1} {$pass <= $::clock_balance_passes} {incr pass} {
+        sta::worst_slack_cmd max
+        set target [mean_late_arrival $reference]
+        set acted 0
+        set worst 0.0
+        set early {}
+        foreach group $groups {
+            lassign $group input sinks offset kind
+            set mean [mean_late_arrival $sinks]
+            if {$mean eq ""} continue
+            set error [expr {$mean - ($target + $offset)}]
+            set worst [expr {max($worst, abs($error))}]
+            if {$error > $tolerance} {
+                set driver [net_driver [$input getNet]]
+                set own [expr {$driver ne "" && [string match clock_balance_* [[$driver getInst] getName]]}]
+                set count [expr {[dict exists $hopped $input] ? [dict get $hopped $input] : 0}]
+                if {($own || $count < $::clock_group_hops) && [tap_one_level_up $input]} {
+                    dict set hopped $input [expr {$count + 1}]
+                    incr hops
+                    incr acted
+                }
+            } elseif {$error < -$tolerance} {
+                lappend early $input $error
+            }
+        }
+        # insert_buffer refuses to start while rewired nets wait for their estimates (EST-0104).
+        # A cell goes in only where its delay, as measured on the cells already placed, brings the
+        # group nearer its target than the tolerance allows it to stay, so no group is padded and
+        # stripped in turn.
+        estimate_parasitics -placement
+        set placed {}
+        foreach {input error} $early {
+            set cell ""
+            foreach candidate [list $::clock_gate_delay_cell $::clock_gate_short_cell] {
+                if {-$error >= [dict get $cell_delay $candidate] - $tolerance} {
+                    set cell $candidate
+                    break
+                }
+            }
+            if {$cell eq ""} continue
+            lassign [iterm_centre $input] x y
+            incr delay_cells
+            insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $input]] \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name clock_balance_$delay_cells -net_name clock_balance_$delay_cells
+            lappend placed $cell $input
+            incr acted
+        }
+        if {[llength $placed] > 0} {
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set sums [dict create]
+            foreach {cell input} $placed {
+                set inst [[net_driver [$input getNet]] getInst]
+                set delay [expr {[late_clock_arrival [sta_pin [output_iterm $inst]]] \
+                    - [late_clock_arrival [sta_pin [passing_input $inst]]]}]
+                dict lappend sums $cell $delay
+            }
+            dict for {cell delays} $sums {
+                dict set cell_delay $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+            }
+        }
+        puts [format "clock %s: pass %d, target %.3f ns, worst group %.3f ns from its target, %d changes; cells %s" \
+            $clock $pass $target $worst $acted [dict map {cell delay} $cell_delay {format %.3f $delay}]]
+        if {$acted == 0} break
+        estimate_parasitics -placement
+    }
+
+    # result per kind of group
+    incr removed [remove_unloaded_clock_buffers]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set target [mean_late_arrival $reference]
+    foreach kind {gate sram input output} {
+        set errors {}
+        foreach group $groups {
+            lassign $group input sinks offset group_kind
+            if {$group_kind ne $kind} continue
+            set mean [mean_late_arrival $sinks]
+            if {$mean ne ""} {
+                lappend errors [expr {$mean - $target}]
+            }
+        }
+        if {[llength $errors] > 0} {
+            puts [format "clock %s: %d %s groups from %+.3f to %+.3f ns of the target %.3f ns" $clock \
+                [llength $errors] $kind [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $target]
+        }
+    }
+    puts "clock $clock: $hops taps moved up, $delay_cells delay cells, $removed buffers left without loads removed"
 }
 
 # The first clock gate above a clock pin, or "" for an ungated one
@@ -162,13 +537,7 @@ proc clock_gate_above {iterm} {
         if {$net eq "NULL"} {
             return ""
         }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-                break
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
@@ -176,89 +545,10 @@ proc clock_gate_above {iterm} {
         if {[$inst findITerm GCLK] ne "NULL"} {
             return $inst
         }
-        set current [$inst findITerm A]
-        if {$current eq "NULL"} {
+        set current [passing_input $inst]
+        if {$current eq ""} {
             return ""
         }
     }
     error "clock_gate_above: no clock source within 64 levels of [[$iterm getInst] getName]"
-}
-
-# Mean arrival of the ungated sinks and of each gate's sinks; returns {ungated_mean gate_means}
-proc clock_branch_means {sinks} {
-    sta::worst_slack_cmd max
-    set ungated {}
-    set branches [dict create]
-    foreach {pin gate} $sinks {
-        set arrival [clock_arrival $pin]
-        if {$arrival eq ""} continue
-        if {$gate eq ""} {
-            lappend ungated $arrival
-        } else {
-            dict lappend branches $gate $arrival
-        }
-    }
-    if {[llength $ungated] == 0} {
-        error "clock_branch_means: no ungated sink with an arrival"
-    }
-    set means [dict create]
-    dict for {gate arrivals} $branches {
-        dict set means $gate [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-    }
-    return [list [expr {[tcl::mathop::+ {*}$ungated] / double([llength $ungated])}] $means]
-}
-
-proc balance_clock_gates {clock} {
-    set block [ord::get_db_block]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    set sinks {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[$inst findITerm GCLK] ne "NULL"} continue
-        set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-        if {$iterm eq "NULL"} continue
-        set gate [clock_gate_above $iterm]
-        lappend sinks $pin [expr {$gate eq "" ? "" : [$gate getName]}]
-    }
-    lassign [clock_branch_means $sinks] target means
-    set early 0
-    dict for {gate mean} $means {
-        if {$target - $mean > $::clock_gate_tolerance} {
-            incr early
-        }
-    }
-    puts [format "clock %s: %d gated branches, %d early, ungated mean %.3f ns" $clock [dict size $means] \
-        $early $target]
-    set inserted 0
-    for {set pass 1} {$pass <= $::clock_gate_passes} {incr pass} {
-        set acted 0
-        dict for {gate mean} $means {
-            set delay [expr {$target - $mean}]
-            if {$delay <= $::clock_gate_tolerance} continue
-            set cell [expr {$delay >= $::clock_gate_long_delay ? $::clock_gate_delay_cell : $::clock_gate_short_cell}]
-            set inst [$block findInst $gate]
-            lassign [$inst getLocation] x y
-            incr inserted
-            insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name [sta::find_instance $gate]]/CLK] \
-                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-                -buffer_name clock_gate_delay_$inserted -net_name clock_gate_delay_$inserted
-            incr acted
-        }
-        if {$acted == 0} break
-        estimate_parasitics -placement
-        lassign [clock_branch_means $sinks] target means
-        puts "clock $clock: pass $pass, $acted delay cells in front of clock gates"
-    }
-    set late 0
-    set worst 0.0
-    dict for {gate mean} $means {
-        set offset [expr {$mean - $target}]
-        if {$offset > $::clock_gate_tolerance} {
-            incr late
-        }
-        set worst [expr {max($worst, abs($offset))}]
-    }
-    puts [format "clock %s: %d delay cells in all; %d branches still late, worst branch mean %.3f ns from the ungated mean" \
-        $clock $inserted $late $worst]
-    return $inserted
 }

@@ -41,6 +41,7 @@ switch $step {
         clock_tree_synthesis -buf_list [cell_list clock_buffers] -root_buf $cts_root_buffer \
             -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
             -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none \
+            -sink_clustering_buffer $cts_sink_buffer {*}[expr {$cts_dummy_loads ? {} : {-dont_use_dummy_load}}] \
             -repair_clock_nets
 
         # Each SRAM clock pin goes to the nearest leaf buffer of its clock that drives registers
@@ -99,13 +100,13 @@ switch $step {
         read_tree_sdc -placement
         stage_step "constraints read on the tree"
 
-        # Clock-gated branches that arrive early get delay in front of their gate, when
-        # cts_balance_gates is set; the mean arrival moves, so the port budgets are read again.
-        if {$cts_balance_gates} {
-            balance_clock_gates clk
+        # The gated branches, SRAM clock pins and port registers are set to their arrivals; the
+        # mean moves, so the port budgets are read again.
+        if {$cts_balance_tree} {
+            balance_clock_tree clk
             detailed_placement
             read_tree_sdc -placement
-            stage_step "clock gates balanced, constraints read again"
+            stage_step "tree balanced, constraints read again"
         }
 
         # setup, then hold at both corners

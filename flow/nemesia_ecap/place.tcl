@@ -17,6 +17,12 @@ switch $step {
         # With the regions, timing-driven placement stopped in the resizer's buffering of a grant
         # from the commit arbiter to a far packer (RSZ-2008), so the placer then runs on wire
         # length alone.
+        # Port registers and SRAM read capture registers are held at their pins while the rest is
+        # placed around them, and are legalized with the rest afterwards.
+        set anchors {}
+        if {$place_anchor_registers} {
+            set anchors [anchor_edge_registers $anchor_inset]
+        }
         if {$place_regions} {
             create_placement_regions
             global_placement -density $place_density
@@ -24,6 +30,7 @@ switch $step {
         } else {
             global_placement -timing_driven -density $place_density
         }
+        release_anchors $anchors
         stage_step "global placement done"
 
         stitch_scan_chains

@@ -70,11 +70,21 @@ set strap_width 1.6
 set met4_pitch 27.14
 set met4_offset 13.57
 set met5_pitch 27.2
-set met5_offset 13.6
+# The twin block abuts the south edge mirrored (MX), so its lowest straps mirror this block's. The
+# lowest VSS strap stands one pitch (27.2 um) above the die's south edge, so the two blocks'
+# lowest VSS straps are two pitches apart and one chip grid of this pitch meets both. The core
+# starts 10.88 um above the die edge.
+set met5_offset 16.32
 set sram_supply_pins {vccd1 vssd1}
 
 # placement
 set place_density 0.55
+# Port registers beside their pins and SRAM read capture registers beside the SRAM's output pins,
+# this far (um) inside the core edge or outside the halo, during global placement. A register
+# left free went into the channel cluster, so its pin drove the long wire (118 fF on adc_data in
+# run 12), and the SRAM read has only half a cycle.
+set place_anchor_registers 1
+set anchor_inset 2.0
 set max_wire_length 1000
 # Regions for global placement, by data flow: each channel in a band this deep beside its SRAM,
 # widened by the halo at both sides; the ADC port registers in a strip at the west edge; commit and
@@ -102,23 +112,31 @@ set cts_scene func_slow
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 14
 set cts_cluster_diameter 50
+# Leaf buffers drive at most 14 sinks within 50 um, which a clkbuf_8 does at under half the input
+# capacitance and internal power of the clkbuf_16 that the tree builder picks by default. The
+# builder's dummy loads only pad branches that the balancing below sets by delay cells anyway.
+set cts_sink_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_dummy_loads 0
 set cts_far_sink_distance 80
 # Sign-off allows 150 ps of clock-pin slew at the typical corner. The slow corner reads about 1.5
 # times the typical slew, and routed wires added about 7% after the tree in run 04.
 set cts_sink_slew 0.18
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-# Delay in front of the clock gates whose branch is early (balance_clock_gates): a hold-list delay
-# cell for 0.25 ns or more, a clock-list buffer below, at most six cells a gate, until the
-# branch's mean is within 0.08 ns of the ungated registers' mean at ss. Off: on run 12's placement
-# it cut the spread at the tree stage from 2.162 to 1.356 ns at ss and the hold buffers from 3,141
-# to 2,022, but left the port registers 0.400 ns before the mean at global route against 0.287 ns,
-# close to sign-off's 0.5 ns, and no full run has used it (doc/plan.rst, Clock structure).
-set cts_balance_gates 0
-set clock_gate_tolerance 0.08
-set clock_gate_long_delay 0.25
+# Balancing through the clock gates (balance_clock_tree): each gate's registers, each SRAM clock
+# pin and each group of port registers is moved to the mean late arrival of the other ungated
+# registers at ss plus its offset, within the tolerance. Input registers that take a pin directly
+# run early and output registers just late, so that each keeps some hold margin at its pin without
+# buffers; the SRAMs run early for the hold of their write pins.
+set cts_balance_tree 1
+set clock_group_tolerance 0.08
+set clock_balance_passes 10
+set clock_tap_levels 6
+set clock_group_hops 3
+set clock_input_offset -0.25
+set clock_output_offset 0.08
+set clock_sram_offset -0.15
 set clock_gate_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
-set clock_gate_short_cell sky130_fd_sc_hd__clkbuf_4
-set clock_gate_passes 6
+set clock_gate_short_cell sky130_fd_sc_hd__clkbuf_2
 set sram_clock_pins {clk0 clk1}
 
 # repair on the built tree
@@ -180,3 +198,15 @@ set scan_chain_count 8
 set scan_strip_height 60.0
 set scan_out_gate sky130_fd_sc_hd__and2_2
 set sync_first_stage {*.stage1 *.stage1$*}
+
+# release targets
+# Offsets are in ns from the register mean of the sink's own clock, each pair the lowest and highest
+# allowed at ss. The port-register window holds at every corner.
+set target_clk_spread 1.0
+set target_delay_line_offset {-0.30 0.0}
+set target_input_register_offset {-0.30 -0.20}
+set target_output_register_offset {0.0 0.20}
+set target_port_register_window 0.5
+set target_hold_buffers 2000
+set target_diodes 3000
+set target_diodes_per_net 10
