@@ -288,6 +288,39 @@ had more long nets (863 over 500 um, against 766 in run 09 without regions) and 
 channel logic to the middle is its wiring to the shared units, so spreading it needs those buses
 pipelined per channel group, an RTL change that no report has called for yet.
 
+Edge registers
+~~~~~~~~~~~~~~
+
+Left free, the port registers went into the channel cluster, so their pins drove the long wires
+(up to 118 fF on ``adc_data`` in run 12), and the SRAMs' read capture registers, which have half a
+cycle from the SRAM's falling-edge read, went with the packers. During global placement the flow
+now holds both kinds at their pins (``anchor_edge_registers`` in ``flow/lib/place.tcl``,
+``place_anchor_registers``), as FIRM instances 2 um inside the core edge or outside the macro's
+halo, and releases them for legalization afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - found by
+     - registers
+   * - SRAM read capture
+     - D pin on a net that an SRAM output drives
+     - 576 (the ``entry0`` and ``entry1`` registers of each packer, and the link's read registers)
+   * - direct input
+     - D pin that an input port reaches through buffers only
+     - 194
+   * - output
+     - Q pin that reaches an output port through buffers only
+     - 67
+
+On run 12's grid, outside ``make`` with 4 threads (trial P1), the placed database had 2.086 m of
+half perimeter against 2.038 m in run 12, 878 signal nets over 500 um against 766 and 11 over
+1,000 um against 12, and ``clk`` setup +2.068 ns against +2.010 ns at ss. The channel cluster
+stays in the middle of the band, so a held register moves a long wire from one side of it to the
+other, as finding 15 of the review foresaw. Which channels should move towards their SRAMs is
+taken up under Power by net group.
+
 RTL freeze
 ----------
 
@@ -347,14 +380,10 @@ arrivals with nothing rebuilt. The rest of the spread is in the late branches, w
 reach 5.638 ns against 5.286 ns for the latest ungated one, and only an earlier tap for their gates
 removes it.
 
-The first half is written as ``balance_clock_gates`` (``flow/lib/clock.tcl``), which the tree
-stage runs after the port budgets are read on the built tree when ``cts_balance_gates`` is set. It
-walks each register's clock pin up to its first gate, and in front of each gate whose branch mean
-lies more than 0.08 ns before the ungated registers' mean it puts a ``clkdlybuf4s25_2`` (0.25 ns or
-more to go) or a ``clkbuf_4``, one a pass, measuring again between passes. On run 12's placed
-database, outside ``make`` with 12 threads (trial G), it found 21 early and 57 late branches at ss on
-the placement's parasitic estimates and put 34 cells in front of gates in three passes. Against
-run 12's own tree stage, read by the flow's tree-stage report in ``func`` at ss:
+A first version of the delay half, ``balance_clock_gates``, was tried on run 12's placed database
+outside ``make`` (trial G, 12 threads). It put a ``clkdlybuf4s25_2`` or a ``clkbuf_4`` in front of
+each gate whose branch was early, and at the tree stage, read by the flow's tree-stage report in
+``func`` at ss:
 
 .. list-table::
    :header-rows: 1
@@ -378,16 +407,97 @@ run 12's own tree stage, read by the flow's tree-stage report in ``func`` at ss:
      - +1.123
      - +1.026
 
-A first version of the trial, with a ``clkdlybuf4s50_2`` for 0.45 ns or more and a ``clkbuf_2``
-below 0.25 ns (29 cells), gave the same tree-stage figures within 2 ps with 2,056 hold buffers in
-place of 2,022, and was taken through global route: no overflow, 3,271,110 um of wire (run 12: 3,292,093), ``clk`` setup
-+0.958 ns against +1.110 ns, spread 1.304 against 1.953 ns at ss, and the port registers -0.400 to
-+0.009 ns from the mean against -0.287 to +0.097 ns. The port registers are ungated and among the
-earliest sinks, so raising the early branches moves the mean away from them; in run 12 they moved
-a further 0.07 ns from global route to the final database, which would bring them near the 0.5 ns
-that sign-off's ``clocks`` check allows. The step therefore stays off (``cts_balance_gates 0``)
-until the port registers move with the mean and a full run has passed with it. The second half, an
-earlier tap for the late gates, is not written.
+Taken through global route it gave no overflow, ``clk`` setup +0.958 ns against +1.110 ns, a spread
+of 1.304 against 1.953 ns at ss, and port registers -0.400 to +0.009 ns from the mean against
+-0.287 to +0.097 ns. The port registers are ungated and among the earliest sinks, so raising the
+early branches alone moved the mean away from them. That version was replaced by the balancing
+below, which sets the port registers and the SRAM clock pins as well and taps the late gates
+earlier.
+
+Balancing through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``balance_clock_tree`` (``flow/lib/clock.tcl``) runs in the tree stage after the SDC is read on
+the built tree. It sets groups of sinks to a target arrival, each behind one driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - driver
+     - target against the ungated registers' mean at ss
+   * - the registers below one clock gate (91 gates)
+     - the gate
+     - 0, or the offset of the port registers below it
+   * - direct input registers, those whose D pin an input port reaches through buffers only
+     - a leaf buffer of their own per leaf net
+     - -0.25 ns
+   * - output registers, those whose Q pin reaches an output port through buffers only
+     - a leaf buffer of their own per leaf net
+     - +0.08 ns
+   * - each SRAM clock pin
+     - its own leaf buffer
+     - -0.15 ns
+
+The reference is the mean late arrival at ss of the ungated registers that are not port registers.
+A late group is first tapped at the nearest level of its branch whose arrival is early enough, read
+at that level's buffer input, and buffers left without loads are removed. Early groups then get a
+delay cell in front of their driver, one a group and pass, a ``clkdlybuf4s25_2`` or a ``clkbuf_2``
+chosen by the delay that the cells already placed were measured to give, so that no group is padded
+and stripped in turn. A group that ends late loses its own delay cell, or is tapped one level further
+up, three times at most. The passes end when no group is outside 0.08 ns of its target, or after ten.
+
+The offsets come from hold at the fast corner, where the registers at the pins have almost no wire
+delay to meet it with. Input budgets count from the mean arrival, so a direct input register at
+the mean needs about 0.15 ns of data delay at ff (finding 13 of the review): 5% of the roughly
+1.9 ns of insertion on each side, plus the 50 ps of uncertainty. An offset of -0.25 ns at ss
+scales with the insertion to about -0.09 ns at ff (1.9 over 5.4 ns), and the input buffer and the
+wire give the rest. Output registers run at the mean or just after it, since their budget counts
+the other way. The delay-line SRAMs take their write data from registers beside them, so their
+clock runs early for the same reason, within the 0 to -0.30 ns that the target allows. All stay
+well inside the 0.5 ns that sign-off's ``clocks`` check allows the port registers.
+
+The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``
+that it picks by default, since a leaf drives at most 14 sinks within 50 um, and its dummy loads
+are left out (``cts_dummy_loads``), since the balancing sets the branches by delay cells instead.
+On run 12's placed database and on the placement of trial P1 (below), outside ``make`` with 4
+threads each, the tree stage gave in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - run 12
+     - T3, run 12's placement
+     - T4, trial P1's placement
+   * - ``clk`` spread at ss, tt, ff (ns)
+     - 2.162, 1.196, 0.768
+     - 1.096, 0.583, 0.377
+     - 0.972, 0.543, 0.380
+   * - ``clk`` insertion mean at ss (ns)
+     - 5.019
+     - 5.422
+     - 5.396
+   * - port registers from the mean at ss (ns)
+     - -0.332 to +0.122
+     - -0.593 to +0.203
+     - -0.545 to +0.219
+   * - SRAM clock pins from the mean at ss (ns)
+     - -0.048 to +0.638
+     - -0.495 to -0.044
+     - -0.489 to +0.233
+   * - hold buffers, functional and shift repair
+     - 3,086 and 55
+     - 1,066 and 55
+     - 1,228 and 50
+   * - ``clk`` setup slack (ns)
+     - +1.123
+     - +1.284
+     - +1.202
+
+T3 and T4 still chose each delay cell by a fixed threshold, and in their last eight passes about
+40 groups were padded and stripped in turn. This left some input registers and SRAM pins up to
+0.6 ns early, past sign-off's window. The measured-delay choice above was written after them.
 
 After routing, a closing round splits a clock net whose extracted slew reaches 0.98 ns at one of
 its pins, with ``clkbuf_16`` repeaters (Routing and repair, below). In run 10 this split
@@ -397,11 +507,13 @@ Wire estimates and stage margins
 --------------------------------
 
 Every stage estimates wires with the RC table in ``flow/nemesia_ecap/rc_table.tcl``, which
-``scripts/rc_fit.py`` fits per layer and corner to the extraction of a routed database, with the
-capacitance scaled so that the global route's total matches the extracted total. Up to run 07 the
-stages used the platform's RC, which takes met1 for every signal wire, and the table served only its
-own check. On run 06's databases, read in the run 08 trials, the table gives less setup slack at
-``func_slow``:
+``scripts/rc_fit.py`` writes from the extraction of a routed database and the global route of the
+same run (``make rc-fit``). Placement and the clock tree estimate with ``set_wire_rc``, the routed
+mix of layers at the capacitance and resistance per um that a fit of the extracted nets gives each
+layer. Global route estimates with ``set_layer_rc``, where each layer is fitted on its own (below).
+Up to run 07 the stages used the platform's RC, which takes met1 for every signal wire, and the
+table served only its own check. On run 06's databases, read in the run 08 trials, the table of
+that time gives less setup slack at ``func_slow``:
 
 .. list-table::
    :header-rows: 1
@@ -422,16 +534,119 @@ own check. On run 06's databases, read in the run 08 trials, the table gives les
      - 2.607
      - 2.360
 
-The placement and tree margins in ``flow/nemesia_ecap/stage_margins.tcl`` were first moved by these
-differences, which did not foresee run 09: its routed ``hclk`` slack fell to +0.737 ns on an
-``hrdata`` output path, and four of six rows missed by 0.36 to 1.04 ns. The margins are now each
+Up to release 1.0 the table carried one capacitance scale for every layer, set on run 06 so that
+the global route's total matched the extraction. The total held, but the global router lays its
+wire on other layers than the detailed router does. On run 12 it laid 1,322 mm of met1 where the
+detailed router laid 854 mm, and 763 mm of met2 against 790 mm, so met1 read about 30% high and
+met2 18% low. Each layer is now fitted on its own. The extraction gives only a total per net, so
+a layer's share of it is the layer's routed wire times the capacitance per um that a
+least-squares fit of the extracted nets gives the layer. The table's capacitance on the layer is
+that share over the layer's global-route wire. Resistance is scaled the same way, which takes met1
+from 1.68 to 1.09 ohm/um at ss and met2 from 1.67 to 1.73 ohm/um, and the vias keep the routed fit.
+The table now in the flow is fitted on run 12's final database (after three closing rounds) and
+its ``groute.odb``. ``make rc-check`` gives at ss, in percent of the extracted capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - run 06 table, run 12
+     - run 12 table, run 12
+     - run 06 table, run 11
+     - run 12 table, run 11
+   * - met1
+     - +29.6
+     - 0.0
+     - +29.4
+     - -0.1
+   * - met2
+     - -17.7
+     - 0.0
+     - -17.6
+     - +0.1
+   * - met3
+     - -12.5
+     - 0.0
+     - -12.7
+     - -0.2
+   * - met4
+     - -8.1
+     - 0.0
+     - -6.1
+     - +2.2
+   * - total
+     - +0.3
+     - 0.0
+     - +0.4
+     - +0.1
+
+On run 12 the new table meets its own data, so it reads zero by construction. Run 11, which the
+fit did not see, shows what a later run can expect. The check holds each layer within 10% as well
+as the total (``rc_layer_cap_error_pct``, limit ``layer_limit_pct`` in ``scripts/rc_check.tcl``),
+so the run 06 table now fails it. Before this fit the check shared the extraction over the layers
+by the table's own capacitance, which gave met1 +30.7% on the same data. Net by net, the
+global-route estimate stays rough, because short nets read high on wire between gcell centres.
+Over nets above 10 um the median error is 25.2% at ss, against 26.0% with one scale.
+
+The placement and tree margins in ``flow/nemesia_ecap/stage_margins.tcl`` were first moved by the
+run 08 differences, which did not foresee run 09: its routed ``hclk`` slack fell to +0.737 ns on an
+``hrdata`` output path, and four of six rows missed by 0.36 to 1.04 ns. The margins then became each
 stage's worst slack less the routed slack of run 09, the first run with the table at every stage
 (synthesis 1.28 and 5.14 ns, placement 1.02 and 1.44, tree 0.13 and 0.96, for ``clk`` and
-``hclk``). Run 10, whose stages before routing repeat run 09's, checks them against its own routed
-slack, and every row lands within 0.076 ns of it. The table holds the global route's total wire
-capacitance within 10% of the extraction, but not each layer, because the global router lays more
-wire on met1 than the detailed router does. In run 06 that was 1,355 against 891 mm, so met1 read
-28% high and met2 19% low, and in run 10 met1 reads 30.6% high at ss.
+``hclk``), and runs 10 to 12, whose stages before routing repeat run 09's, landed within 0.137 ns
+of their own routed slack (run 11 on ``hclk``). With the table fitted per layer, the margins are
+derived the same way on run 12, whose final database reads +1.069 ns on ``clk`` and +0.774 ns on
+``hclk``. Its placed and tree databases were timed again with the new table, which takes up to
+0.016 ns from them through the small change of ``set_wire_rc``. Synthesis has no wires, so it
+reads the same with both tables. Setup WNS at ``func_slow`` and the margins, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``clk``, run 06 table
+     - ``clk``, run 12 table
+     - ``clk`` margin
+     - ``hclk``, run 06 table
+     - ``hclk``, run 12 table
+     - ``hclk`` margin
+   * - synthesis
+     - 2.274
+     - 2.274
+     - 1.205
+     - 5.874
+     - 5.874
+     - 5.100
+   * - placement
+     - 2.010
+     - 2.005
+     - 0.936
+     - 2.172
+     - 2.156
+     - 1.382
+   * - clock tree
+     - 1.123
+     - 1.117
+     - 0.048
+     - 1.694
+     - 1.679
+     - 0.905
+
+``make stage-margins`` holds each row within 0.3 ns of the routed slack. The new margins read
+within 0.016 ns on run 12 as it was built, within 0.009 ns on run 10 and within 0.095 ns on run
+11, whose ``hclk`` path closed at +0.869 ns.
+
+The new table also moves the global-route stage. Timed with each table, run 12's ``groute.odb``
+reads +1.110 and +1.140 ns of setup on ``clk``, +1.325 and +1.310 ns on ``hclk``, and +0.063 and
++0.031 ns of ``clk`` hold at ``func_fast`` (routed: +0.045 ns). No run has yet been built with the
+new table from synthesis on. The release 1.1 run fits it again on its own extraction with
+``make rc-fit RC_SOURCE="run NN"``, which keeps the net files that it extracted, and the margins
+are then derived again from that run's reports.
+
+Run 12's own check in ``make signoff`` read the extraction of its two-round database (met1 +30.8%),
+because ``scripts/signoff.sh`` calls ``make`` with the final database marked old (``-o``), which
+kept the net file of the second ``make`` call. The check now fails on a net file older than the
+database that it names.
 
 Routing and repair
 ------------------

@@ -259,3 +259,57 @@ The clock tree arrives 0.22 ns later than run 11's at ss (mean 4.787 against 4.5
 same spread, as on the two-round database. The flow's clock report (``reports/final.func.clock.txt``)
 puts the SRAM clock pins at +0.046 to +0.750 ns from the mean at ss, the same as the clock-tree
 report (4.833 to 5.537 ns against 4.787 ns).
+
+After the release
+-----------------
+
+Three trials belong with this run: two on its databases after the release, and one beside it.
+Each ran outside ``make``, and none changed the release database.
+
+Both DRT-1231 stops have one cause. The detailed router shifts its tiling of 7-gcell boxes by 0,
+-2, -5 and -6 gcells from pass to pass. The first round stopped in the first pass (offset 0) at
+``u_trigger_rx.channel_group[0].now_part[3].value[2]/RESET_B``, where a kept segment of
+``net5744`` ends on the box edge at 1593.900 um inside the pin. The second round stopped in the
+third pass (offset -5) at ``value[8]/RESET_B`` of the same group, where the kept met1 wire of the
+same net, laid again by the first round's retry, is cut at 1607.700 um inside the pin. Commit
+0fa1bb2 therefore strips every net whose kept wire is cut on such an edge inside one of its own
+pins before a route with kept wires (``doc/plan.rst``, Routing and repair). We ran the second round
+again with it, from the first round's database and extraction with 12 threads. A CI run shared
+the machine during its first two repair passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - second closing round
+     - run 12
+     - with the strip (commit 0fa1bb2)
+   * - nets stripped beyond the 7,949 around the changed cells
+     - 0
+     - 302
+   * - DRT-1231 stops
+     - 1 (1,174 s, then the retry)
+     - 0
+   * - antenna nets after the route, then after each repair pass
+     - 6, 0
+     - 8, 1, 1, 0
+   * - whole round (s)
+     - 4,126
+     - 4,803
+
+The strip removed the stop but not the time, since the extra antenna passes cost more than the
+retry had. No full run has used it yet.
+
+Trial G ran ``balance_clock_gates`` (commit 972f1ad, ``cts_balance_gates``) on run 12's placed
+database with 12 threads. At the tree stage it cut the ``clk`` spread at ss from 2.162 to
+1.356 ns and the hold buffers from 3,141 to 2,022, at +1.026 ns of setup against +1.123 ns. Its
+first version (29 cells, the same tree-stage figures within 2 ps) was taken through global route
+and left the port registers -0.400 to +0.009 ns from the mean at ss against run 12's -0.287 to
++0.097 ns. Run 12's port registers moved a further 0.07 ns from global route to the final
+database, which would bring them close to the 0.5 ns that sign-off's ``clocks`` check allows, so
+the step is off by default (``doc/plan.rst``, Clock structure).
+
+An ECO that routes only what it changed was tried on run 11's routed database with 3 threads,
+beside run 12. Its repair changed 383 cells, and the 10 um neighbourhood of their nets took in the
+wires of 30,330 of the 45,670 routed signal nets. Its first iteration found 25,818 violations
+against 26,560 in run 11's own ECO, and it was stopped there. The ECO keeps its full strip, which
+took 2,069 s in run 12.
