@@ -319,7 +319,231 @@ half perimeter against 2.038 m in run 12, 878 signal nets over 500 um against 76
 1,000 um against 12, and ``clk`` setup +2.068 ns against +2.010 ns at ss. The channel cluster
 stays in the middle of the band, so a held register moves a long wire from one side of it to the
 other, as finding 15 of the review foresaw. Which channels should move towards their SRAMs is
-taken up under Power by net group.
+taken up under Power by net group, below.
+
+Power by net group
+------------------
+
+Sign-off puts release 1.0 at 142.4 mW at the workload (run 12). Of this, 60 mW is the SRAM
+specification's figure for the ten macros, and 82.4 mW is what OpenSTA finds in the instances, made
+up of 58.2 mW internal, 24.0 mW switching and 0.2 mW leakage power. The SRAM macros take 26.5 mW of
+the internal power, the flops 15.5 mW, the clock tree buffers and gates 9.3 mW, the other buffers
+3.1 mW, the logic 2.4 mW and the hold buffers 1.3 mW.
+
+The switching power belongs to the nets. We charge each net with its driver's switching power and
+group the nets by their place in the data flow. A bus keeps the nets of the buffers and inverters
+along it, so a long wire counts in full whichever repeater drives it. The ADC samples, for example,
+run from the port registers through each channel's alignment register to its pairing registers, and
+the trigger distribution runs from the trigger pins through the port registers, the central stage
+and the group registers to the windows. The toggle rate is given in million transitions per second.
+
+.. list-table:: Switching power by net group, run 12 (release 1.0)
+   :header-rows: 1
+
+   * - group
+     - nets
+     - routed length (mm)
+     - mean toggle rate (M/s)
+     - switching (mW)
+   * - clock network
+     - 1,606
+     - 239.7
+     - 74.6
+     - 10.35
+   * - SRAM write buses, eight delay lines
+     - 1,029
+     - 98.3
+     - 26.0
+     - 1.15
+   * - SRAM read buses, eight delay lines
+     - 982
+     - 45.3
+     - 13.0
+     - 0.27
+   * - ADC pins to port registers
+     - 443
+     - 135.7
+     - 44.0
+     - 1.39
+   * - ADC samples, port registers to channels
+     - 430
+     - 81.9
+     - 41.9
+     - 0.98
+   * - trigger distribution, pins to windows
+     - 1,899
+     - 256.6
+     - 21.3
+     - 2.40
+   * - commit trunk, packers to record buffer
+     - 988
+     - 65.2
+     - 8.5
+     - 0.50
+   * - record buffer read and link output
+     - 993
+     - 99.9
+     - 48.5
+     - 1.97
+   * - AHB and configuration
+     - 2,174
+     - 210.7
+     - 0.07
+     - 0.00
+   * - inside the channels
+     - 26,781
+     - 1,008.8
+     - 6.7
+     - 4.34
+   * - rest
+     - 9,019
+     - 367.8
+     - 4.1
+     - 0.66
+   * - all nets
+     - 46,344
+     - 2,609.8
+     -
+     - 24.01
+
+The nets driven straight from an input pin are counted in the nets and lengths, but their 0.54 mW
+(0.41 mW of it on the ADC pins) comes from the board's drivers and is not part of the 24.01 mW.
+
+The clock network is the largest group, with 10.35 mW of switching and another 9.3 mW inside its
+cells. The ADC inputs cost 2.4 mW together, since the workload's samples toggle at 44 M/s a bit. In
+run 12 the port registers of channels 2, 3, 6 and 7 were placed 1.4 to 2.3 mm east of the west edge,
+so those pins drive 25 to 38 mm of wire per channel through repair buffers. The trigger distribution
+costs 2.4 mW although triggers are rare. The workload drives random data on ``trig_data`` between
+messages, and the port, central stage and group registers take the bus in every cycle, so the 48
+time and 16 tag bits toggle at about 40 M/s each all the way to the windows of all eight channels.
+Holding those registers between messages would be an RTL change. Most of the record buffer's group
+(1.5 mW on 60 mm of wire) is its read data, which leaves from the top of ``rb0`` and the bottom of
+``rb1`` and runs around the macros to the link registers between and east of them. The read buses of
+the delay lines cost little (0.27 mW), since the read data toggles at 13 M/s on average and runs
+about 180 um a bit to its capture registers. The channels' own logic spends 0.44 to 0.66 mW each.
+
+Release 1.1 places each channel's logic as a whole, either (a) beside its own SRAM or (b) in the
+band, and chooses per channel from the workload's toggle rate times each bus's floorplan length. The
+second table makes that comparison for the five buses between a channel and the rest of the block.
+In (a) the channel is taken at the centroid of its delay line's port-0 pins, on the edge that faces
+the band. In (b) it is taken at the centroid of its cells in run 12's final database, which is where
+release 1.0 put it. Every bit then runs Manhattan from that point to its own far end, which is its
+ADC pin on the west edge (the port registers stand at the pins in release 1.1), its SRAM pin, its
+group's distribution register or the arbiter at the west mouth of the channel between ``rb0`` and
+``rb1``. Each group register serves four channels, so in (a) it is taken at the centre of its four
+channels' pin edges and in (b) where run 12 placed it. Each bit costs its toggle rate times its
+length times 0.171 fF/um times half the square of the 1.8 V supply. The 0.171 fF/um is the average
+extracted wire capacitance per routed um over run 12's signal nets, which we use in place of the
+usual 0.2 fF/um for met1 to met4. Pin loads are equal in both placements and are left out.
+
+.. list-table:: Channel bus power, (a) beside its SRAM / (b) in the band, in mW, by arithmetic on run 12's floorplan
+   :header-rows: 1
+
+   * - channel
+     - ADC samples in, 15 bits at 44.1 M/s
+     - SRAM write and read, 43 bits at 26.6 M/s and 32 at 16 to 20 M/s
+     - trigger distribution, 146 bits at 18.6 M/s
+     - commit trunk, 72 bits at 4.3 M/s
+     - total
+     - less power
+   * - 0
+     - 0.07 / 0.28
+     - 0.08 / 0.66
+     - 0.84 / 0.26
+     - 0.24 / 0.13
+     - 1.24 / 1.33
+     - (a), by 0.09
+   * - 1
+     - 0.24 / 0.25
+     - 0.08 / 0.29
+     - 0.28 / 0.19
+     - 0.18 / 0.13
+     - 0.77 / 0.86
+     - (a), by 0.09
+   * - 2
+     - 0.40 / 0.39
+     - 0.08 / 0.18
+     - 0.28 / 0.27
+     - 0.11 / 0.09
+     - 0.87 / 0.92
+     - (a), by 0.05
+   * - 3
+     - 0.56 / 0.44
+     - 0.08 / 0.30
+     - 0.84 / 0.39
+     - 0.06 / 0.07
+     - 1.54 / 1.19
+     - (b), by 0.34
+   * - 4
+     - 0.16 / 0.26
+     - 0.08 / 0.81
+     - 0.84 / 0.34
+     - 0.24 / 0.10
+     - 1.32 / 1.51
+     - (a), by 0.19
+   * - 5
+     - 0.27 / 0.30
+     - 0.08 / 0.50
+     - 0.28 / 0.26
+     - 0.18 / 0.09
+     - 0.80 / 1.16
+     - (a), by 0.36
+   * - 6
+     - 0.37 / 0.40
+     - 0.08 / 0.34
+     - 0.28 / 0.43
+     - 0.11 / 0.06
+     - 0.85 / 1.23
+     - (a), by 0.39
+   * - 7
+     - 0.48 / 0.47
+     - 0.08 / 0.49
+     - 0.84 / 0.53
+     - 0.06 / 0.04
+     - 1.46 / 1.53
+     - (a), by 0.06
+   * - all
+     - 2.55 / 2.79
+     - 0.63 / 3.57
+     - 4.48 / 2.67
+     - 1.19 / 0.70
+     - 8.85 / 9.74
+     - 8.50 with this choice
+
+Seven channels cost less beside their SRAM and channel 3 costs less in the band. Beside its SRAM a
+channel saves on its SRAM buses (about 140 um a bit against 260 to 1,750 um) and, west of the
+cluster, on its ADC samples. It pays on the trigger distribution, because one group register then
+serves four channels spread 2.2 mm along the row, and for the outer channels 0, 3, 4 and 7 that
+branch is 1,115 um a bit against 350 to 710 um in the band. The trigger distribution alone decides
+channel 3, which without it would also be cheaper beside its SRAM (0.70 against 0.80 mW). The
+margins of channels 0, 1, 2 and 7 are under 0.1 mW, which is finer than this model can resolve.
+
+The model puts each channel at one point and gives every bit a wire of its own, so it compares the
+two placements rather than predicting routed power. For the same groups run 12's routed nets draw
+6.7 mW in the first table, central trigger stages and record buffer writes included, against 9.74 mW
+in column (b).
+
+Some hops are long in either placement and run register to register, so they are buffered rather
+than moved. The ADC samples of channels 2, 3, 6 and 7 cross 2,040 to 3,050 um a bit from the port
+registers at the west pins to the channel's alignment register, with no stage between them in the
+frozen RTL. The trigger distribution runs 250 to 1,115 um a bit from a group register to the
+windows, after about 590 um from the north port registers to the central stage (run 12). The record
+buffer's read data is fixed by the orientation of its two macros.
+
+The first table and the internal power are read from the tools. ``scripts/power_groups.tcl`` runs
+OpenSTA on run 12's final database with its typical extraction, the clocks and board drivers of the
+functional SDC and the workload activity of run 12's sign-off, and takes routed lengths from OpenDB.
+It reads the SRAM Liberty without the clock-to-output arcs of ``dout0`` and ``dout1``, because
+OpenSTA carries no annotated activity across them and would leave the read data idle. It gives the
+same 82.36 mW of instance power as sign-off's own power table. The second table is arithmetic on run
+12's floorplan, with macro, pin and cell positions read from the same database and the toggle rates
+from the same activity.
+
+The choice of a placement per channel is not in the flow yet. Release 1.1's flow holds only the
+edge registers (Placement), and the channel logic still gathers in the band as in column (b). By
+this table the whole choice is worth about 1.2 mW of the 4.4 mW that release 1.1 must save, against
+about 20 mW in the clock network, so the clock tree comes first. ``make power-groups`` gives both
+tables for any final database once sign-off has written its activity.
 
 RTL freeze
 ----------

@@ -43,3 +43,19 @@ diode-check-cases:
 
 final-drv-cases:
 	env BUILD=$(BUILD) DRV_KIT=$(DRV_KIT) CASE_DIR=$(CLOSING_CASES)/final_drv tests/cases/final_drv_bad_inputs.sh
+
+# Workload power of the final database by net group, and each channel's buses in two placements,
+# on the activity that the sign-off's power check wrote
+POWER_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+
+.PHONY: power-groups power-groups-cases
+
+power-groups:
+	mkdir -p $(BUILD)/logs
+	$(TIME) env POWER_KIT=$(DRV_KIT) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    $(OPENROAD) -log $(BUILD)/logs/power_groups.log scripts/power_groups.tcl
+
+# the report fed a build folder without its typical SPEF and an activity that annotates nothing
+power-groups-cases:
+	env BUILD=$(BUILD) POWER_KIT=$(DRV_KIT) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    CASE_DIR=$(CLOSING_CASES)/power_groups tests/cases/power_groups_bad_inputs.sh

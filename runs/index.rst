@@ -134,3 +134,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.05%
+   * - `run13 trials <run13_trials.rst>`_
+     - working tree of 4132f50 to afa228d, on run 12's databases, 4 threads each
+     - placement P1 (port and SRAM read registers held at their pins) and trees T1 to T5 balanced through the clock gates; T5 at the tree stage: ``clk`` spread 0.955 / 0.476 / 0.308 ns at ss / tt / ff, port registers -0.355 to +0.212 ns, SRAM clocks -0.207 to +0.228 ns, 1,060 hold buffers, 453,007 um2 of cells without taps; T4 to global route: 6,691 diodes (55 on one net)
+     - +1.192, +1.820 (T5, tree) / +1.148, +1.416 (T4, global route)
+     - 0
+     - +0.050 (T5, tree)
+     - 0 (T4)
+     - -
+     - 3268.30 x 2178.72

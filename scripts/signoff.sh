@@ -70,6 +70,10 @@ main() {
         *) status=1 ;;
     esac
 
+    # power by net group, on the activity that the sign-off's power check wrote
+    own power_groups make $built power-groups
+    own power_groups_cases make $built power-groups-cases
+
     return $status
 }
 
