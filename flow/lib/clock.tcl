@@ -309,6 +309,18 @@ proc split_port_leaves {iterms buffer} {
     return $inputs
 }
 
+# A group tapped further up hangs on a long wire from a net high in the tree, whose slew at the
+# group's input broke the clock-pin limit (1.1 ns at ss in trial T5). Long clock wires get
+# repeaters, and sinks that are still slow or far from their driver get leaf buffers, as after
+# the tree builder.
+proc repair_tapped_wires {} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $::cts_clock_wire_length
+    buffer_far_sinks $::cts_far_sink_distance $::cts_sink_slew $::cts_cluster_diameter $::cts_cluster_size \
+        $::cts_leaf_buffer
+    estimate_parasitics -placement
+}
+
 # Tree buffers whose output net has no load left, up each branch until none is found
 proc remove_unloaded_clock_buffers {} {
     set block [ord::get_db_block]
@@ -429,7 +441,7 @@ proc balance_clock_tree {clock} {
         }
     }
     set removed [remove_unloaded_clock_buffers]
-    estimate_parasitics -placement
+    repair_tapped_wires
     puts [format "clock %s: target %.3f ns, %d late groups tapped further up, %d buffers left without loads removed" \
         $clock $target $hops $removed]
 
@@ -508,7 +520,7 @@ proc balance_clock_tree {clock} {
 
     # result per kind of group
     incr removed [remove_unloaded_clock_buffers]
-    estimate_parasitics -placement
+    repair_tapped_wires
     sta::worst_slack_cmd max
     set target [mean_late_arrival $reference]
     foreach kind {gate sram input output} {

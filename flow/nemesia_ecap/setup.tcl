@@ -132,6 +132,8 @@ set clock_group_tolerance 0.08
 set clock_balance_passes 10
 set clock_tap_levels 6
 set clock_group_hops 3
+# repeaters on clock wires longer than this (um) once groups are tapped further up
+set cts_clock_wire_length 300
 set clock_input_offset -0.25
 set clock_output_offset 0.08
 set clock_sram_offset -0.15
