@@ -199,6 +199,17 @@ proc sinks_below {net} {
     return $sinks
 }
 
+# Manhattan distance in um from the driver of a net to an input pin
+proc driver_distance {net iterm} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return 1e9
+    }
+    lassign [iterm_centre $driver] x0 y0
+    lassign [iterm_centre $iterm] x1 y1
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # Connects the input of a group's driver to the net in front of its present driver, one level
 # nearer the root, and removes a tree buffer that is left without loads. Returns 0 where the
 # level above is a clock gate or the clock port's own net.
@@ -213,7 +224,8 @@ proc tap_one_level_up {input} {
         return 0
     }
     set upper [$above getNet]
-    if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
+    if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0
+            || [driver_distance $upper $input] > $::clock_tap_distance} {
         return 0
     }
     set pin [sta_pin $input]
@@ -307,18 +319,6 @@ proc split_port_leaves {iterms buffer} {
         lappend inputs [passing_input $leaf]
     }
     return $inputs
-}
-
-# A group tapped further up hangs on a long wire from a net high in the tree, whose slew at the
-# group's input broke the clock-pin limit (1.1 ns at ss in trial T5). Long clock wires get
-# repeaters, and sinks that are still slow or far from their driver get leaf buffers, as after
-# the tree builder.
-proc repair_tapped_wires {} {
-    estimate_parasitics -placement
-    repair_clock_nets -max_wire_length $::cts_clock_wire_length
-    buffer_far_sinks $::cts_far_sink_distance $::cts_sink_slew $::cts_cluster_diameter $::cts_cluster_size \
-        $::cts_leaf_buffer
-    estimate_parasitics -placement
 }
 
 # Tree buffers whose output net has no load left, up each branch until none is found
@@ -428,6 +428,8 @@ proc balance_clock_tree {clock} {
             if {$driver eq "" || [[$driver getInst] findITerm GCLK] ne "NULL"} break
             set above [passing_input [$driver getInst]]
             if {$above eq "" || [$above getNet] eq "NULL" || [llength [[$above getNet] getBTerms]] > 0} break
+            # A tap far from the group hangs it on a long wire whose slew breaks the clock-pin limit.
+            if {[driver_distance [$above getNet] $input] > $::clock_tap_distance} break
             set net [$above getNet]
             incr levels
             if {$here - [late_clock_arrival [sta_pin $above]] >= $error} break
@@ -441,7 +443,7 @@ proc balance_clock_tree {clock} {
         }
     }
     set removed [remove_unloaded_clock_buffers]
-    repair_tapped_wires
+    estimate_parasitics -placement
     puts [format "clock %s: target %.3f ns, %d late groups tapped further up, %d buffers left without loads removed" \
         $clock $target $hops $removed]
 
@@ -520,7 +522,7 @@ proc balance_clock_tree {clock} {
 
     # result per kind of group
     incr removed [remove_unloaded_clock_buffers]
-    repair_tapped_wires
+    estimate_parasitics -placement
     sta::worst_slack_cmd max
     set target [mean_late_arrival $reference]
     foreach kind {gate sram input output} {

@@ -132,8 +132,10 @@ set clock_group_tolerance 0.08
 set clock_balance_passes 10
 set clock_tap_levels 6
 set clock_group_hops 3
-# repeaters on clock wires longer than this (um) once groups are tapped further up
-set cts_clock_wire_length 300
+# A group is tapped further up only where the new driver stands within this distance (um). In
+# trial T5 taps high in the tree left 1.1 ns of slew at a gate's clock pin, and repeaters on every
+# clock wire over 300 um (trial T6) added levels to the trunk and moved the mean from 5.5 to 9.0 ns.
+set clock_tap_distance 150
 set clock_input_offset -0.25
 set clock_output_offset 0.08
 set clock_sram_offset -0.15
