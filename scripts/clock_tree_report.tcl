@@ -386,13 +386,14 @@ switch $step {
             [expr {$early >= $low && $late <= $high}]
 
         foreach group {input output} setting {target_input_register_offset target_output_register_offset} \
-                label {"direct-input registers, ss" "output registers, ss"} {
+                label {"clk direct-input registers, ss" "clk output registers, ss"} {
             lassign [set $setting] low high
             set early ""
             set late ""
             foreach row $ports {
                 lassign $row clock row_group mode corner count row_low row_high
-                if {$row_group ne $group || $corner ne "slow" || $count == 0} continue
+                # The offsets are set on clk's tree; hclk's port registers are held to the window only.
+                if {$row_group ne $group || $corner ne "slow" || $count == 0 || $clock ne "clk"} continue
                 set early [expr {$early eq "" ? $row_low : min($early, $row_low)}]
                 set late [expr {$late eq "" ? $row_high : max($late, $row_high)}]
             }

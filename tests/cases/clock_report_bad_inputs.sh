@@ -105,11 +105,11 @@ expect_target_failure late_delay_line "delay-line SRAM clock pins, ss"
 
 results early_input
 sed -i -e '/^ports clk input/s/min -0.281/min -0.350/' "$dir/early_input/clock_tree.shift.slow.txt"
-expect_target_failure early_input "direct-input registers, ss"
+expect_target_failure early_input "clk direct-input registers, ss"
 
 results early_output
 sed -i -e '/^ports clk output/s/min 0.012/min -0.050/' "$dir/early_output/clock_tree.func.slow.txt"
-expect_target_failure early_output "output registers, ss"
+expect_target_failure early_output "clk output registers, ss"
 
 results port_outside_window
 sed -i -e '/^ports clk output/s/max 0.143/max 0.600/' "$dir/port_outside_window/clock_tree.func.typical.txt"

@@ -1,6 +1,6 @@
 # Steps shared by the check cases, sourced from the repository root
-# A case sets dir (its work folder) before it sources this file, build before the steps on the final
-# database, and check_name (the name in its check's FAIL lines) before expect_failure.
+# A case sets dir (its work folder), build where it reads the final database, and check_name (the
+# name in its check's FAIL lines) where it calls expect_failure.
 status=0
 openroad=${OPENROAD:-openroad -threads 4 -no_init -no_splash -exit}
 sram=sky130_sram_2kbyte_1rw1r_32x512_8
