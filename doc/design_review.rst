@@ -155,3 +155,134 @@ Second review
        is launched, and the minimum reset lengths cover the passage of a request already under way.
        Status crosses the same way.
      - ``reset_cdc``
+
+Release 1.1 review
+------------------
+
+The plan's recovery of area and power for release 1.1 was reviewed twice, each time by one reviewer
+who had only the requirements and the plan. Rows 18 to 22 are findings 13 to 17 of the first
+review, made on the release 1.1 plan before any work on it. Rows 23 to 33 come from the second,
+made on ``doc/plan.rst``'s release 1.1 sections (Edge registers, Balancing through the gates, the
+RC table and routing) as they stood before run 13. A row whose run has not yet been made says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - Port registers moved to their pins, and write registers beside their SRAM, lose the wire
+       delay that met hold at ff. A register at the mean needs about 0.15 ns of data delay at ff,
+       so some 194 direct inputs and 376 delay-line write pins would need hold buffers.
+     - medium
+     - Direct input registers run 0.25 ns before the mean at ss, output registers 0.08 ns after it,
+       delay-line SRAM clocks 0.15 ns before it (Balancing through the gates), and their hold
+       buffers count in the 2,000.
+     - clock-tree report on the final database of run 13 (under way); trial T5 at the tree stage
+   * - 19
+     - No net over 1,000 um at placement cannot be met: channels 3 and 7 take their ADC samples
+       about 2,200 um from the west pins with no register stage in the frozen RTL.
+     - medium
+     - The target is dropped. Nets over 500 and 1,000 um are reported at placement, long hops are
+       buffered by the repair, and the scan chains are stitched from the new placement.
+     - placement report of trial P1 (878 and 11 nets) and of run 13
+   * - 20
+     - Moving only the SRAM-facing registers saves no power, since a register passes each change to
+       its output and the long wire moves to its other side.
+     - medium
+     - Read capture registers stand at their SRAM's pin edge; the rest of each channel is placed as a
+       whole, chosen per channel from toggle rate times bus length (Power by net group).
+     - the choice is made on run 12 (seven channels beside their SRAM, about 1.2 mW in all); the flow
+       does not yet place channels as wholes, which stays open
+   * - 21
+     - The spread target is set at ss while hold is fixed at ff, and branches need not scale alike,
+       so a tree at 1.0 ns at ss can still need many hold buffers; the count after the tree stage is
+       not the final one.
+     - low
+     - The clock-tree report gives spread and SRAM and port offsets at ss, tt and ff on the final
+       database, and counts hold buffers there by the hold-cell list, release 1.0 restated alike.
+     - ``make clock-report`` on run 12 (5,627 list cells before the list dropped ``buf_1`` and
+       ``buf_2``, 3,741 delay cells); run 13
+   * - 22
+     - Jumpers cannot break met4 runs, since met4 is the top signal layer and met5 carries the grid,
+       so every met4 miss left after placement goes to diodes.
+     - low
+     - Met4 runs are broken by buffers; jumpers serve met1 to met3, and a net that would take more
+       than 10 diodes is buffered.
+     - not yet in the flow; run 13 has release 1.0's antenna repair
+   * - 23
+     - The measured-delay balancing had not run when the plan was written; T3 and T4 left port
+       registers at -0.593 and -0.545 ns and SRAM clocks at -0.495 ns.
+     - high
+     - Trial T5 with the measured-delay choice settled in seven passes; the clock-tree report on the
+       final database fails ``make signoff`` on any group out of its band.
+     - trial T5; run 13
+   * - 24
+     - The loop accepts a group within 0.08 ns of its target, but the input band is 0.10 ns wide, so
+       a group at -0.32 ns passes the loop and fails the target; the output target had no number.
+     - high
+     - The output band is 0 to +0.20 ns in the report. The input band is kept; the finest delay cell
+       (about 0.18 ns) cannot do better, so a miss there is reported, not hidden.
+     - clock-tree report of run 13
+   * - 25
+     - Sinks move between the tree stage and the final database (0.19 ns of spread in T4 at global
+       route), and a closing round may split a clock net after balancing.
+     - high
+     - The clock-tree report measures every target on the final database and fails above it. A
+       second balancing on routed wires is not written.
+     - run 13; open
+   * - 26
+     - The 1.0 ns spread has no budget: the ungated registers alone spanned 1.15 ns in run 11.
+     - medium
+     - The ungated registers are balanced by the tree builder's clustering with ``clkbuf_8`` leaves;
+       trial T5 held all sinks within 0.955 ns at the tree stage. No separate budget is set.
+     - trial T5; run 13
+   * - 27
+     - The area and power targets had no budget, and edge registers lengthened the wire.
+     - high
+     - Power by net group gives where release 1.0's power goes (clock network about 20 mW); at the
+       tree stage trial T5 had 34,830 um2 less cell area than run 12, mostly delay cells and dummy
+       loads.
+     - trial T5; run 13 (power and area from sign-off)
+   * - 28
+     - The hold arithmetic counted the derate on both sides and gave no minimum input delay.
+     - medium
+     - The plan states the 0.0 ns minimum delays and the slack formula; only the capture side carries
+       the derate, since the input budget counts from the midpoint of the reference's arrival.
+     - plan, Balancing through the gates
+   * - 29
+     - The RC table and stage margins, refitted on the release run itself, read zero by
+       construction.
+     - medium
+     - The release run is built with the table fitted on run 12 and reports both figures out of
+       sample; a refit follows it.
+     - run 13
+   * - 30
+     - Fewer closing rounds had no mechanism, and the last round's route was not read.
+     - medium
+     - A round that finds nothing leaves the database as it is; ``make signoff`` reads the final
+       extraction for slew, load, fanout and antennas and fails on any pin (``make final-drv``).
+     - run 13
+   * - 31
+     - Diodes had no per-net cap, and anchoring added long nets.
+     - medium
+     - A cap of 10 per net in the diode check; the repair that meets it is not yet in the flow.
+     - ``make diode-check`` on run 12 (8,277, 66 on one net); run 13
+   * - 32
+     - Held registers and shift mode: chains stitched before the registers moved, and shift hold
+       from early input registers into late branches.
+     - medium
+     - Chains are stitched after global placement from the placed locations, and the shift repair
+       runs in its own session; the clock-tree report covers shift at every corner.
+     - scan check and shift timing of run 13
+   * - 33
+     - Mixed groups and ``hclk``: a gate with port and other registers has no defined target, and an
+       ``hclk`` port register would be judged against ``clk``'s mean.
+     - low
+     - A gate whose branch holds port registers takes their offset; the offsets are set and judged
+       on ``clk`` only, and ``hclk`` port registers on the 0.5 ns window from their own mean.
+     - clock-tree report of run 13

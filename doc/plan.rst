@@ -665,21 +665,42 @@ the built tree. It sets groups of sinks to a target arrival, each behind one dri
 
 The reference is the mean late arrival at ss of the ungated registers that are not port registers.
 A late group is first tapped at the nearest level of its branch whose arrival is early enough, read
-at that level's buffer input, and buffers left without loads are removed. Early groups then get a
+at that level's buffer input, but only where that level's driver stands within 150 um of the group
+(``clock_tap_distance``), and buffers left without loads are removed. Without the limit, taps high
+in the tree hung gates on long wires with up to 1.1 ns of clock-pin slew at ss (trial T5), and
+repeaters on every clock wire over 300 um afterwards added levels to the trunk and moved the mean
+arrival from 5.5 to 9.0 ns (trial T6). Early groups then get a
 delay cell in front of their driver, one a group and pass, a ``clkdlybuf4s25_2`` or a ``clkbuf_2``
 chosen by the delay that the cells already placed were measured to give, so that no group is padded
 and stripped in turn. A group that ends late loses its own delay cell, or is tapped one level further
 up, three times at most. The passes end when no group is outside 0.08 ns of its target, or after ten.
 
 The offsets come from hold at the fast corner, where the registers at the pins have almost no wire
-delay to meet it with. Input budgets count from the mean arrival, so a direct input register at
-the mean needs about 0.15 ns of data delay at ff (finding 13 of the review): 5% of the roughly
-1.9 ns of insertion on each side, plus the 50 ps of uncertainty. An offset of -0.25 ns at ss
-scales with the insertion to about -0.09 ns at ff (1.9 over 5.4 ns), and the input buffer and the
-wire give the rest. Output registers run at the mean or just after it, since their budget counts
-the other way. The delay-line SRAMs take their write data from registers beside them, so their
-clock runs early for the same reason, within the 0 to -0.30 ns that the target allows. All stay
-well inside the 0.5 ns that sign-off's ``clocks`` check allows the port registers.
+delay to meet it with. The SDC gives every ``clk`` input a minimum delay of 0.0 ns, counted from the
+mean clock arrival (the midpoint of early and late at the reference register), so at a direct input
+register whose clock arrives at the mean plus an offset d the hold slack is about
+
+    0.95 t_data - 0.05 L - 1.05 d - 0.05 ns - t_hold
+
+with t_data the data path from the pin, L the mean insertion delay and 0.05 ns the uncertainty. Only
+the capture side carries the 5% derate, since the reference is the midpoint. At ff, with L about
+1.9 ns, a register at the mean (d = 0) needs about 0.15 ns of data path beyond its hold time
+(finding 13 of the review). An offset of -0.25 ns at ss scales with the insertion to about -0.09 ns
+at ff (1.9 over 5.4 ns), which pays for the derate, and the input buffer and the wire give the
+rest. The scaling holds for delay cells and buffers, and less well for a group tapped further up on
+a long wire, so the clock-tree report gives each group's offset at every corner on the final
+database. Output registers run at the mean or just after it, since their budget counts the other
+way: the output hold check wants the launch no earlier than the mean. The delay-line SRAMs take their
+write data from registers beside them, so their clock runs early for the same reason, within the 0
+to -0.30 ns that the target allows; the SRAM's hold figures rest on its typical-only view and are
+estimates. The offsets are set on ``clk`` only, and ``hclk``'s port registers, balanced by the tree
+builder alone, are held to sign-off's 0.5 ns distance from their own mean.
+
+The loop's tolerance (0.08 ns) is coarser than the input target's band (0.20 to 0.30 ns early),
+since the finest delay cell gives about 0.18 ns at ss, so an input group may settle up to 0.03 ns
+outside the band, which the clock-tree report then fails. Sinks move again between the tree stage
+and the final database as the placement estimates give way to routed wires (0.19 ns of spread in
+trial T4 at global route), and nothing after the tree stage balances again.
 
 The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``
 that it picks by default, since a leaf drives at most 14 sinks within 50 um, and its dummy loads
