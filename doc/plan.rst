@@ -664,16 +664,31 @@ the built tree. It sets groups of sinks to a target arrival, each behind one dri
      - -0.15 ns
 
 The reference is the mean late arrival at ss of the ungated registers that are not port registers.
-A late group is first tapped at the nearest level of its branch whose arrival is early enough, read
-at that level's buffer input, but only where that level's driver stands within 150 um of the group
-(``clock_tap_distance``), and buffers left without loads are removed. Without the limit, taps high
-in the tree hung gates on long wires with up to 1.1 ns of clock-pin slew at ss (trial T5), and
-repeaters on every clock wire over 300 um afterwards added levels to the trunk and moved the mean
-arrival from 5.5 to 9.0 ns (trial T6). Early groups then get a
-delay cell in front of their driver, one a group and pass, a ``clkdlybuf4s25_2`` or a ``clkbuf_2``
-chosen by the delay that the cells already placed were measured to give, so that no group is padded
-and stripped in turn. A group that ends late loses its own delay cell, or is tapped one level further
-up, three times at most. The passes end when no group is outside 0.08 ns of its target, or after ten.
+A late group is first tapped at the nearest level of its branch, up to 16 levels, whose arrival is
+early enough for it, read at that level's buffer input. The tap is then reached through ``clkbuf_8``
+repeaters, one beside the group and one more for each 500 um from the new driver, and their delay
+(taken as 0.2 ns each) counts against the level's arrival when the level is chosen. Every tap is chosen on the tree as built, the rewiring follows, and buffers left
+without loads are removed.
+Early groups then get ``clkbuf_2`` stages in front of their driver, one a group and pass, each
+placed only where its delay, measured on the stages already placed, brings the group nearer its
+target than the tolerance lets it stay, so that no group is padded and stripped in turn. A group
+that ends late loses its own stage, or is tapped one level further up within 150 um, three times at
+most. The passes end when no group is outside 0.08 ns of its target, or after ten.
+
+Each of these rules answers a trial on P1's placement (runs/run13_trials.rst). Taps straight onto
+nets high in the tree left up to 1.1 ns of clock-pin slew at ss (T5), since such a net has a slow
+edge along its whole length. Repeaters on every clock wire over 300 um (``repair_clock_nets``)
+added levels to the trunk and moved the mean arrival from 5.5 to 9.0 ns (T6). Taps limited to
+150 um without repeaters left most late groups late (T7), and in T8 the first repeater left every
+other arrival to be found again, so only one group was tapped. A second and third round of taps on
+the repeaters' measured delay (0.45 ns, wire included) loaded the upper tree and moved the target
+by 0.6 ns (T12). A ``clkdlybuf4s25_2`` as the delay stage was taken for the cause of 1.2 ns of slew at a gate's
+clock pin (T11), but with ``clkbuf_2`` stages (T13) the slew stayed: it was on a gate that no tap
+had moved, on a net that had taken 19 repeaters' inputs. Leaf buffers for every slow sink after the
+taps (T14) moved the reference registers' mean from 5.5 to 6.3 ns and left groups 3 ns early, and
+a limit of three taps a net (T15) pushed taps towards the root, whose load moved the mean from 5.5
+to 6.2 ns. The flow stands at T13's rules, with that one slow net open: the taps on a net should
+hang behind one buffer of their own beside its driver, which is not written.
 
 The offsets come from hold at the fast corner, where the registers at the pins have almost no wire
 delay to meet it with. The SDC gives every ``clk`` input a minimum delay of 0.0 ns, counted from the

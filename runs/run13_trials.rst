@@ -41,6 +41,43 @@ placement (``anchor_edge_registers``), from run 12's grid database. T1 to T5 bui
        -0.172, outputs -0.013 to +0.150, SRAMs -0.227 to +0.224 (the late SRAM groups could be
        tapped up only once; three times since)
 
+T6 to T13 then went after the late groups and the slew at their clock pins, each on P1's
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - outcome at the tree stage
+   * - T6
+     - ``repair_clock_nets`` at 300 um after the taps
+     - 202 repeaters on 76 nets, the trunk among them; target mean 5.5 to 9.0 ns; stopped
+   * - T7
+     - taps only where the new driver stands within 150 um, no repeaters
+     - 34 groups tapped; gates to +0.911, SRAMs to +0.672, inputs +0.114 to +0.390 ns late
+   * - T8
+     - repeaters on the way to far taps, laid as each tap was made
+     - one group tapped: the first repeater left every other arrival to be found again; stopped
+   * - T9
+     - every tap chosen first, then rewired, then repeaters laid; 6 levels
+     - spread 1.063 ns at ss, port registers -0.242 to +0.638 and SRAMs -0.199 to +0.764 ns
+       (the balancing's own figures for inputs +0.219 to +0.719 ns); 1.010 ns of slew at ss on a
+       gate's clock pin
+   * - T11
+     - a repeater beside every tapped group, 16 levels
+     - spread 0.860 ns at ss; inputs -0.135 to +0.361, SRAMs -0.230 to +0.673 ns; 1,185 and 45
+       hold buffers; still 1.226 ns of slew at a gate's clock pin
+   * - T12
+     - three rounds of taps on the repeaters' measured delay (0.45 ns each)
+     - the target moved 5.489, 5.684, 6.089 ns as the taps loaded the upper tree; stopped
+   * - T13
+     - one round; ``clkbuf_2`` stages in place of ``clkdlybuf4s25_2``
+     - spread 0.906 / 0.444 / 0.319 ns at ss / tt / ff, port registers -0.294 to +0.365, SRAMs
+       -0.246 to +0.657 ns, 1,300 and 60 hold buffers, ``clk`` setup +1.175 ns; the 1.226 ns of
+       slew stayed, on a gate that was never tapped: its net (``delaynet_16_clk``) had taken 19
+       repeaters' inputs from the taps
+
 Placement (``place.func.timing.txt`` and ``place.net_lengths.txt``):
 
 .. list-table::

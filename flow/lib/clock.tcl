@@ -88,7 +88,8 @@ proc buffer_far_sinks {max_distance max_slew group_size max_group buffer} {
                 continue
             }
             lassign [iterm_centre $iterm] x y
-            set is_sram [expr {[$master getType] eq "BLOCK"}]
+            # An SRAM pin gets a buffer of its own once; a second call leaves one on its own net.
+            set is_sram [expr {[$master getType] eq "BLOCK" && [llength [$net getITerms]] > 2}]
             set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             if {$is_sram || abs($x - $driver_x) + abs($y - $driver_y) > $max_distance * $dbu
                 || [pin_slew $pin $scene] > $max_slew} {
@@ -209,6 +210,37 @@ proc driver_distance {net iterm} {
     lassign [iterm_centre $iterm] x1 y1
     return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Repeaters for a tap this far (um) from its group: one beside the group in any case, since a net
+# high in the tree has a slow edge everywhere (1.0 ns at ss at a gate tapped 100 um from the
+# driver in trial T9), and one more for each further stretch of wire
+proc tap_repeaters {distance} {
+    return [expr {max(1, int(ceil($distance / $::clock_repeater_spacing)))}]
+}
+
+# Clock repeaters on the way from a net's driver to an input pin, evenly spaced, the last beside
+# the pin
+proc lay_repeaters {net iterm count} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign [iterm_centre [net_driver $net]] x0 y0
+    lassign [iterm_centre $iterm] x1 y1
+    set pin [sta_pin $iterm]
+    set laid {}
+    for {set index 0} {$index < $count} {incr index} {
+        set x [expr {$x1 + ($x0 - $x1) * $index / double($count)}]
+        set y [expr {$y1 + ($y0 - $y1) * $index / double($count)}]
+        incr ::clock_repeater_count
+        insert_buffer -buffer_cell $::clock_repeater_cell -load_pins [list $pin] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name clock_repeater_$::clock_repeater_count -net_name clock_repeater_$::clock_repeater_count
+        set repeater [[net_driver [$iterm getNet]] getInst]
+        lappend laid $repeater
+        set iterm [passing_input $repeater]
+        set pin [sta_pin $iterm]
+    }
+    return $laid
+}
+set clock_repeater_count 0
 
 # Connects the input of a group's driver to the net in front of its present driver, one level
 # nearer the root, and removes a tree buffer that is left without loads. Returns 0 where the
@@ -411,36 +443,79 @@ proc balance_clock_tree {clock} {
     set hopped [dict create]
 
     # Late groups first: each is tapped at the nearest level of its branch whose arrival is early
-    # enough for the group, judged by the arrival at that level's buffer input.
-    sta::worst_slack_cmd max
-    set target [mean_late_arrival $reference]
-    foreach group $groups {
-        lassign $group input sinks offset kind
-        set mean [mean_late_arrival $sinks]
-        if {$mean eq ""} continue
-        set error [expr {$mean - ($target + $offset)}]
-        if {$error <= $tolerance} continue
-        set here [late_clock_arrival [sta_pin $input]]
-        set net [$input getNet]
-        set levels 0
-        while {$levels < $::clock_tap_levels} {
-            set driver [net_driver $net]
-            if {$driver eq "" || [[$driver getInst] findITerm GCLK] ne "NULL"} break
-            set above [passing_input [$driver getInst]]
-            if {$above eq "" || [$above getNet] eq "NULL" || [llength [[$above getNet] getBTerms]] > 0} break
-            # A tap far from the group hangs it on a long wire whose slew breaks the clock-pin limit.
-            if {[driver_distance [$above getNet] $input] > $::clock_tap_distance} break
-            set net [$above getNet]
-            incr levels
-            if {$here - [late_clock_arrival [sta_pin $above]] >= $error} break
+    # enough for the group, judged by the arrival at that level's buffer input, in a few rounds,
+    # since the repeaters' delay is known only once they stand.
+    set repeater_delay $::clock_repeater_delay
+    for {set round 1} {$round <= $::clock_tap_rounds} {incr round} {
+        sta::worst_slack_cmd max
+        set target [mean_late_arrival $reference]
+        set taps {}
+        foreach group $groups {
+            lassign $group input sinks offset kind
+            set mean [mean_late_arrival $sinks]
+            if {$mean eq ""} continue
+            set error [expr {$mean - ($target + $offset)}]
+            if {$error <= $tolerance} continue
+            set here [late_clock_arrival [sta_pin $input]]
+            set net [$input getNet]
+            set chosen ""
+            set levels 0
+            while {$levels < $::clock_tap_levels} {
+                set driver [net_driver $net]
+                if {$driver eq "" || [[$driver getInst] findITerm GCLK] ne "NULL"} break
+                set above [passing_input [$driver getInst]]
+                if {$above eq "" || [$above getNet] eq "NULL" || [llength [[$above getNet] getBTerms]] > 0} break
+                set net [$above getNet]
+                incr levels
+                # A tap gets repeaters on the way, whose delay it must pay.
+                set repeaters [tap_repeaters [driver_distance $net $input]]
+                set there [late_clock_arrival [sta_pin $above]]
+                if {$here eq "" || $there eq ""} break
+                set advance [expr {$here - $there - $repeaters * $repeater_delay}]
+                set chosen [list $net $repeaters]
+                if {$advance >= $error} break
+            }
+            if {$chosen ne ""} {
+                lappend taps $input {*}$chosen
+            }
         }
-        if {$levels > 0} {
+        if {[llength $taps] == 0} break
+
+        # Every tap of a round is chosen on the tree as it stood, since a repeater, once in, leaves
+        # the arrivals to be found again; the rewiring goes first, as insert_buffer waits for its
+        # estimates (EST-0104).
+        foreach {input net repeaters} $taps {
             set pin [sta_pin $input]
             disconnect_pin [sta::find_net [[$input getNet] getName]] $pin
             connect_pin [sta::find_net [$net getName]] $pin
             incr hops
             dict set hopped $input 1
         }
+        remove_unloaded_clock_buffers
+        estimate_parasitics -placement
+        set laid {}
+        foreach {input net repeaters} $taps {
+            lappend laid [lay_repeaters $net $input $repeaters]
+        }
+        estimate_parasitics -placement
+
+        # the repeaters' delay at ss as they stand, wire included
+        sta::worst_slack_cmd max
+        set delays {}
+        foreach chain $laid {
+            foreach repeater $chain {
+                set from [late_clock_arrival [sta_pin [passing_input $repeater]]]
+                set to [late_clock_arrival [sta_pin [output_iterm $repeater]]]
+                if {$from ne "" && $to ne ""} {
+                    lappend delays [expr {$to - $from}]
+                }
+            }
+        }
+        if {[llength $delays] > 0} {
+            set repeater_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+        }
+        puts [format "clock %s: round %d, target %.3f ns, %d late groups tapped further up, repeaters %.3f ns each" \
+            $clock $round $target [expr {[llength $taps] / 3}] $repeater_delay]
     }
     set removed [remove_unloaded_clock_buffers]
     estimate_parasitics -placement

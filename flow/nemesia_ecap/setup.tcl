@@ -130,16 +130,26 @@ set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_balance_tree 1
 set clock_group_tolerance 0.08
 set clock_balance_passes 10
-set clock_tap_levels 6
+set clock_tap_levels 16
 set clock_group_hops 3
-# A group is tapped further up only where the new driver stands within this distance (um). In
-# trial T5 taps high in the tree left 1.1 ns of slew at a gate's clock pin, and repeaters on every
-# clock wire over 300 um (trial T6) added levels to the trunk and moved the mean from 5.5 to 9.0 ns.
+set clock_tap_rounds 1
+# A group tapped further up gets clkbuf_8 repeaters on the way from the new driver, one beside the
+# group and one more per 500 um. In trial T5 taps without them left 1.1 ns of slew at a gate's
+# clock pin, and repeaters on every clock wire over 300 um (trial T6) added levels to the trunk
+# and moved the mean from 5.5 to 9.0 ns. Each is taken as 0.2 ns at ss when the taps are chosen.
+# Further rounds, each on the repeaters' measured delay (0.45 ns), loaded the upper tree and moved
+# the mean by 0.6 ns (trial T12), so one round is run.
+# The passes tap one level further only within 150 um, where no repeater is laid.
 set clock_tap_distance 150
+set clock_repeater_spacing 500.0
+set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
+set clock_repeater_delay 0.2
 set clock_input_offset -0.25
 set clock_output_offset 0.08
 set clock_sram_offset -0.15
-set clock_gate_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
+# A clkdlybuf4s25_2 in front of a gate left 1.2 ns of slew at its clock pin at ss (trial T11), so
+# delay is made of clkbuf_2 stages (0.18 to 0.26 ns each at ss).
+set clock_gate_delay_cell sky130_fd_sc_hd__clkbuf_2
 set clock_gate_short_cell sky130_fd_sc_hd__clkbuf_2
 set sram_clock_pins {clk0 clk1}
 
