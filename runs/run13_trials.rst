@@ -77,6 +77,16 @@ placement:
        -0.246 to +0.657 ns, 1,300 and 60 hold buffers, ``clk`` setup +1.175 ns; the 1.226 ns of
        slew stayed, on a gate that was never tapped: its net (``delaynet_16_clk``) had taken 19
        repeaters' inputs from the taps
+   * - T14
+     - as T13, then leaf buffers for every sink left slow or far; three taps a net at most
+     - 89 more leaf buffers; the reference mean moved from 5.489 to 6.262 ns and left groups 3.2 ns
+       early, beyond what ten passes of ``clkbuf_2`` stages make up; stopped
+   * - T15
+     - as T13 with three taps a net at most
+     - the taps went nearer the root and moved the reference mean from 5.489 to 6.235 ns; groups
+       3.2 ns early; stopped
+
+The flow stands at T13's rules (commit b0671f5).
 
 Placement (``place.func.timing.txt`` and ``place.net_lengths.txt``):
 
