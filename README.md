@@ -21,24 +21,29 @@ from a clean checkout. In a reproduction made outside this repository, not a run
 such call with 12 threads took 3 h 52 min, with two DRT-1231 retries and three closing rounds, and
 wrote the same `runs/signoff.csv` byte for byte.
 
-Since the release, the closing rounds strip the nets that caused the DRT-1231 stops of runs 11 and 12
-(commit 0fa1bb2), and the tree stage can put delay in front of early clock gates
-(`balance_clock_gates`, commit 972f1ad, off by default). No full run has used either. CI
-(`bash .ci/run`) passed on a clean clone of 972f1ad with an empty HOME in 19 minutes.
-
 Release 1.1 (area and power recovery) keeps the RTL frozen at commit ba65f07, the locked limits and
-the testbench, and every release 1.0 limit still holds. It has not been run yet. Its targets:
+the testbench, and every release 1.0 limit still holds. It is not released. The flow now holds the
+port registers and the SRAM read capture registers at their pins during global placement, balances
+the `clk` tree through its 91 clock gates with set offsets for the port registers and SRAM clocks
+([doc/plan.rst](doc/plan.rst), Edge registers and Balancing through the gates), fits the RC table
+per layer, and lays the met5 straps on one grid with the twin block across the south joint. Each
+target below is a check of `make signoff`: the two first are sign-off goals (pending in
+[signoff/pending](signoff/pending) until met), the others the project's clock-tree report and diode
+check, each seen to fail on a broken input in `tests/cases`. The trials of
+[runs/run13_trials.rst](runs/run13_trials.rst) took run 12's databases to the tree stage and global
+route. Run 13, the first full run of this flow, is recorded in
+[runs/run13_run.rst](runs/run13_run.rst) as far as it got.
 
-| figure | release 1.0 (run 12) | release 1.1 target | release 1.1 |
+| figure | release 1.0 (run 12, final database) | release 1.1 target | best so far, with its trial and stage |
 |---|---|---|---|
-| `power_mw` at the workload | 142.4 | <= 138.0 | not yet run |
-| `cell_area_um2` | 520,911 | <= 495,000 | not yet run |
-| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns | <= 1.0 ns, with tt and ff reported | not yet run |
-| delay-line SRAM clock pins from the register mean at ss | +0.05 to +0.75 ns | -0.30 to 0 ns | not yet run |
-| port registers from the mean at ss | -0.357 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs at the mean or just after, all inside 0.5 ns | not yet run |
-| hold buffers, final database | 3,870 (cells named `hold<N>`, to be restated by the hold-cell list) | <= 2,000 | not yet run |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | not yet run |
-| `make signoff` calls from a clean checkout | four in run 12 | one, with no DRT-1231 retry and fewer closing rounds | not yet run |
+| `power_mw` at the workload | 142.4 | <= 138.0 | not measured before sign-off |
+| `cell_area_um2` | 520,911 | <= 495,000 | 453,007 after the tree (T5; run 12 there: 487,837), before routing and diodes |
+| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.906 ns (0.444 tt, 0.319 ff) after the tree (T13); grows about 0.2 ns to global route (T4) |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.246 to +0.657 ns, all SRAMs, after the tree (T13): missed |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | -0.294 to +0.365 ns after the tree (T13) |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,360 after the tree (T13), before global-route and ECO repair |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 6,691 (55) at global route with release 1.0's repair (T4) |
+| `make signoff` calls from a clean checkout | four in run 12 | one, no DRT-1231 retry, fewer closing rounds | run 13: one call, recorded as far as it got |
 
 The locked sign-off results of release 1.0:
 
@@ -64,19 +69,21 @@ report) passed in the same `make signoff`, and each own check fails on its broke
 
 ## Closed and open
 
-Closed: the release 1.0 sign-off above. Open: each release 1.1 target (workload power, cell area,
-`clk` spread, SRAM clock offset, port register offsets, hold buffers, diodes and a single
-`make signoff` call), none met yet, and these weaknesses of release 1.0:
+Closed: the release 1.0 sign-off above. Closed in the flow since, not yet through a full sign-off:
+`make signoff` reads the final extraction for slew, load, fanout and antennas at every corner of
+both modes and fails on any pin (`make final-drv`); the RC table is fitted per layer (run 12: met1
++29.6% and met2 -17.7% under the old single scale, each layer now within 2.4% on run 11, which the
+fit did not see); the met5 straps line up with the twin's across the south joint (two pitches,
+checked by `make check-floorplan`); the port and SRAM read registers stand at their pins.
 
-* The last closing round's route is not extracted and read inside the flow, so a net that it lays long is first judged by the sign-off.
-* Run 12's stages took 5 h 48 min at 12 threads over four `make` calls, and each incremental route costs 15 to 29 minutes however few nets it lays.
-* DRT-1231 stops are met by `scripts/route_retry.sh` in release 1.0, and the strip of commit 0fa1bb2 has routed one closing round through but no full run.
+Open: every release 1.1 target above, none met on a final database yet, and these:
+
+* The balanced tree (trial T13) misses the delay-line SRAM target (up to +0.657 ns), and one net that took 19 taps leaves 1.226 ns of slew at ss on a clock gate's pin, which sign-off's 150 ps clock-pin limit at tt would fail; the taps on a net should hang behind a buffer of their own, which is not written. Nothing balances the tree again after placement estimates give way to routed wires (about 0.2 ns of spread to global route).
+* Run 13, the first full run, started at commit 394d413 and was moved to 4228d79 before its tree stage, so its tree is trial T7's, with 0.9 ns of slew at a gate's clock pin at global route ([runs/run13_run.rst](runs/run13_run.rst)).
+* Antenna repair is still release 1.0's: 6,892 diodes on 945 nets, up to 55 on one net, at run 13's global route. Jumpers first, buffers for any net over 10 diodes and buffers on met4 runs are not in the flow yet.
+* Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
+* Run 12's own RC check read the extraction of its two-round database, not the three-round one (found when the table was refitted); the check now fails on an extraction older than its database.
 * The ECO routes every signal net again (34 minutes in run 12), since one that routed only its changes took in two thirds of the nets.
-* At global route 7,755 diodes go on 952 nets, up to 55 on one net, because no wire is broken by layer or buffer first.
-* The clock tree spreads about 2.1 ns at ss from the shallow tree to the 91 clock gates. `balance_clock_gates` stays off and an earlier tap for late gates is not written ([doc/plan.rst](doc/plan.rst), Clock structure).
-* Most channel logic is placed in one cluster in the band, and placement regions by data flow doubled the wire length (run 08).
-* Input pins drive long wires to their first cell (up to 118 fF on `adc_data`), since no buffer is placed beside them.
-* The RC table was fitted on run 06 and not refitted, and met1 alone reads about 30% high.
 * The Liberty models take the wire-delay derate as a 5% change of wire resistance, which also slows the slew that a wire passes on.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first samples ([doc/interface.rst](doc/interface.rst)).
 * The window envelope's constant C = 8 rests on a sweep whose source run is not recorded ([doc/plan.rst](doc/plan.rst), Lossless envelope).
@@ -100,11 +107,13 @@ and gate-level runs use the SRAM model in `tb/models/`.
 | `make route`, `eco`, `closing`, `final`, `gds`, `extract`, `final-timing` | detailed route, ECO, closing rounds (`CLOSING_LAST`, default `closing3`), final database, GDS, extraction at three RC corners and timing of both modes at every corner ([doc/plan.rst](doc/plan.rst), Routing and repair) |
 | `make signoff` | the whole level to GDS, then `signoff run signoff/nemesia_ecap.toml`, the own checks, the clock-tree report and the views, with a summary in `build/nemesia_ecap/reports/signoff_summary.txt` |
 | `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/nemesia_ecap/views/`, each read back, and the Liberty model against flat timing |
-| `make clock-report` | insertion, spread and skew of each clock at each corner and mode, and the hold-buffer count |
-| `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan chains and routing layers |
+| `make clock-report` | insertion, spread and skew of each clock at each corner and mode, the SRAM and port register offsets and the hold-buffer count, failing above the release 1.1 targets |
+| `make diode-check`, `make final-drv` | diodes on the final database (total and most on one net, failing above the targets), and slew, load, fanout and antennas on its extraction |
+| `make power-groups` | workload power of the final database by net group and each channel's buses in two placements, after sign-off has written its activity |
+| `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan chains, routing layers and the met5 strap phase across the south joint |
 | `make scan-sim`, `make xprop` | scan shift through every chain of a layout netlist, and a four-state run through both resets |
 | `make rc-fit`, `rc-check`, `stage-margins` | fit the RC table to an extraction, hold global route to it, and hold each stage's slack to the routed one |
-| `make views-cases`, `clock-report-cases`, `closure-cases` | each project check fed a broken input, expected to fail |
+| `make views-cases`, `clock-report-cases`, `closure-cases`, `diode-check-cases`, `final-drv-cases`, `power-groups-cases`, `check-floorplan-cases` | each project check fed a broken input, expected to fail |
 | `signoff run signoff/nemesia_ecap.toml --only bench` | the bench alone |
 
 `build/` may be a link to a cache folder, since everything in it is rebuilt from committed files.
