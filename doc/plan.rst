@@ -912,9 +912,81 @@ Routing and repair
 ------------------
 
 Global routing puts a buffer beside each SRAM output, repairs slew, load and hold on its own
-parasitics, adds antenna diodes with a 50% ratio margin, and repairs slew and load again after them.
+parasitics, repairs antennas (below), and repairs slew and load again after them.
 Detailed routing then runs with fill in place, and the ECO puts diodes on the router's antenna misses,
 repairs slew, load and hold on the extraction, and routes every signal net again from its guides.
+
+The antenna rule that counts here is the side-area ratio. Met3 and met4 carry 1.6 um2 of side per
+um of wire, a flop's D pin has 0.144 um2 of gate and an SRAM input 0.06 um2 in our view, and each
+diode after the first raises the allowed ratio by only about 175, so a wire of a few hundred
+microns that ends on such a pin takes tens of diodes. In run 12, 257 of the 952 nets with diodes at
+global route carried more than 10 and 5,708 of the 7,755 diodes. Of these nets 238 had one or two
+loads, most of them a buffer driving a register, an SRAM pin or the next buffer 290 to 950 um away
+(median 460 um). Global routing therefore repairs antennas in this order. Jumpers come first, with a
+50% ratio margin, since they add no cell, but a jumper lifts a piece of wire by one layer, so it
+serves met1 to met3 and never met4, the top signal layer. Diodes follow with a 20% margin. A net
+that then carries more than 10 diodes gives them up, and the pins beside them, grouped within
+100 um, get a ``buf_8`` at each group's centre, whose input has 0.74 um2 of gate, so the long wire
+takes one diode or none (``buffer_antenna_nets`` in ``flow/lib/route.tcl``, at most two rounds).
+The margin was chosen from trials on run 12's tree database with 4 threads outside ``make``: the
+global step, and for the new order one detailed route. Timing is the check step's, on a fresh global
+route, with run 12's database timed again the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - flow before the change
+     - new order, 50% diode margin
+     - new order, 20% diode margin
+   * - diodes at global route (most on one net)
+     - 7,755 (55)
+     - 7,431 (55)
+     - 2,316 (39)
+     - 1,420 (10)
+   * - jumpers
+     - 564
+     - 569
+     - 526
+     - 537
+   * - buffers in place of diodes
+     - 0
+     - 0
+     - 279
+     - 103
+   * - nets over the rule at global route
+     - 2
+     - 4
+     - 3
+     - 3
+   * - overflow, wire of a fresh global route
+     - 0, 3.399 m
+     - 0, 3.406 m
+     - 0, 3.398 m
+     - 0, 3.384 m
+   * - ``clk`` setup and hold at global route (ns)
+     - +1.140, +0.031
+     - +1.144, -0.039
+     - +1.143, +0.038
+     - +1.060, +0.026
+   * - nets over the rule after the detailed route
+     - 44
+     - not run
+     - 40
+     - 60
+
+The 20% margin leaves 20 more nets over the rule after the detailed route than 50% does, 17 of them
+nets that carried diodes at 50%. At either margin nearly every miss is a piece of wire that the
+router lays without diffusion on it (56 of 60 at 20%, 36 of 40 at 50%), on a net that had no diode
+at global route (58 of 60, all 40), and jumpered nets are not among them (1 of 60). The ECO puts
+diodes on these nets before it routes every net again, so they cost no route of their own, while
+the 50% margin costs 896 diodes more. At 50% one signal net was left at 39 diodes after a single
+round of buffers, which the second round now takes (2,277 diodes in all when run again with it),
+and two clock nets at 11 and 12, which keep their diodes because the tree is not rebuilt here. The
+step as written here, run again at 20% from the same database, gave that column's global-route
+figures exactly. The antenna steps take about 320 s against 160 s before. Neither trial went on to the ECO
+or the closing rounds, so the final diode count and the number of rounds are not measured.
 
 Three closing rounds follow (``CLOSING_LAST`` in the Makefile, ``closing3`` by default), the first
 on the ECO's extraction and each later one on the extraction of the round before it. A round

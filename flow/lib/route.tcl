@@ -201,6 +201,151 @@ proc insert_diodes {margin} {
     }
 }
 
+# Pins grouped around the farthest first: each {distance iterm x y} joins the first group whose
+# seed lies within reach, or seeds a new one; returns {seed_x seed_y {{iterm x y} ...}} each
+proc group_by_reach {far reach} {
+    set groups {}
+    foreach entry [lsort -real -decreasing -index 0 $far] {
+        lassign $entry distance iterm x y
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] sx sy members
+            if {hypot($x - $sx, $y - $sy) <= $reach} {
+                lappend members [list $iterm $x $y]
+                lset groups $i [list $sx $sy $members]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list [list $iterm $x $y]]]
+        }
+    }
+    return $groups
+}
+
+# Nets that took more than max_diodes antenna diodes get buffers in their place. Each diode sits
+# beside the input pin that needed it. Those pins are grouped, farthest from the driver first, with
+# every pin within reach um of a group's first pin, and each group gets a buffer at its centre, so
+# that the long wire ends on the buffer's input. A buf_8 input has 0.74 um2 of gate against 0.144
+# um2 on a flop's D pin and 0.06 um2 on an SRAM input in our view, while each diode after the first
+# raises the allowed side-area ratio by only about 175, so a wire that needs tens of diodes at the
+# pin needs one or none at the buffer. The other pins stay on the driver. Clock nets, and diodes
+# beside the buffers of an earlier round, are left alone. The diodes are removed after every buffer
+# is in, because insert_buffer stops on parasitics made stale by any other edit (EST-0104); the
+# cells are then legalized and the changed nets routed again. Returns the number of buffers.
+proc buffer_antenna_nets {max_diodes buffer reach} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set reach [expr {$reach * $dbu}]
+    set diodes [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::diode_cell} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict lappend diodes [$net getName] $inst
+            }
+        }
+    }
+    set added 0
+    set index 0
+    set removed {}
+    dict for {net_name insts} $diodes {
+        if {[llength $insts] <= $max_diodes} continue
+        set net [$block findNet $net_name]
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "antennas: clock net $net_name keeps its [llength $insts] diodes"
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} continue
+            if {[$iterm isOutputSignal]} {
+                set driver [iterm_centre $iterm]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [list $iterm {*}[iterm_centre $iterm]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [$bterm getBBox]
+                set driver [list [$box xCenter] [$box yCenter]]
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            puts "antennas: $net_name has no driver or load and keeps its [llength $insts] diodes"
+            continue
+        }
+
+        # the pin beside each diode
+        set protected [dict create]
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            set nearest ""
+            foreach load $loads {
+                lassign $load iterm lx ly
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $load
+                    set best $distance
+                }
+            }
+            if {![string match antenna_buffer_* [[[lindex $nearest 0] getInst] getName]]} {
+                dict set protected [lindex $nearest 0] $nearest
+            }
+        }
+        if {[dict size $protected] == 0} {
+            puts "antennas: $net_name keeps its [llength $insts] diodes, all beside antenna buffers"
+            continue
+        }
+
+        lassign $driver dx dy
+        set far {}
+        dict for {iterm load} $protected {
+            lassign $load iterm x y
+            lappend far [list [expr {hypot($x - $dx, $y - $dy)}] $iterm $x $y]
+        }
+        set groups [group_by_reach $far $reach]
+        foreach group $groups {
+            lassign $group sx sy members
+            set pins {}
+            set cx 0.0
+            set cy 0.0
+            foreach member $members {
+                lassign $member iterm x y
+                set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                set pin [sta::find_pin $name]
+                if {$pin eq "NULL" || $pin eq ""} {
+                    error "buffer_antenna_nets: no timing pin for $name"
+                }
+                lappend pins $pin
+                set cx [expr {$cx + $x}]
+                set cy [expr {$cy + $y}]
+            }
+            set cx [expr {$cx / [llength $members] / $dbu}]
+            set cy [expr {$cy / [llength $members] / $dbu}]
+            while {[$block findInst antenna_buffer_[incr index]] ne "NULL"} {}
+            insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $cx $cy] \
+                -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+            incr added
+        }
+        lappend removed {*}$insts
+        puts [format "antennas: %s gives up %d diodes, %d of its %d loads behind %d buffers" $net_name \
+            [llength $insts] [dict size $protected] [llength $loads] [llength $groups]]
+    }
+
+    global_route -start_incremental
+    foreach inst $removed {
+        odb::dbInst_destroy $inst
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts "antennas: $added buffers in place of [llength $removed] diodes"
+    return $added
+}
+
 # Only new and resized cells move: the rest are locked while the legalizer runs.
 proc legalize_changed {before} {
     set locked {}
@@ -395,23 +540,7 @@ proc buffer_clock_violators {report slew_limit} {
                 lappend far [list $distance $iterm $x $y]
             }
         }
-        set groups {}
-        foreach entry [lsort -real -decreasing -index 0 $far] {
-            lassign $entry distance iterm x y
-            set placed 0
-            for {set i 0} {$i < [llength $groups]} {incr i} {
-                lassign [lindex $groups $i] sx sy members
-                if {hypot($x - $sx, $y - $sy) <= $group_reach} {
-                    lappend members [list $iterm $x $y]
-                    lset groups $i [list $sx $sy $members]
-                    set placed 1
-                    break
-                }
-            }
-            if {!$placed} {
-                lappend groups [list $x $y [list [list $iterm $x $y]]]
-            }
-        }
+        set groups [group_by_reach $far $group_reach]
         foreach group $groups {
             lassign $group sx sy members
             set pins {}

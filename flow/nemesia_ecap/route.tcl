@@ -47,7 +47,26 @@ switch $step {
         write_db $build_dir/global_route.odb
 
         # antennas
-        repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+        # Jumpers come first, since they add no cell. A jumper lifts a piece of wire by one layer, so
+        # it serves met1 to met3 only, and a met4 run takes buffers or diodes. One iteration, since
+        # each one checks every net twice: on run 12's placement five took 480 s and the second
+        # added 10 jumpers to the first one's 517.
+        repair_antennas $diode_cell -jumper_only -iterations 1 -ratio_margin $antenna_jumper_margin
+        stage_step "jumpers inserted"
+
+        # A net that needs more than antenna_max_diodes diodes is buffered instead. The diode pass
+        # gives each net's count, the nets over the limit trade their diodes for buffers, and the
+        # wires left then get jumpers and diodes like any other. A second round takes a net that
+        # goes over the limit only in the passes after the first (one net took 39 diodes there in a
+        # trial on run 12's placement with a 50% diode margin).
+        repair_antennas $diode_cell -diode_only -iterations $antenna_iterations -ratio_margin $antenna_diode_margin
+        report_diodes $report_dir/groute.diodes_before_buffers.txt
+        for {set round 1} {$round <= $antenna_buffer_rounds} {incr round} {
+            estimate_parasitics -global_routing
+            if {[buffer_antenna_nets $antenna_max_diodes $antenna_buffer $antenna_group_reach] == 0} break
+            repair_antennas $diode_cell -jumper_only -iterations 1 -ratio_margin $antenna_jumper_margin
+            repair_antennas $diode_cell -diode_only -iterations $antenna_iterations -ratio_margin $antenna_diode_margin
+        }
         stage_step "antennas repaired"
 
         # The diodes load long nets past the slew and load limits: repair those before the router

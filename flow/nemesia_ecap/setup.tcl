@@ -168,9 +168,26 @@ set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 100
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-# A margin of 30 left 56 nets over the rule after detailed routing in run 04, each round of
-# repair then costing another 18 minutes of routing.
+# The ECO's diodes on the detailed router's misses keep the margin that global routing used up to
+# release 1.0.
 set antenna_ratio_margin 50
+# Jumpers add no cell, and the router's misses are not on jumpered nets (1 of 60 in a trial on
+# run 12's tree database).
+set antenna_jumper_margin 50
+# At 50% the first detailed route left 40 nets over the rule against 60 at 20%, for 2,316 diodes
+# at global route against 1,420, and the ECO mends those misses before it routes every net again
+# (doc/plan.rst, Routing and repair).
+set antenna_diode_margin 20
+# release 1.1's limit per net; a net that needs more diodes is buffered
+set antenna_max_diodes 10
+# The smallest buffer whose input (0.74 um2 of gate) takes 1 mm of met4 with one diode at the
+# diode margin.
+set antenna_buffer sky130_fd_sc_hd__buf_8
+# Pins this close (um) share a buffer: 100 um of met3 or met4 on a flop's D pin is within the rule
+# wherever the buffer's output diffusion is on the same piece.
+set antenna_group_reach 100.0
+# A second round takes a net that goes over the limit only in the diode passes after the first.
+set antenna_buffer_rounds 2
 # Each SRAM output drives a buffer this far (um) outside the macro's halo.
 set macro_output_buffer sky130_fd_sc_hd__buf_4
 set macro_output_offset 3.0
