@@ -86,7 +86,42 @@ placement:
      - the taps went nearer the root and moved the reference mean from 5.489 to 6.235 ns; groups
        3.2 ns early; stopped
 
-The flow stands at T13's rules (commit b0671f5).
+   * - T16
+     - as T13, with the taps on one net behind one ``clkbuf_16`` beside its driver
+     - the tap buffer and the repeaters (0.42 ns each as measured, against 0.2 ns taken) cost more
+       than the taps won: gates to +1.167, inputs +0.449 to +0.997 ns late; slew not read; reverted
+
+The flow stands at T13's rules (commit b0671f5). T13's tree database went on through global route
+with release 1.0's antenna repair (``groute.func.clock.txt``, ``groute.func.timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - T13
+     - tree stage
+     - global route
+   * - ``clk`` spread at ss (ns)
+     - 0.906
+     - 1.137
+   * - port registers from the mean at ss (ns)
+     - -0.294 to +0.365
+     - -0.314 to +0.690
+   * - SRAM clock pins from the mean at ss (ns)
+     - -0.246 to +0.657
+     - -0.276 to +0.638
+   * - worst clock-pin slew at ss, tt (ns)
+     - 1.226, 0.776
+     - 1.112, 0.699
+   * - ``clk`` setup, hold at ff (ns)
+     - +1.175, +0.039
+     - +1.085, +0.071
+   * - diodes (most on one net)
+     - -
+     - 6,947 (55)
+
+At global route one port register stands 0.69 ns after the mean, past sign-off's 0.5 ns, so the
+drift from the placement estimates to routed wires must be balanced again after global route
+before the tree can meet the targets; that step is not written.
 
 Placement (``place.func.timing.txt`` and ``place.net_lengths.txt``):
 

@@ -38,11 +38,11 @@ route. Run 13, the first full run of this flow, is recorded in
 |---|---|---|---|
 | `power_mw` at the workload | 142.4 | <= 138.0 | not measured before sign-off |
 | `cell_area_um2` | 520,911 | <= 495,000 | 453,007 after the tree (T5; run 12 there: 487,837), before routing and diodes |
-| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.906 ns (0.444 tt, 0.319 ff) after the tree (T13); grows about 0.2 ns to global route (T4) |
+| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.906 ns (0.444 tt, 0.319 ff) after the tree, 1.137 ns at global route (T13) |
 | delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.246 to +0.657 ns, all SRAMs, after the tree (T13): missed |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | -0.294 to +0.365 ns after the tree (T13) |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | -0.294 to +0.365 ns after the tree, -0.314 to +0.690 ns at global route (T13): past 0.5 ns |
 | hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,360 after the tree (T13), before global-route and ECO repair |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 6,691 (55) at global route with release 1.0's repair (T4) |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,420 (10) at global route with the new repair on run 12's tree database; 6,947 (55) with release 1.0's on T13's |
 | `make signoff` calls from a clean checkout | four in run 12 | one, no DRT-1231 retry, fewer closing rounds | run 13: one call, recorded as far as it got |
 
 The locked sign-off results of release 1.0:
@@ -78,9 +78,9 @@ checked by `make check-floorplan`); the port and SRAM read registers stand at th
 
 Open: every release 1.1 target above, none met on a final database yet, and these:
 
-* The balanced tree (trial T13) misses the delay-line SRAM target (up to +0.657 ns), and one net that took 19 taps leaves 1.226 ns of slew at ss on a clock gate's pin, which sign-off's 150 ps clock-pin limit at tt would fail; the taps on a net should hang behind a buffer of their own, which is not written. Nothing balances the tree again after placement estimates give way to routed wires (about 0.2 ns of spread to global route).
+* The balanced tree (trial T13) misses the delay-line SRAM target (up to +0.657 ns), and one net that took 19 taps leaves 1.226 ns of slew at ss on a clock gate's pin, which sign-off's 150 ps clock-pin limit at tt would fail; the taps on a net should hang behind a buffer of their own, which is not written. Nothing balances the tree again after placement estimates give way to routed wires: at T13's global route the spread grows to 1.137 ns and one port register stands 0.69 ns after the mean, past sign-off's 0.5 ns.
 * Run 13, the first full run, started at commit 394d413 and was moved to 4228d79 before its tree stage, so its tree is trial T7's, with 0.9 ns of slew at a gate's clock pin at global route ([runs/run13_run.rst](runs/run13_run.rst)).
-* Antenna repair is still release 1.0's: 6,892 diodes on 945 nets, up to 55 on one net, at run 13's global route. Jumpers first, buffers for any net over 10 diodes and buffers on met4 runs are not in the flow yet.
+* The new antenna repair (jumpers, diodes at a 20% margin, buffers for any net over 10 diodes) has run to one detailed route on run 12's tree database (60 nets over the rule there, which the ECO takes), not to a final database; run 13 has release 1.0's repair (6,892 diodes on 945 nets, up to 55 on one net, at its global route).
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
 * Run 12's own RC check read the extraction of its two-round database, not the three-round one (found when the table was refitted); the check now fails on an extraction older than its database.
 * The ECO routes every signal net again (34 minutes in run 12), since one that routed only its changes took in two thirds of the nets.
