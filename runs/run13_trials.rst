@@ -119,6 +119,11 @@ with release 1.0's antenna repair (``groute.func.clock.txt``, ``groute.func.timi
      - -
      - 6,947 (55)
 
+The same tree database went through global route once more with the new antenna repair
+(commit d1ee0c7, trial A13): no overflow, 1,378 diodes on 501 nets, 25 at most on one net, which is
+a clock net (``clknet_1_0_0_clk``) that the repair leaves alone, ``clk`` setup +1.107 ns and hold
++0.046 ns at ff, spread 1.145 ns at ss and port registers -0.311 to +0.711 ns from the mean.
+
 At global route one port register stands 0.69 ns after the mean, past sign-off's 0.5 ns, so the
 drift from the placement estimates to routed wires must be balanced again after global route
 before the tree can meet the targets; that step is not written.

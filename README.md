@@ -32,7 +32,8 @@ target below is a check of `make signoff`: the two first are sign-off goals (pen
 check, each seen to fail on a broken input in `tests/cases`. The trials of
 [runs/run13_trials.rst](runs/run13_trials.rst) took run 12's databases to the tree stage and global
 route. Run 13, the first full run of this flow, is recorded in
-[runs/run13_run.rst](runs/run13_run.rst) as far as it got.
+[runs/run13_run.rst](runs/run13_run.rst) as far as it got. CI (`bash .ci/run`) passed on a clean
+clone of commit d1ee0c7, which holds every flow change, with an empty HOME in 23 minutes.
 
 | figure | release 1.0 (run 12, final database) | release 1.1 target | best so far, with its trial and stage |
 |---|---|---|---|
