@@ -213,7 +213,8 @@ RC table and routing) as they stood before run 13. A row whose run has not yet b
      - low
      - Met4 runs are broken by buffers; jumpers serve met1 to met3, and a net that would take more
        than 10 diodes is buffered.
-     - not yet in the flow; run 13 has release 1.0's antenna repair
+     - in the flow since commit d1ee0c7 (global-route antenna trials in doc/plan.rst, Routing and
+       repair, and trial A13: 1,378 diodes at global route); run 13 has release 1.0's repair
    * - 23
      - The measured-delay balancing had not run when the plan was written; T3 and T4 left port
        registers at -0.593 and -0.545 ns and SRAM clocks at -0.495 ns.
@@ -270,8 +271,9 @@ RC table and routing) as they stood before run 13. A row whose run has not yet b
    * - 31
      - Diodes had no per-net cap, and anchoring added long nets.
      - medium
-     - A cap of 10 per net in the diode check; the repair that meets it is not yet in the flow.
-     - ``make diode-check`` on run 12 (8,277, 66 on one net); run 13
+     - A cap of 10 per net in the diode check, and the global-route repair buffers any signal net
+       over 10 diodes; clock nets keep theirs, and one took 25 in trial A13, which stays open.
+     - ``make diode-check`` on run 12 (8,277, 66 on one net); trial A13
    * - 32
      - Held registers and shift mode: chains stitched before the registers moved, and shift hold
        from early input registers into late branches.
