@@ -32,6 +32,8 @@ Stage times (10 threads, with trials and other work running beside it on the sam
      - 630
    * - detailed route, extraction
      - 2,660, 80
+   * - ECO, stopped on GRT-0232
+     - 5,020
 
 Its tree stage, read by the flow's check steps on its databases after the fact (outside ``make``,
 from the same clone):
@@ -79,3 +81,23 @@ overflow. The detailed route finished in 2,660 s with no violation.
 
    Run 13's global-route congestion: the channel cluster in the middle of the band is the hot
    region, as in run 12; the west third of the band carries little.
+
+The run stopped in the ECO. The detailed route left 42 nets over the antenna rule (run 12: 44),
+and the ECO put 387 diodes on them, mended 35 slew pins (31 cells resized, 3 buffers) and 10 hold
+endpoints, and legalized 44 cells. It then destroyed the wires of all 44,725 signal nets and ended
+the incremental global route, which laid every one of them again in incremental mode and after
+about 80 minutes stopped with ``[ERROR GRT-0232] Routing congestion too high``. The full global
+route of the same run had needed extra iterations to clear its overflow (GRT-0101), as had those
+of trials T4 and T13 on the same placement, so the edge registers, bunched along the west edge
+and under and over the SRAM rows, are the likely source of the congestion, which the incremental
+mode could not clear; run 12's ECO, on release 1.0's placement, took 2,069 s.
+
+The ECO now ends the incremental global route before the wires are destroyed, so that only the
+changed nets are routed again there and the detailed router lays the rest from their guides, and
+lets it end with congestion left, for the detailed router to clear (commit after 52b7aff). That
+change was tried on run 13's routed database outside ``make`` (``eco13`` below); it has not run in
+a full ``make signoff``.
+
+Not reached: the closing rounds, the final database and stream, its extraction and timing,
+sign-off and every own check of the final database, so none of the release 1.1 targets has a
+final figure from run 13.

@@ -139,6 +139,11 @@ switch $step {
         legalize_changed $before
         set changed [llength [changed_cells $before]]
 
+        # The global route takes only the changed nets, while every wire is still in place. Ended
+        # after the wires were destroyed, it laid every signal net again in incremental mode and
+        # stopped after 80 minutes on congestion (GRT-0232, run 13).
+        global_route -end_incremental -allow_congestion
+
         # Every signal wire goes. With the other wires kept, the router stopped on pins of
         # unchanged cells that had no access point left (DRT-1231): three times on run 04's
         # database, once in a trial antenna round on run 05's, and on two flop reset pins in turn
@@ -151,7 +156,6 @@ switch $step {
             }
         }
         puts "eco: $changed cells new or changed, the wires of all $nets signal nets destroyed"
-        global_route -end_incremental
         filler_placement [cell_list fill_cells]
         global_connect
         route_detail $report_dir/eco.drc.rpt
