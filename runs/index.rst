@@ -143,3 +143,12 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0 (T4)
      - -
      - 3268.30 x 2178.72
+   * - `run13 <run13_run.rst>`_
+     - 394d413, moved to 4228d79 before its tree stage (balancing settings, power report)
+     - first full ``make signoff`` of the release 1.1 flow, 10 threads: stopped in the ECO after 84 minutes (GRT-0232, the incremental global route of every net after the wires were destroyed); at global route ``clk`` spread 1.362 / 0.701 / 0.450 ns at ss / tt / ff, port registers -0.360 to +0.251 ns, SRAM clocks -0.150 to +0.522 ns, 0.9 ns of slew at a gate's clock pin, 6,892 diodes (55 on one net, release 1.0's repair); detailed route 2,660 s with no violation, 42 antenna nets
+     - +0.971, +1.639 (global route)
+     - 0
+     - +0.033 (global route)
+     - 0
+     - 0 (detailed route)
+     - 3268.30 x 2178.72

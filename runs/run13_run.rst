@@ -94,7 +94,7 @@ mode could not clear; run 12's ECO, on release 1.0's placement, took 2,069 s.
 
 The ECO now ends the incremental global route before the wires are destroyed, so that only the
 changed nets are routed again there and the detailed router lays the rest from their guides, and
-lets it end with congestion left, for the detailed router to clear (commit after 52b7aff). That
+lets it end with congestion left, for the detailed router to clear (commit cfa108c). That
 change was tried on run 13's routed database outside ``make`` (``eco13`` below); it has not run in
 a full ``make signoff``.
 
