@@ -95,8 +95,11 @@ mode could not clear; run 12's ECO, on release 1.0's placement, took 2,069 s.
 The ECO now ends the incremental global route before the wires are destroyed, so that only the
 changed nets are routed again there and the detailed router lays the rest from their guides, and
 lets it end with congestion left, for the detailed router to clear (commit cfa108c). That
-change was tried on run 13's routed database outside ``make`` (``eco13`` below); it has not run in
-a full ``make signoff``.
+change was tried on run 13's routed database outside ``make`` with 12 threads (trial ECO13, from the
+working tree of commit cfa108c): the same 387 diodes, 35 slew pins and 10 hold buffers, the
+incremental global route over in under a minute, and the detailed route of all 44,583 signal nets
+from their guides done at 2,032 s with no violation, leaving 7 nets over the antenna rule for the
+closing rounds. It has not run in a full ``make signoff``.
 
 Not reached: the closing rounds, the final database and stream, its extraction and timing,
 sign-off and every own check of the final database, so none of the release 1.1 targets has a
