@@ -101,6 +101,14 @@ incremental global route over in under a minute, and the detailed route of all 4
 from their guides done at 2,032 s with no violation, leaving 7 nets over the antenna rule for the
 closing rounds. It has not run in a full ``make signoff``.
 
+ECO13 went on to the first closing round from its own extraction, with 12 threads. The round read
+7 nets over the antenna rule and 201 slew, load and fanout pins (judged at 0.95 ns), upsized or
+buffered 25 drivers, and destroyed the wires of 10,582 nets around its 44 changed cells, 233 of them
+because a kept wire was cut on a worker-box edge inside one of their pins (the DRT-1231 strip). Its
+route finished at 1,246 s with no violation and no DRT-1231 stop, the first closing round of a 1.1
+database to do so, and left 10 nets over the antenna rule, on which its first antenna pass was still
+routing when the session ended. No figure after that pass was read.
+
 Not reached: the closing rounds, the final database and stream, its extraction and timing,
 sign-off and every own check of the final database, so none of the release 1.1 targets has a
 final figure from run 13.

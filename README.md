@@ -80,7 +80,7 @@ checked by `make check-floorplan`); the port and SRAM read registers stand at th
 Open: every release 1.1 target above, none met on a final database yet, and these:
 
 * The balanced tree (trial T13) misses the delay-line SRAM target (up to +0.657 ns), and one net that took 19 taps leaves 1.226 ns of slew at ss on a clock gate's pin, which sign-off's 150 ps clock-pin limit at tt would fail; the taps on a net should hang behind a buffer of their own, which is not written. Nothing balances the tree again after placement estimates give way to routed wires: at T13's global route the spread grows to 1.137 ns and one port register stands 0.69 ns after the mean, past sign-off's 0.5 ns.
-* Run 13, the first full run, started at commit 394d413 and was moved to 4228d79 before its tree stage, so its tree is trial T7's, with 0.9 ns of slew at a gate's clock pin at global route. It stopped in the ECO after 84 minutes: with every wire destroyed, the incremental global route laid all 44,725 nets again and gave up on congestion (GRT-0232). The ECO now ends that route before destroying the wires; on run 13's routed database outside `make` it then routed through in 34 minutes (trial ECO13), but no full run has used it ([runs/run13_run.rst](runs/run13_run.rst)).
+* Run 13, the first full run, started at commit 394d413 and was moved to 4228d79 before its tree stage, so its tree is trial T7's, with 0.9 ns of slew at a gate's clock pin at global route. It stopped in the ECO after 84 minutes: with every wire destroyed, the incremental global route laid all 44,725 nets again and gave up on congestion (GRT-0232). The ECO now ends that route before destroying the wires; on run 13's routed database outside `make` it then routed through in 34 minutes, and the first closing round after it routed through with the DRT-1231 strip and no stop (trial ECO13), but no full run has used either ([runs/run13_run.rst](runs/run13_run.rst)).
 * The new antenna repair (jumpers, diodes at a 20% margin, buffers for any net over 10 diodes) has run to one detailed route on run 12's tree database (60 nets over the rule there, which the ECO takes), not to a final database; on T13's tree it gave 1,378 diodes at global route, but clock nets keep theirs and one took 25 (trial A13). Run 13 has release 1.0's repair (6,892 diodes on 945 nets, up to 55 on one net, at its global route).
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
 * Run 12's own RC check read the extraction of its two-round database, not the three-round one (found when the table was refitted); the check now fails on an extraction older than its database.
