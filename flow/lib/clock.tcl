@@ -213,22 +213,29 @@ proc driver_distance {net iterm} {
 
 # Repeaters for a tap this far (um) from its group: one beside the group in any case, since a net
 # high in the tree has a slow edge everywhere (1.0 ns at ss at a gate tapped 100 um from the
-# driver in trial T9), and one more for each further stretch of wire
+# driver in trial T9). A tap further than clock_tap_stub um also gets one beside the driver of the
+# net that it taps, and one more for each further stretch of wire: with only the group's repeater,
+# each tap hung its whole wire on the tapped net, and a net with 19 taps drove its gate's clock pin
+# at 1.226 ns at ss (trial T13).
 proc tap_repeaters {distance} {
-    return [expr {max(1, int(ceil($distance / $::clock_repeater_spacing)))}]
+    if {$distance <= $::clock_tap_stub} {
+        return 1
+    }
+    return [expr {1 + max(1, int(ceil($distance / $::clock_repeater_spacing)))}]
 }
 
-# Clock repeaters on the way from a net's driver to an input pin, evenly spaced, the last beside
-# the pin
+# Clock repeaters on the way from a net's driver to an input pin, evenly spaced, the first beside
+# the pin and, for two or more, the last beside the driver
 proc lay_repeaters {net iterm count} {
     set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     lassign [iterm_centre [net_driver $net]] x0 y0
     lassign [iterm_centre $iterm] x1 y1
     set pin [sta_pin $iterm]
     set laid {}
+    set steps [expr {max(1, $count - 1)}]
     for {set index 0} {$index < $count} {incr index} {
-        set x [expr {$x1 + ($x0 - $x1) * $index / double($count)}]
-        set y [expr {$y1 + ($y0 - $y1) * $index / double($count)}]
+        set x [expr {$x1 + ($x0 - $x1) * $index / double($steps)}]
+        set y [expr {$y1 + ($y0 - $y1) * $index / double($steps)}]
         incr ::clock_repeater_count
         insert_buffer -buffer_cell $::clock_repeater_cell -load_pins [list $pin] \
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
@@ -473,7 +480,8 @@ proc balance_clock_tree {clock} {
                 if {$here eq "" || $there eq ""} break
                 set advance [expr {$here - $there - $repeaters * $repeater_delay}]
                 set chosen [list $net $repeaters]
-                if {$advance >= $error} break
+                # A group that ends early is padded by the passes below; one left late is not.
+                if {$advance >= $error + $::clock_tap_margin} break
             }
             if {$chosen ne ""} {
                 lappend taps $input {*}$chosen
@@ -567,11 +575,19 @@ proc balance_clock_tree {clock} {
                 }
             }
             if {$cell eq ""} continue
+            # As many cells in a chain as the error takes, up to clock_delay_chain a pass, since one
+            # cell a pass left groups 0.75 ns early after ten passes (trial T17).
+            set delay [dict get $cell_delay $cell]
+            set count [expr {min($::clock_delay_chain, max(1, int(floor((-$error + $tolerance) / $delay))))}]
             lassign [iterm_centre $input] x y
-            incr delay_cells
-            insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $input]] \
-                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-                -buffer_name clock_balance_$delay_cells -net_name clock_balance_$delay_cells
+            set at $input
+            for {set index 0} {$index < $count} {incr index} {
+                incr delay_cells
+                insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $at]] \
+                    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                    -buffer_name clock_balance_$delay_cells -net_name clock_balance_$delay_cells
+                set at [passing_input [[net_driver [$at getNet]] getInst]]
+            }
             lappend placed $cell $input
             incr acted
         }

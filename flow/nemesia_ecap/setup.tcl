@@ -130,20 +130,30 @@ set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_balance_tree 1
 set clock_group_tolerance 0.08
 set clock_balance_passes 10
+set clock_delay_chain 4
 set clock_tap_levels 16
 set clock_group_hops 3
 set clock_tap_rounds 1
 # A group tapped further up gets clkbuf_8 repeaters on the way from the new driver, one beside the
-# group and one more per 500 um. In trial T5 taps without them left 1.1 ns of slew at a gate's
-# clock pin, and repeaters on every clock wire over 300 um (trial T6) added levels to the trunk
-# and moved the mean from 5.5 to 9.0 ns. Each is taken as 0.2 ns at ss when the taps are chosen.
-# Further rounds, each on the repeaters' measured delay (0.45 ns), loaded the upper tree and moved
-# the mean by 0.6 ns (trial T12), so one round is run.
-# The passes tap one level further only within 150 um, where no repeater is laid.
+# group, and beyond 60 um one beside the driver and one more per 500 um, so that the tapped net
+# carries a short stub for each tap: with the group's repeater alone, every tap hung its whole wire
+# on the tapped net, and one net with 19 taps drove a gate's clock pin at 1.226 ns at ss (trial
+# T13). In trial T5 taps without repeaters left 1.1 ns of slew at a gate's clock pin, and
+# repeaters on every clock wire over 300 um (trial T6) added levels to the trunk and moved the mean
+# from 5.5 to 9.0 ns. Each repeater is taken as 0.45 ns at ss when the taps are chosen (0.43 to
+# 0.47 as measured in trials T17 to T20), and a tap goes 0.1 ns further than the lateness asks,
+# since the passes below pad a group that ends early but cannot mend one left late: with 0.3 ns
+# taken and no margin, gates stayed up to 0.61 ns late (trial T17). One round is run: a second
+# one tapped one more group (trial T20).
+# The passes tap one level further only within 150 um, where no repeater is laid, and pad an early
+# group with up to four delay cells a pass (one a pass left groups 0.75 ns early after ten passes
+# in trial T17).
 set clock_tap_distance 150
 set clock_repeater_spacing 500.0
+set clock_tap_stub 60.0
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
-set clock_repeater_delay 0.2
+set clock_repeater_delay 0.45
+set clock_tap_margin 0.1
 set clock_input_offset -0.25
 set clock_output_offset 0.08
 set clock_sram_offset -0.15
