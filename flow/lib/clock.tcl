@@ -387,13 +387,12 @@ proc remove_unloaded_clock_buffers {} {
     return $removed
 }
 
-proc balance_clock_tree {clock} {
+# Groups of a clock's sinks to balance, as lists of the driver's input pin, the sinks, the offset
+# from the target and the kind, and the registers whose mean late arrival is the target. With
+# split, each leaf net of ungated port registers first gets a leaf buffer of its own (the tree
+# stage); without, the leaf buffers that stand are taken. Each offset is taken bias ns earlier.
+proc clock_balance_groups {clock split bias} {
     set block [ord::get_db_block]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-
-    # groups: driver input pin, sinks, offset from the target
     lassign [direct_port_registers $clock] input_registers output_registers
     set groups {}
     set gated_ports [dict create]
@@ -405,8 +404,14 @@ proc balance_clock_tree {clock} {
                 dict set gated_ports [$gate getName] $offset
             }
         }
-        foreach input [split_port_leaves $iterms $::cts_leaf_buffer] {
-            lappend groups [list $input [sinks_below [[output_iterm [$input getInst]] getNet]] $offset $kind]
+        if {$split} {
+            set inputs [split_port_leaves $iterms $::cts_leaf_buffer]
+        } else {
+            set inputs [port_leaf_inputs $iterms]
+        }
+        foreach input $inputs {
+            lappend groups [list $input [sinks_below [[output_iterm [$input getInst]] getNet]] \
+                [expr {$offset - $bias}] $kind]
         }
     }
     set port_pins [concat $input_registers $output_registers]
@@ -415,7 +420,7 @@ proc balance_clock_tree {clock} {
         if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
         if {[driving_port [$inst findITerm CLK]] ne $clock} continue
         set offset [expr {[dict exists $gated_ports [$inst getName]] ? [dict get $gated_ports [$inst getName]] : 0.0}]
-        lappend groups [list [$inst findITerm CLK] [sinks_below [$gclk getNet]] $offset gate]
+        lappend groups [list [$inst findITerm CLK] [sinks_below [$gclk getNet]] [expr {$offset - $bias}] gate]
     }
     foreach inst [sram_insts] {
         foreach pin $::sram_clock_pins {
@@ -425,7 +430,8 @@ proc balance_clock_tree {clock} {
             if {$driver eq "" || [llength [sinks_below [$iterm getNet]]] != 1} {
                 error "balance_clock_tree: [$inst getName]/$pin has no leaf buffer of its own"
             }
-            lappend groups [list [passing_input [$driver getInst]] [list $iterm] $::clock_sram_offset sram]
+            lappend groups [list [passing_input [$driver getInst]] [list $iterm] \
+                [expr {$::clock_sram_offset - $bias}] sram]
         }
     }
 
@@ -438,6 +444,59 @@ proc balance_clock_tree {clock} {
         if {$iterm eq "NULL" || $iterm in $port_pins || [behind_clock_gate $iterm]} continue
         lappend reference $iterm
     }
+    return [list $groups $reference]
+}
+
+# The input pins of the buffers that drive ungated port registers, one a leaf net
+proc port_leaf_inputs {iterms} {
+    set inputs {}
+    set seen [dict create]
+    foreach iterm $iterms {
+        if {[behind_clock_gate $iterm]} continue
+        set net [$iterm getNet]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq "" || [passing_input [$driver getInst]] eq ""} {
+            error "port_leaf_inputs: [[$iterm getInst] getName] has no leaf buffer"
+        }
+        lappend inputs [passing_input [$driver getInst]]
+    }
+    return $inputs
+}
+
+# Error of a group's mean late arrival from its target, or "" with no arrival
+proc group_error {group target} {
+    lassign $group input sinks offset kind
+    set mean [mean_late_arrival $sinks]
+    if {$mean eq ""} {
+        return ""
+    }
+    return [expr {$mean - ($target + $offset)}]
+}
+
+# count delay cells in a chain in front of a group's input pin, at its place, named prefix_N
+proc insert_delay_chain {input cell count prefix} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign [iterm_centre $input] x y
+    set at $input
+    for {set index 0} {$index < $count} {incr index} {
+        incr ::clock_delay_count
+        insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $at]] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name ${prefix}_$::clock_delay_count -net_name ${prefix}_$::clock_delay_count
+        set at [passing_input [[net_driver [$at getNet]] getInst]]
+    }
+}
+set clock_delay_count 0
+
+proc balance_clock_tree {clock} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+
+    lassign [clock_balance_groups $clock 1 $::clock_tree_bias] groups reference
     set counts [dict create]
     foreach group $groups {
         dict incr counts [lindex $group 3]
@@ -459,9 +518,8 @@ proc balance_clock_tree {clock} {
         set taps {}
         foreach group $groups {
             lassign $group input sinks offset kind
-            set mean [mean_late_arrival $sinks]
-            if {$mean eq ""} continue
-            set error [expr {$mean - ($target + $offset)}]
+            set error [group_error $group $target]
+            if {$error eq ""} continue
             if {$error <= $tolerance} continue
             set here [late_clock_arrival [sta_pin $input]]
             set net [$input getNet]
@@ -543,9 +601,8 @@ proc balance_clock_tree {clock} {
         set early {}
         foreach group $groups {
             lassign $group input sinks offset kind
-            set mean [mean_late_arrival $sinks]
-            if {$mean eq ""} continue
-            set error [expr {$mean - ($target + $offset)}]
+            set error [group_error $group $target]
+            if {$error eq ""} continue
             set worst [expr {max($worst, abs($error))}]
             if {$error > $tolerance} {
                 set driver [net_driver [$input getNet]]
@@ -579,15 +636,8 @@ proc balance_clock_tree {clock} {
             # cell a pass left groups 0.75 ns early after ten passes (trial T17).
             set delay [dict get $cell_delay $cell]
             set count [expr {min($::clock_delay_chain, max(1, int(floor((-$error + $tolerance) / $delay))))}]
-            lassign [iterm_centre $input] x y
-            set at $input
-            for {set index 0} {$index < $count} {incr index} {
-                incr delay_cells
-                insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $at]] \
-                    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-                    -buffer_name clock_balance_$delay_cells -net_name clock_balance_$delay_cells
-                set at [passing_input [[net_driver [$at getNet]] getInst]]
-            }
+            insert_delay_chain $input $cell $count clock_balance
+            incr delay_cells $count
             lappend placed $cell $input
             incr acted
         }
@@ -614,6 +664,12 @@ proc balance_clock_tree {clock} {
     # result per kind of group
     incr removed [remove_unloaded_clock_buffers]
     estimate_parasitics -placement
+    report_clock_groups $clock $groups $reference
+    puts "clock $clock: $hops taps moved up, $delay_cells delay cells, $removed buffers left without loads removed"
+}
+
+# Each kind of group's spread from the target, on the parasitics estimated last
+proc report_clock_groups {clock groups reference} {
     sta::worst_slack_cmd max
     set target [mean_late_arrival $reference]
     foreach kind {gate sram input output} {
@@ -631,7 +687,64 @@ proc balance_clock_tree {clock} {
                 [llength $errors] $kind [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $target]
         }
     }
-    puts "clock $clock: $hops taps moved up, $delay_cells delay cells, $removed buffers left without loads removed"
+}
+
+# After global route: each group that the routed wires left early gets delay cells in front of
+# it, as many as its error takes at the cell's delay measured on the tree (clock_pad_delay), and
+# each group left late loses as many of the delay cells that stand in front of it, in one step,
+# since a delay cell barely loads the net above it. A late group without delay cells in front
+# stays late; the tree stage aims every group clock_tree_bias ns early for that. Run inside an
+# incremental global route, on global-route parasitics. The cells go in before any rewiring, as
+# insert_buffer waits for the estimates of rewired nets (EST-0104).
+proc pad_clock_groups {clock} {
+    lassign [clock_balance_groups $clock 0 0.0] groups reference
+    puts "clock $clock: on global-route parasitics"
+    report_clock_groups $clock $groups $reference
+    set target [mean_late_arrival $reference]
+    set tolerance $::clock_group_tolerance
+    set padded 0
+    set cells 0
+    set late {}
+    foreach group $groups {
+        lassign $group input sinks offset kind
+        set error [group_error $group $target]
+        if {$error eq ""} continue
+        if {$error > $tolerance} {
+            lappend late $input $error $kind
+            continue
+        }
+        if {$error >= -$tolerance} continue
+        set count [expr {int(floor((-$error + $tolerance) / $::clock_pad_delay))}]
+        if {$count < 1} continue
+        insert_delay_chain $input $::clock_gate_delay_cell $count clock_pad
+        incr padded
+        incr cells $count
+    }
+    set stripped 0
+    set removed 0
+    set left {}
+    foreach {input error kind} $late {
+        set count [expr {int(floor(($error + $tolerance) / $::clock_pad_delay))}]
+        set done 0
+        while {$done < $count} {
+            set driver [net_driver [$input getNet]]
+            if {$driver eq "" || ![string match clock_balance_* [[$driver getInst] getName]]
+                    && ![string match clock_pad_* [[$driver getInst] getName]]} break
+            if {![tap_one_level_up $input]} break
+            incr done
+        }
+        if {$done > 0} {
+            incr stripped
+            incr removed $done
+        }
+        if {$done < $count} {
+            lappend left [format "%s %s %+.3f" $kind [[$input getInst] getName] \
+                [expr {$error - $done * $::clock_pad_delay}]]
+        }
+    }
+    puts "clock $clock: after global route $padded early groups padded with $cells delay cells,\
+        $stripped late groups lost $removed; [llength $left] groups left late: $left"
+    return [list $groups $reference]
 }
 
 # The first clock gate above a clock pin, or "" for an ungated one

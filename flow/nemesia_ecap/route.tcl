@@ -25,6 +25,24 @@ switch $step {
         stage_step "global route done"
         save_congestion_image $report_dir/groute.congestion.png
 
+        # The routed wires move each group of the tree from where the placement estimates put it;
+        # delay cells are added or taken out here to bring the groups back to their targets, in a
+        # second pass for the groups whose cells' delay differed from the one taken (an input group
+        # ended 0.26 ns early after one pass in trial T19c).
+        for {set pass 1} {$pass <= $groute_pad_passes} {incr pass} {
+            global_route -start_incremental
+            # insert_buffer legalizes each new cell through the detailed placer, which stops on a
+            # division by zero (SIGFPE in pointOffMacro) until it has placed once in the session.
+            detailed_placement
+            estimate_parasitics -global_routing
+            set clock_groups [pad_clock_groups clk]
+            detailed_placement
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+            puts "clock clk: after padding pass $pass"
+            report_clock_groups clk {*}$clock_groups
+            stage_step "clock groups padded, pass $pass"
+        }
         # design rules and hold on global-route parasitics
         # Nothing repairs slew and load between the tree and the ECO otherwise, and the ECO's repair
         # sees no wire on the nets that it creates. The hold margin left by the tree's repair is

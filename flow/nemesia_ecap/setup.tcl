@@ -154,6 +154,16 @@ set clock_tap_stub 60.0
 set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
 set clock_repeater_delay 0.45
 set clock_tap_margin 0.1
+# After global route (pad_clock_groups), delay cells are added in front of the groups that the
+# routed wires left early and taken out in front of those left late: from the tree stage to global
+# route the port register trig_busy went from +0.285 to +0.512 ns of the mean in trial T18 and to
+# +0.567 ns in trial T19, where sign-off allows 0.5 ns, and on T19's tree the padding brought every
+# group of gates, SRAMs and outputs within -0.22 to +0.17 ns (trial T19c). A late group with no
+# delay cell in front stays late, so the tree stage aims every group clock_tree_bias ns early. Each
+# delay cell is taken as clock_pad_delay ns (clkbuf_2, 0.178 ns as measured in trials T17 to T19).
+set clock_tree_bias 0.1
+set groute_pad_passes 2
+set clock_pad_delay 0.178
 set clock_input_offset -0.25
 set clock_output_offset 0.08
 set clock_sram_offset -0.15
