@@ -159,11 +159,14 @@ Second review
 Release 1.1 review
 ------------------
 
-The plan's recovery of area and power for release 1.1 was reviewed twice, each time by one reviewer
-who had only the requirements and the plan. Rows 18 to 22 are findings 13 to 17 of the first
-review, made on the release 1.1 plan before any work on it. Rows 23 to 33 come from the second,
-made on ``doc/plan.rst``'s release 1.1 sections (Edge registers, Balancing through the gates, the
-RC table and routing) as they stood before run 13. A row whose run has not yet been made says so.
+The plan's recovery of area and power for release 1.1 was reviewed three times, each time by one
+reviewer who had only the requirements and the plan. Rows 18 to 22 are findings 13 to 17 of the
+first review, made on the release 1.1 plan before any work on it. Rows 23 to 33 come from the
+second, made on ``doc/plan.rst``'s release 1.1 sections (Edge registers, Balancing through the
+gates, the RC table and routing) as they stood before run 13. Rows 34 to 41 come from the third,
+made on Balancing through the gates with the repeater beside the tapped net's driver, the 0.1 ns
+bias and the padding after global route, as they stood before run 15. A row whose run has not yet
+been made says so.
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +236,9 @@ RC table and routing) as they stood before run 13. A row whose run has not yet b
      - Sinks move between the tree stage and the final database (0.19 ns of spread in T4 at global
        route), and a closing round may split a clock net after balancing.
      - high
-     - The clock-tree report measures every target on the final database and fails above it. A
-       second balancing on routed wires is not written.
-     - run 13; open
+     - The clock-tree report measures every target on the final database and fails above it.
+       After global route the groups are padded again on the routed wires (``pad_clock_groups``).
+     - trials T19c and T21 (runs/run14_trials.rst); run 15
    * - 26
      - The 1.0 ns spread has no budget: the ungated registers alone spanned 1.15 ns in run 11.
      - medium
@@ -288,3 +291,60 @@ RC table and routing) as they stood before run 13. A row whose run has not yet b
      - A gate whose branch holds port registers takes their offset; the offsets are set and judged
        on ``clk`` only, and ``hclk`` port registers on the 0.5 ns window from their own mean.
      - clock-tree report of run 13
+   * - 34
+     - Nothing holds the spread itself: the balancing and the padding move each group's mean, not
+       the spread inside the ungated tree or a branch, and the port and SRAM offsets sit at both
+       ends of it.
+     - high
+     - The spread is measured over registers and SRAM clock pins at every corner on the final
+       database and fails the clock-tree report above 1.0 ns at ss; no per-stage budget is set.
+     - run 15; open until measured there
+   * - 35
+     - The input band (0.20 to 0.30 ns early) is narrower than one ``clkbuf_2`` stage (0.178 ns), so
+       a group landing between -0.378 and -0.30 ns cannot be brought into it by whole stages.
+     - high
+     - As row 24: kept, reported as a miss where it occurs; a finer trim (resizing the group's own
+       leaf buffer) is not written.
+     - run 15; open
+   * - 36
+     - The 0.1 ns bias is smaller than the detour it answers (trig_busy moved +0.33 ns in T19), and
+       a group with no stage in front of it cannot be mended late.
+     - high
+     - The padding strips the stages that stand; in T19c, without the bias, every late group had
+       stages enough (42 groups lost 48, none left late) and T21 with it left none late. A reserve
+       sized by route risk is not written.
+     - trials T19c and T21; run 15
+   * - 37
+     - Hold is repaired at the tree stage on a tree aimed 0.1 ns early, and the order of the
+       global-route steps was not stated.
+     - medium
+     - The plan states the order: padding first, then SRAM output buffers, design rules, hold and
+       antennas, so the global-route hold repair sees the padded tree. The tree-stage repair still
+       runs on the biased tree; its count is reported, not the final one.
+     - run 15 (hold buffers by the hold-cell list on the final database)
+   * - 38
+     - Clock nets change after the last balancing: the closing rounds split a clock net from 0.98 ns
+       of slew at ss, and the plan said nothing balanced after the tree stage.
+     - medium
+     - The plan now names the padding as the last balancing and the splits after it; the clock-tree
+       report and sign-off's clock-pin slew at tt judge the final database. T17 to T19 leave
+       0.186 ns at ss and 0.118 ns at tt at the tree stage.
+     - run 15
+   * - 39
+     - A gate with port registers below it takes their offset, which moves its other registers too.
+     - medium
+     - As row 33: kept; such gates are reported with the gate groups.
+     - clock-tree report of run 15
+   * - 40
+     - Offsets are balanced at ss only, while the hold argument needs them at ff, where wire delay
+       shrinks less than cell delay.
+     - low
+     - The clock-tree report gives port-register offsets at ss, tt and ff; the loop stays at ss.
+     - run 15
+   * - 41
+     - Loop rules were not stated: the padding's rounding, its fixed 0.178 ns against the tree
+       stage's measured delay, and what follows ten passes that have not settled.
+     - low
+     - The plan states ``floor((abs(error) + 0.08) / 0.178)``; a group left outside after ten passes
+       is printed and judged by the clock-tree report, not failed at the stage.
+     - plan, Balancing through the gates

@@ -664,31 +664,47 @@ the built tree. It sets groups of sinks to a target arrival, each behind one dri
      - -0.15 ns
 
 The reference is the mean late arrival at ss of the ungated registers that are not port registers.
-A late group is first tapped at the nearest level of its branch, up to 16 levels, whose arrival is
-early enough for it, read at that level's buffer input. The tap is then reached through ``clkbuf_8``
-repeaters, one beside the group and one more for each 500 um from the new driver, and their delay
-(taken as 0.2 ns each) counts against the level's arrival when the level is chosen. Every tap is chosen on the tree as built, the rewiring follows, and buffers left
-without loads are removed.
-Early groups then get ``clkbuf_2`` stages in front of their driver, one a group and pass, each
-placed only where its delay, measured on the stages already placed, brings the group nearer its
-target than the tolerance lets it stay, so that no group is padded and stripped in turn. A group
-that ends late loses its own stage, or is tapped one level further up within 150 um, three times at
-most. The passes end when no group is outside 0.08 ns of its target, or after ten.
+At the tree stage every target is taken 0.1 ns earlier than the table says (the bias), for the
+reason given under the padding below. A late group is first tapped at the nearest level of its
+branch, up to 16 levels, whose arrival is at least 0.1 ns earlier than the group needs, read at that
+level's buffer input. The tap is then reached through ``clkbuf_8`` repeaters: one beside the group,
+and for a tap more than 60 um away one beside the tapped net's driver and one more for each 500 um,
+so that each tap hangs a short stub on the tapped net; their delay (taken as 0.45 ns each) counts
+against the level's arrival when the level is chosen. Every tap is chosen on the tree as built, the
+rewiring follows, and buffers left without loads are removed. Early groups then get chains of
+``clkbuf_2`` stages in front of their driver, up to four a group and pass, as many as the error
+takes at the stage delay measured on the stages already placed, so that no group is padded and
+stripped in turn. A group that ends late loses its own stage, or is tapped one level further up
+within 150 um, three times at most. The passes end when no group is outside 0.08 ns of its target,
+or after ten.
 
-Each of these rules answers a trial on P1's placement (runs/run13_trials.rst). Taps straight onto
-nets high in the tree left up to 1.1 ns of clock-pin slew at ss (T5), since such a net has a slow
-edge along its whole length. Repeaters on every clock wire over 300 um (``repair_clock_nets``)
-added levels to the trunk and moved the mean arrival from 5.5 to 9.0 ns (T6). Taps limited to
-150 um without repeaters left most late groups late (T7), and in T8 the first repeater left every
-other arrival to be found again, so only one group was tapped. A second and third round of taps on
-the repeaters' measured delay (0.45 ns, wire included) loaded the upper tree and moved the target
-by 0.6 ns (T12). A ``clkdlybuf4s25_2`` as the delay stage was taken for the cause of 1.2 ns of slew at a gate's
-clock pin (T11), but with ``clkbuf_2`` stages (T13) the slew stayed: it was on a gate that no tap
-had moved, on a net that had taken 19 repeaters' inputs. Leaf buffers for every slow sink after the
-taps (T14) moved the reference registers' mean from 5.5 to 6.3 ns and left groups 3 ns early, and
-a limit of three taps a net (T15) pushed taps towards the root, whose load moved the mean from 5.5
-to 6.2 ns. The flow stands at T13's rules, with that one slow net open: the taps on a net should
-hang behind one buffer of their own beside its driver, which is not written.
+After global route (``pad_clock_groups``, run twice) the groups are read again on the global-route
+parasitics against the same targets without the bias: an early group gets as many ``clkbuf_2``
+stages as its error takes at 0.178 ns each, and a late group loses as many of the stages that stand
+in front of it, within an incremental global route. The placement estimates do not see the routes'
+detours, chiefly round the SRAMs: the last 560 um stretch of trig_busy's repeater chain went from
+0.473 to 0.637 ns and that register from +0.238 or less to +0.567 ns of the mean (trial T19), past
+sign-off's 0.5 ns. A late group can be mended there only where stages stand in front of it, hence the
+bias.
+
+Each of these rules answers a trial on P1's placement (runs/run13_trials.rst, runs/run14_trials.rst).
+Taps straight onto nets high in the tree left up to 1.1 ns of clock-pin slew at ss (T5), since such
+a net has a slow edge along its whole length. Repeaters on every clock wire over 300 um
+(``repair_clock_nets``) added levels to the trunk and moved the mean arrival from 5.5 to 9.0 ns
+(T6). Taps limited to 150 um without repeaters left most late groups late (T7), and in T8 the first
+repeater left every other arrival to be found again, so only one group was tapped. A second and
+third round of taps on the repeaters' measured delay (0.45 ns, wire included) loaded the upper tree
+and moved the target by 0.6 ns (T12). A ``clkdlybuf4s25_2`` as the delay stage was taken for the
+cause of 1.2 ns of slew at a gate's clock pin (T11), but with ``clkbuf_2`` stages (T13) the slew
+stayed: it was on a gate that no tap had moved, on a net that had taken 19 repeaters' inputs, each
+with its whole wire. Leaf buffers for every slow sink after the taps (T14) moved the reference
+registers' mean from 5.5 to 6.3 ns and left groups 3 ns early, a limit of three taps a net (T15)
+pushed taps towards the root, whose load moved the mean from 5.5 to 6.2 ns, and one ``clkbuf_16``
+for all the taps of a net (T16) cost more than the taps won. The repeater beside the tapped net's
+driver took the worst clock-pin slew from 1.226 to 0.186 ns at ss (T17 to T19); with it and 0.3 ns
+taken a repeater, gates stayed up to 0.61 ns late (T17); a second round of taps mended that (T18),
+as did 0.45 ns taken with the 0.1 ns margin in one round (T19, whose second round in T20 tapped one
+more group).
 
 The offsets come from hold at the fast corner, where the registers at the pins have almost no wire
 delay to meet it with. The SDC gives every ``clk`` input a minimum delay of 0.0 ns, counted from the
@@ -715,7 +731,13 @@ The loop's tolerance (0.08 ns) is coarser than the input target's band (0.20 to 
 since the finest delay cell gives about 0.18 ns at ss, so an input group may settle up to 0.03 ns
 outside the band, which the clock-tree report then fails. Sinks move again between the tree stage
 and the final database as the placement estimates give way to routed wires (0.19 ns of spread in
-trial T4 at global route), and nothing after the tree stage balances again.
+trial T4 at global route). The padding after global route (above) is the last step that balances: in
+the global-route stage it runs first, before the SRAM output buffers, the design-rule and hold
+repair and the antenna repair, and it counts a group's stages as ``floor((abs(error) + 0.08) /
+0.178)``, so a group within 0.08 ns is left alone. After it, the ECO and the closing rounds can
+still split a clock net whose slew passes 0.98 ns at ss, and the routed wires move the sinks again
+(run 12's port registers by 0.07 ns from global route to the final database); the clock-tree report
+measures the result on the final database.
 
 The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``
 that it picks by default, since a leaf drives at most 14 sinks within 50 um, and its dummy loads

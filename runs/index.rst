@@ -152,3 +152,27 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - 0 (detailed route)
      - 3268.30 x 2178.72
+   * - `run14 trials <run14_trials.rst>`_
+     - working tree of 37ed0a9 to da29afe, on P1's placement, 4 threads each
+     - trees T17 to T21 (repeater beside the tapped net's driver, taps on 0.45 ns a repeater with
+       0.1 ns to spare, delay chains) and padding after global route (T19c, T21); T21 at global
+       route: ``clk`` spread 0.741 / 0.479 / 0.333 ns at ss / tt / ff, port registers -0.328 to
+       +0.180 ns, SRAM clocks -0.227 to -0.035 ns, clock-pin slew 0.121 ns at tt, 1,408 diodes (17 on
+       the clock root net)
+     - +1.301, +1.825 (T21, tree) / +1.261, +1.280 (T21, global route)
+     - 0
+     - +0.045 (T21, tree) / +0.012 (T21, global route)
+     - 0
+     - -
+     - 3268.30 x 2178.72
+   * - run14 (in `run14 trials <run14_trials.rst>`_)
+     - b695cd3
+     - ``make signoff`` from a clean checkout, 12 threads, stopped in its global-route stage once
+       trial T19 had shown the unpadded tree's port register at +0.567 ns there; its balancing gave
+       T19's target, taps and delay cells, with 950 and 53 hold buffers against T19's 949 and 54
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3268.30 x 2178.72
