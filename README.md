@@ -30,8 +30,8 @@ per layer, and lays the met5 straps on one grid with the twin block across the s
 target below is a check of `make signoff`: the two first are sign-off goals (pending in
 [signoff/pending](signoff/pending) until met), the others the project's clock-tree report and diode
 check, each seen to fail on a broken input in `tests/cases`. The trials of
-[runs/run13_trials.rst](runs/run13_trials.rst) took run 12's databases to the tree stage and global
-route. Run 13, the first full run of this flow, is recorded in
+[runs/run13_trials.rst](runs/run13_trials.rst) and [runs/run14_trials.rst](runs/run14_trials.rst)
+took run 12's databases and trial P1's placement to the tree stage and global route. Run 13, the first full run of this flow, is recorded in
 [runs/run13_run.rst](runs/run13_run.rst) as far as it got. CI (`bash .ci/run`) passed on a clean
 clone of commit 988ab63, which holds every flow change, with an empty HOME in 25 minutes.
 
@@ -39,11 +39,11 @@ clone of commit 988ab63, which holds every flow change, with an empty HOME in 25
 |---|---|---|---|
 | `power_mw` at the workload | 142.4 | <= 138.0 | not measured before sign-off |
 | `cell_area_um2` | 520,911 | <= 495,000 | 453,007 after the tree (T5; run 12 there: 487,837), before routing and diodes |
-| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.906 ns (0.444 tt, 0.319 ff) after the tree, 1.137 ns at global route (T13) |
-| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.246 to +0.657 ns, all SRAMs, after the tree (T13): missed |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | -0.294 to +0.365 ns after the tree, -0.314 to +0.690 ns at global route (T13): past 0.5 ns |
-| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,360 after the tree (T13), before global-route and ECO repair |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,420 (10) at global route with the new repair on run 12's tree database; 6,947 (55) with release 1.0's on T13's |
+| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.741 ns (0.479 tt, 0.333 ff) at global route after the padding (T21) |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.227 to -0.035 ns, all SRAMs, at global route (T21) |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | -0.328 to +0.180 ns at global route (T21); the input band missed at both ends (-0.328 and +0.180 ns) |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,204 from the tree and shift repair and 5 at global route (T21), before the ECO's repair |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,408 at global route (T21), 17 of them on the clock root net, which the repair leaves alone |
 | `make signoff` calls from a clean checkout | four in run 12 | one, no DRT-1231 retry, fewer closing rounds | run 13: one call, recorded as far as it got |
 
 The locked sign-off results of release 1.0:
@@ -79,7 +79,7 @@ checked by `make check-floorplan`); the port and SRAM read registers stand at th
 
 Open: every release 1.1 target above, none met on a final database yet, and these:
 
-* The balanced tree (trial T13) misses the delay-line SRAM target (up to +0.657 ns), and one net that took 19 taps leaves 1.226 ns of slew at ss on a clock gate's pin, which sign-off's 150 ps clock-pin limit at tt would fail; the taps on a net should hang behind a buffer of their own, which is not written. Nothing balances the tree again after placement estimates give way to routed wires: at T13's global route the spread grows to 1.137 ns and one port register stands 0.69 ns after the mean, past sign-off's 0.5 ns.
+* The tree now hangs each far tap on a repeater beside the tapped net's driver (worst clock-pin slew 1.226 ns at ss in T13, 0.186 ns since), and after global route the groups are padded or stripped back to their targets on the routed wires (T19c, T21; [runs/run14_trials.rst](runs/run14_trials.rst)). Both are in run 15, a clean `make signoff` of commit da29afe, not yet finished; no final database has them. Clock nets keep their diodes (17 on the root net in T21), and the input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns).
 * Run 13, the first full run, started at commit 394d413 and was moved to 4228d79 before its tree stage, so its tree is trial T7's, with 0.9 ns of slew at a gate's clock pin at global route. It stopped in the ECO after 84 minutes: with every wire destroyed, the incremental global route laid all 44,725 nets again and gave up on congestion (GRT-0232). The ECO now ends that route before destroying the wires; on run 13's routed database outside `make` it then routed through in 34 minutes, and the first closing round after it routed through with the DRT-1231 strip and no stop (trial ECO13), but no full run has used either ([runs/run13_run.rst](runs/run13_run.rst)).
 * The new antenna repair (jumpers, diodes at a 20% margin, buffers for any net over 10 diodes) has run to one detailed route on run 12's tree database (60 nets over the rule there, which the ECO takes), not to a final database; on T13's tree it gave 1,378 diodes at global route, but clock nets keep theirs and one took 25 (trial A13). Run 13 has release 1.0's repair (6,892 diodes on 945 nets, up to 55 on one net, at its global route).
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
