@@ -187,7 +187,31 @@ proc changed_cells {before} {
 
 # Diodes for one round of antenna repair. The resizer leaves locked cells alone, so the lock holds
 # for the diodes' legalization only.
+# repair_antennas names each diode ANTENNA_<n> and stops (SIGSEGV in setDiodeLoc) when a name that
+# it picks already stands: in a new session it counts from the number of diodes that the block
+# holds, and the diodes that global route trades for buffers leave gaps in the numbers (run 15's
+# ECO: 1,363 diodes numbered up to 2,689). Before each repair of the ECO and the closing rounds the
+# standing diodes take names of the stage, so that no ANTENNA_<n> is left to meet.
+proc rename_antenna_diodes {} {
+    set renamed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} {
+            set name "antenna_${::stage}_$index"
+            set suffix 0
+            while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+                set name "antenna_${::stage}_${index}_[incr suffix]"
+            }
+            if {![$inst rename $name]} {
+                error "rename_antenna_diodes: [$inst getName] could not be renamed $name"
+            }
+            incr renamed
+        }
+    }
+    return $renamed
+}
+
 proc insert_diodes {margin} {
+    rename_antenna_diodes
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
