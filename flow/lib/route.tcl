@@ -187,43 +187,63 @@ proc changed_cells {before} {
 
 # Diodes for one round of antenna repair. The resizer leaves locked cells alone, so the lock holds
 # for the diodes' legalization only.
-# repair_antennas names each diode ANTENNA_<n> and stops (SIGSEGV in setDiodeLoc) when a name that
-# it picks already stands: in a new session it counts from the number of diodes that the block
-# holds, and the diodes that global route trades for buffers leave gaps in the numbers (run 15's
-# ECO: 1,363 diodes numbered up to 2,689). Before each repair of the ECO and the closing rounds the
-# standing diodes take names of the stage, so that no ANTENNA_<n> is left to meet.
-proc rename_antenna_diodes {} {
-    set renamed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} {
-            set name "antenna_${::stage}_$index"
-            set suffix 0
-            while {[[ord::get_db_block] findInst $name] ne "NULL"} {
-                set name "antenna_${::stage}_${index}_[incr suffix]"
+# One diode beside each gate pin that check_antennas -verbose, captured in report, finds over the
+# rule on the routed wires, returning the number laid. repair_antennas judges the global route
+# instead, in which the jumpers laid at global route no longer stand, so on run 15's routed database
+# it put 2,369 diodes on 608 nets where the wires broke the rule on 73 nets at 95 pins. Every line
+# of the report must be read, or the step fails.
+proc insert_pin_diodes {report} {
+    set block [ord::get_db_block]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set violating [dict create]
+    set net ""
+    set pin ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Net: (\S+)$} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^  Pin: +(\S+) \(\S+\)$} $line -> pin]} {
+            if {$net eq ""} {
+                error "insert_pin_diodes: $report: pin before any net: $line"
             }
-            if {![$inst rename $name]} {
-                error "rename_antenna_diodes: [$inst getName] could not be renamed $name"
+        } elseif {[string match {*(VIOLATED)*} $line]} {
+            if {$pin eq ""} {
+                error "insert_pin_diodes: $report: violation outside a pin: $line"
             }
-            incr renamed
+            dict set violating $pin $net
+        } elseif {[string trim $line] eq ""
+                || [regexp {^    Layer: \S+$} $line]
+                || [regexp {^      (Partial|Cumulative) (side )?area ratio: +[0-9.]+$} $line]
+                || [regexp {^      Required ratio: +[0-9.]+ \([A-Za-z ]+\) *$} $line]
+                || [regexp {^\[INFO ANT-000[12]\] Found [0-9]+ (net|pin) violations\.$} $line]} {
+            continue
+        } else {
+            error "insert_pin_diodes: $report: unread line: $line"
         }
     }
-    return $renamed
-}
-
-proc insert_diodes {margin} {
-    rename_antenna_diodes
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    set master [[ord::get_db] findMaster $::diode_cell]
+    set laid 0
+    dict for {pin net_name} $violating {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            error "insert_pin_diodes: $pin on $net_name not found"
         }
+        incr ::pin_diode_count
+        set diode [odb::dbInst_create $block $master "antenna_pin_${::stage}_$::pin_diode_count"]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setOrient [$inst getOrient]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr laid
     }
-    repair_antennas $::diode_cell -iterations 1 -ratio_margin $margin
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    puts "antennas: $laid diodes beside [dict size $violating] pins over the rule on [llength [lsort -unique [dict values $violating]]] nets"
+    return $laid
 }
+set pin_diode_count 0
 
 # Pins grouped around the farthest first: each {distance iterm x y} joins the first group whose
 # seed lies within reach, or seeds a new one; returns {seed_x seed_y {{iterm x y} ...}} each
@@ -630,7 +650,8 @@ proc repair_routed_design {{violators ""}} {
     set before [cell_states]
     remove_fill
     global_route -start_incremental
-    insert_diodes $::closing_antenna_margin
+    capture $::report_dir/$::stage.antenna_pins.txt {check_antennas -verbose} 0
+    insert_pin_diodes $::report_dir/$::stage.antenna_pins.txt
     if {$violators ne ""} {
         puts "closing: [buffer_clock_violators $violators $::closing_clock_slew] clock wires buffered"
         puts "closing: [upsize_violating_drivers $violators] drivers of violating nets upsized or buffered"
@@ -653,7 +674,8 @@ proc repair_routed_design {{violators ""}} {
         set before [cell_states]
         remove_fill
         global_route -start_incremental
-        insert_diodes $::closing_antenna_margin
+        capture $::report_dir/$::stage.antenna_pins.txt {check_antennas -verbose} 0
+        insert_pin_diodes $::report_dir/$::stage.antenna_pins.txt
         legalize_changed $before
         route_changed $before
         stage_step "antennas repaired and routed again (pass $pass)"

@@ -21,7 +21,35 @@ proc open_stage {stage previous {modes func}} {
     puts "stage $stage: started from [expr {$previous eq "" ? "synth.v" : "$previous.odb"}]"
 }
 
+# A net that bears the name of an instance loses the internal nodes of its parasitics when they are
+# read back: the SPEF names such a node net:index, and the reader takes it for a pin of that
+# instance, finds none and drops it (STA-1652; 989 such nodes in run 15's ECO, all on clock nets
+# that insert_buffer had named after their buffers), so the net is timed without its wire. Every
+# such net takes the suffix _net before a database is saved.
+proc rename_clashing_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        set new "${name}_net"
+        set suffix 0
+        while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+            set new "${name}_net[incr suffix]"
+        }
+        if {![$net rename $new]} {
+            error "rename_clashing_nets: $name could not be renamed $new"
+        }
+        incr renamed
+    }
+    if {$renamed > 0} {
+        puts "stage $::stage: $renamed nets named after an instance renamed with _net"
+    }
+    return $renamed
+}
+
 proc save_stage {} {
+    rename_clashing_nets
     write_db $::build_dir/$::stage.odb
     set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
     puts [format "stage %s: saved %s.odb after %.0f s" $::stage $::stage $seconds]

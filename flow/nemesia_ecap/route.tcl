@@ -142,12 +142,10 @@ switch $step {
         remove_fill
         global_route -start_incremental
 
-        # Diodes for the nets that the router left over the antenna rule, judged on its wires. The
+        # Diodes for the pins that the router left over the antenna rule, judged on its wires. The
         # nets keep their guides, so the second route lays most of them out as the first did.
-        # One iteration only: later ones read the global route and put jumpers and diodes on
-        # hundreds of nets that the routed wires do not break (GRT-0121).
-        capture $report_dir/eco.antennas_before.txt {check_antennas}
-        insert_diodes $antenna_ratio_margin
+        capture $report_dir/eco.antennas_before.txt {check_antennas -verbose} 0
+        insert_pin_diodes $report_dir/eco.antennas_before.txt
         stage_step "antennas repaired"
 
         # Slew and load limits, then hold

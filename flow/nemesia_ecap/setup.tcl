@@ -188,9 +188,8 @@ set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 100
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-# The ECO's diodes on the detailed router's misses keep the margin that global routing used up to
-# release 1.0.
-set antenna_ratio_margin 50
+# After detailed routing, the ECO and the closing rounds lay one diode beside each pin over the rule
+# on the routed wires (insert_pin_diodes), with no margin.
 # Jumpers add no cell, and the router's misses are not on jumpered nets (1 of 60 in a trial on
 # run 12's tree database).
 set antenna_jumper_margin 50
@@ -219,9 +218,6 @@ set eco_neighbour_distance 10.0
 # (the router's fixed iteration table in this tool version), for box_edge_pin_nets
 set worker_box_gcells 7
 set worker_box_offsets {0 -2 -5 -6}
-# Diodes after routing go on nets within 20% of the rule, since the incremental route that follows
-# lays the repaired nets again.
-set closing_antenna_margin 20
 # At most this many further passes of diodes and incremental route in a round for the misses that
 # the round's own route leaves.
 set closing_antenna_passes 3
