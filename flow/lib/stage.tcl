@@ -23,9 +23,11 @@ proc open_stage {stage previous {modes func}} {
 
 # A net that bears the name of an instance loses the internal nodes of its parasitics when they are
 # read back: the SPEF names such a node net:index, and the reader takes it for a pin of that
-# instance, finds none and drops it (STA-1652; 989 such nodes in run 15's ECO, all on clock nets
-# that insert_buffer had named after their buffers), so the net is timed without its wire. Every
-# such net takes the suffix _net before a database is saved.
+# instance, finds none and drops it (STA-1652; 989 such nodes in run 15's ECO), so the net is timed
+# without its wire. insert_buffer had named 1,809 nets of run 15's routed database after their
+# buffers: 1,489 clock nets behind the tree's repeaters, leaf buffers and delay cells, and 320 SRAM
+# read-data nets behind the macro output buffers. Every such net takes the suffix _net before a
+# database is saved.
 proc rename_clashing_nets {} {
     set block [ord::get_db_block]
     set renamed 0
