@@ -937,6 +937,22 @@ Global routing puts a buffer beside each SRAM output, repairs slew, load and hol
 parasitics, repairs antennas (below), and repairs slew and load again after them.
 Detailed routing then runs with fill in place, and the ECO puts diodes on the router's antenna misses,
 repairs slew, load and hold on the extraction, and routes every signal net again from its guides.
+After detailed routing a diode goes beside each pin that ``check_antennas -verbose`` finds over the
+rule on the routed wires (``insert_pin_diodes``), one a pin, in the ECO and in the closing rounds.
+``repair_antennas`` judged the global route instead, in which the jumpers laid at global route no
+longer stand: on run 15's routed database it put 2,369 diodes on 608 nets where the wires broke the
+rule at 95 pins on 73 nets, and it stopped on a diode name that stood already (SIGSEGV), since
+global route's trade of diodes for buffers leaves gaps in their numbers.
+
+Every net that bears the name of an instance is renamed with ``_net`` before each database is saved
+(``rename_clashing_nets``). The SPEF names an internal node of a net ``net:index``, and the reader
+takes such a name for a pin of the instance of that name, finds none and drops the node (STA-1652),
+so the net is timed without its wire. ``insert_buffer`` had named 1,809 nets of run 15's routed
+database after their buffers, 1,489 clock nets of the balancing and 320 SRAM read-data nets behind
+the macro output buffers; on its extraction the ECO found 479 hold endpoints and inserted 560 hold
+buffers, and with the nets renamed and the database extracted again, 31 endpoints and 31 buffers.
+Run 12's ECO and closing-round logs hold no STA-1652 warning, so release 1.0 was not touched by
+this.
 
 The antenna rule that counts here is the side-area ratio. Met3 and met4 carry 1.6 um2 of side per
 um of wire, a flop's D pin has 0.144 um2 of gate and an SRAM input 0.06 um2 in our view, and each
@@ -1013,7 +1029,7 @@ or the closing rounds, so the final diode count and the number of rounds are not
 Three closing rounds follow (``CLOSING_LAST`` in the Makefile, ``closing3`` by default), the first
 on the ECO's extraction and each later one on the extraction of the round before it. A round
 that reads no violation saves the database unchanged. Where antenna, slew, load or fanout
-violations remain, a round adds diodes with a 20% margin, then acts on the extracted slew and load
+violations remain, a round adds a diode beside each pin over the rule, then acts on the extracted slew and load
 violators itself, judged against 0.95 ns in place of the 1.0 ns limit so that a net close to the
 limit is mended before the round's own route lays it again:
 
