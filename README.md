@@ -79,7 +79,8 @@ checked by `make check-floorplan`); the port and SRAM read registers stand at th
 
 Open: every release 1.1 target above, none met on a final database yet, and these:
 
-* The tree now hangs each far tap on a repeater beside the tapped net's driver (worst clock-pin slew 1.226 ns at ss in T13, 0.186 ns since), and after global route the groups are padded or stripped back to their targets on the routed wires (T19c, T21; [runs/run14_trials.rst](runs/run14_trials.rst)). Both are in run 15, a clean `make signoff` of commit da29afe, not yet finished; no final database has them. Clock nets keep their diodes (17 on the root net in T21), and the input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns).
+* The tree now hangs each far tap on a repeater beside the tapped net's driver (worst clock-pin slew 1.226 ns at ss in T13, 0.186 ns since), and after global route the groups are padded or stripped back to their targets on the routed wires (T19c, T21; [runs/run14_trials.rst](runs/run14_trials.rst)). Both are in run 15, a `make signoff` from a clean clone of commit da29afe, which needed three calls and is not finished; no final database has them yet. Clock nets keep their diodes (17 on the root net in T21), and the input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns).
+* Run 15 found two faults after detailed routing, both mended in the flow since (commits f33e4d5 and f0f1da9) and in run 15 by moving its clone to them: the ECO's `repair_antennas` stopped on a diode name that stood already, and judged the global route, without the jumpers that global route had laid, so that on run 15's routed database it put 2,369 diodes on 608 nets where the wires broke the rule at 95 pins on 73 nets (diodes now go beside those pins); and 1,809 nets bore the names of instances, so that the SPEF reader dropped their internal nodes and the ECO saw 479 hold endpoints where there were 31 (such nets are now renamed before each save). A clean build of the final commit renames the nets from the tree stage on and has not been run.
 * Run 13, the first full run, started at commit 394d413 and was moved to 4228d79 before its tree stage, so its tree is trial T7's, with 0.9 ns of slew at a gate's clock pin at global route. It stopped in the ECO after 84 minutes: with every wire destroyed, the incremental global route laid all 44,725 nets again and gave up on congestion (GRT-0232). The ECO now ends that route before destroying the wires; on run 13's routed database outside `make` it then routed through in 34 minutes, and the first closing round after it routed through with the DRT-1231 strip and no stop (trial ECO13), but no full run has used either ([runs/run13_run.rst](runs/run13_run.rst)).
 * The new antenna repair (jumpers, diodes at a 20% margin, buffers for any net over 10 diodes) has run to one detailed route on run 12's tree database (60 nets over the rule there, which the ECO takes), not to a final database; on T13's tree it gave 1,378 diodes at global route, but clock nets keep theirs and one took 25 (trial A13). Run 13 has release 1.0's repair (6,892 diodes on 945 nets, up to 55 on one net, at its global route).
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
