@@ -689,16 +689,16 @@ proc report_clock_groups {clock groups reference} {
     }
 }
 
-# After global route: each group that the routed wires left early gets delay cells in front of
-# it, as many as its error takes at the cell's delay measured on the tree (clock_pad_delay), and
-# each group left late loses as many of the delay cells that stand in front of it, in one step,
-# since a delay cell barely loads the net above it. A late group without delay cells in front
-# stays late; the tree stage aims every group clock_tree_bias ns early for that. Run inside an
-# incremental global route, on global-route parasitics. The cells go in before any rewiring, as
-# insert_buffer waits for the estimates of rewired nets (EST-0104).
+# After global route, and again in the ECO: each group that the routed wires left early gets delay
+# cells in front of it, as many as its error takes at the cell's delay measured on the tree
+# (clock_pad_delay), and each group left late loses as many of the delay cells that stand in front
+# of it, in one step, since a delay cell barely loads the net above it. A late group without delay
+# cells in front stays late; the tree stage aims every group clock_tree_bias ns early for that. Run
+# inside an incremental global route, on the parasitics that the session has. The cells go in before any
+# rewiring, as insert_buffer waits for the estimates of rewired nets (EST-0104).
 proc pad_clock_groups {clock} {
     lassign [clock_balance_groups $clock 0 0.0] groups reference
-    puts "clock $clock: on global-route parasitics"
+    puts "clock $clock: groups before padding"
     report_clock_groups $clock $groups $reference
     set target [mean_late_arrival $reference]
     set tolerance $::clock_group_tolerance
@@ -742,7 +742,7 @@ proc pad_clock_groups {clock} {
                 [expr {$error - $done * $::clock_pad_delay}]]
         }
     }
-    puts "clock $clock: after global route $padded early groups padded with $cells delay cells,\
+    puts "clock $clock: $padded early groups padded with $cells delay cells,\
         $stripped late groups lost $removed; [llength $left] groups left late: $left"
     return [list $groups $reference]
 }

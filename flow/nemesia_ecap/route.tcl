@@ -142,6 +142,17 @@ switch $step {
         remove_fill
         global_route -start_incremental
 
+        # The clock groups, padded after global route on its estimates, are padded again on the
+        # routed wires' extraction: from global route to run 15's final database every clock stage
+        # ran faster (the root net's by 0.13 ns, each tap repeater's by 0.06 to 0.09 ns), so that
+        # registers at the end of long repeater chains ended up to 0.75 ns before the mean.
+        if {$eco_pad_clock} {
+            # insert_buffer needs the detailed placer to have placed once in the session
+            detailed_placement
+            pad_clock_groups clk
+            stage_step "clock groups padded"
+        }
+
         # Diodes for the pins that the router left over the antenna rule, judged on its wires. The
         # nets keep their guides, so the second route lays most of them out as the first did.
         capture $report_dir/eco.antennas_before.txt {check_antennas -verbose} 0

@@ -163,6 +163,8 @@ set clock_tap_margin 0.1
 # delay cell is taken as clock_pad_delay ns (clkbuf_2, 0.178 ns as measured in trials T17 to T19).
 set clock_tree_bias 0.1
 set groute_pad_passes 2
+# The ECO pads the groups once more on the routed database's extraction (see the ECO in route.tcl).
+set eco_pad_clock 1
 set clock_pad_delay 0.178
 set clock_input_offset -0.25
 set clock_output_offset 0.08
