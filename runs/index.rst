@@ -176,3 +176,15 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - -
      - -
      - 3268.30 x 2178.72
+   * - `run15 <run15_run.rst>`_
+     - da29afe; f33e4d5 and f0f1da9 after detailed routing (ECO faults), four calls
+     - first run of the release 1.1 flow to a final database and sign-off, cut to one closing round:
+       SIGNOFF FAIL (24 passed; antenna one net, electrical 15 slew pins, clocks port registers to
+       -0.751 ns, IR stopped on stale feed points, goals power 143.79 mW); cell area 486,800 um2
+       (goal met), 1,515 diodes, 2,700 hold buffers, ``clk`` spread 1.288 ns at ss; DRC and LVS pass
+     - +1.167 / +1.337 (flow, final)
+     - 0
+     - +0.047
+     - 0
+     - pass
+     - 3268.30 x 2178.72

@@ -116,7 +116,8 @@ renamed and the routed database extracted again, the ECO put 95 diodes beside th
 The first closing round read 27 antenna nets and 167 slew, load and fanout violations on the ECO's
 extraction. It put 34 diodes beside the 34 pins, upsized or buffered 29 drivers, repaired 49 hold
 endpoints and routed the wires of 16,445 nets around its 112 changed cells again (1,435 s, no
-DRT-1231 stop). Three antenna passes followed, each routing the nets around its diodes again:
+DRT-1231 stop; the strip of nets with a kept wire cut on a worker box edge inside their own pins
+took 190, 271, 264 and 274 nets before the round's route and its three passes). Three antenna passes followed, each routing the nets around its diodes again:
 9 nets left after the round's route, then 5, 1 and 1; the pass times were 1,134, 1,630 and
 1,014 s. One net stayed over the rule.
 
@@ -175,3 +176,113 @@ with 45 cells and strip 71 late ones of 93, and leave none late. No run has rout
    :width: 60%
 
    The final layout of run 15 after one closing round (``reports/final.png``).
+
+Sign-off
+--------
+
+``signoff run`` inside ``make signoff`` (``--record``), beside the own checks, on the first closing
+round's database, with ``signoff/pending`` as it then stood (goal rows for ``power_mw`` and
+``cell_area_um2``)::
+
+    FAIL  antenna      0 of 1 items passed, 395 s
+    FAIL  electrical   17 of 19 items passed, 415 s
+    PASS  slack        48 of 48 items passed, 420 s
+    ERROR ir           0 of 2 items passed, 524 s
+    FAIL  clocks       15 of 16 items passed, 628 s
+    PASS  routing      6 of 6 items passed, 711 s
+    PASS  lvs          10 of 10 items passed, 1794 s
+    PASS  drc          3 of 3 items passed, 3454 s
+    FAIL  goals        5 of 7 items passed, 0 s
+    SIGNOFF FAIL nemesia_ecap (not signed off): 24 passed; failed: antenna, ir, clocks, electrical,
+    goals; not applicable: frozen, rebuilt, levels, faults, record
+
+(nine of its lines; every other check, from ``lock``, ``design`` and ``bench`` to ``power``,
+passed). The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - miss
+     - cause
+   * - ``antenna``
+     - ``channel_slice[5].u_channel.head_tag[3]`` on met3 at a ratio of 412.13 against 400
+     - the net left after the first round's three antenna passes; later rounds were not run
+   * - ``electrical``
+     - 15 pins at 1.029 ns of slew at ss (limit 1.0), in both modes, on the scan-enable net of
+       ``u_link_out.capture_data``
+     - laid by the first round's own route; a second round reads its extraction and acts on such
+       nets
+   * - ``clocks``
+     - port registers beyond 0.5 ns of the mean: 117 of 467, the worst ``adc_data[100]``'s at
+       4.557 ns against a mean of 5.309 ns at ss
+     - the clock ran faster on the routed wires than on global route's estimates (above)
+   * - ``ir``
+     - ERROR: the feed points ``lies on no wire of VDD`` (and VSS)
+     - ``signoff/nemesia_ecap.sources.toml`` still held release 1.0's strap positions after the
+       straps moved by 2.72 um; generated again from this database (commit 336bdab), ``signoff run
+       --only power,ir --out build/signoff/ir15`` on it gave ``ir`` PASS (2 of 2) and ``power`` PASS
+   * - ``goals``
+     - ``power_mw`` 143.79 against at most 138 (pending); the pending row of ``cell_area_um2``, whose
+       goal this database meets (486,800 um2), failed as a row with nothing under it
+     - power as below; the area row has been removed since
+
+Figures that the sign-off wrote: ``cell_area_um2`` 486,800 (release 1.0: 520,911), ``power_mw``
+143.79 (142.4), ``wire_length_um`` 2,723,300, ``setup_slack_ns`` +1.166, ``hold_slack_ns``
++0.047. Its ``runs/signoff.csv`` stays in the run's clone and is not committed, since the run is not
+a release.
+
+Own checks from the same ``make signoff`` (``reports/signoff_summary.txt``): scan shift, the
+four-state reset run, the floorplan and its broken-input case, the RC table, the closure cases, the
+clock-report cases, the views and their cases, the diode cases, the final-DRV cases, the power
+groups and their cases passed; the stage margins (``hclk`` 0.42 to 0.77 ns off at every stage, its
+routed setup slack being +1.337 ns against the +0.774 ns of run 12 on which the margins were
+derived), the clock-tree report (above), the diode check (14 on one clock net) and the final-DRV
+check (the same 15 slew pins and one antenna net as sign-off) failed.
+
+Power by net group (``make power-groups``, typical corner, workload activity): the instances take
+83.79 mW (internal 56.84, switching 26.78, leakage 0.18) against release 1.0's 82.4 mW; the clock
+network's 2,674 nets and 351.2 mm of routed wire take 14.13 mW of switching against 10.35 mW.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 12)
+     - release 1.1 target
+     - run 15 (first closing round, not signed off)
+   * - ``power_mw`` at the workload
+     - 142.4
+     - <= 138.0
+     - 143.79, missed
+   * - ``cell_area_um2``
+     - 520,911
+     - <= 495,000
+     - 486,800, met
+   * - ``clk`` spread at ss, ``func`` (tt, ff)
+     - 2.089 (1.146, 0.745) ns
+     - <= 1.0 ns
+     - 1.288 (0.733, 0.497) ns, missed
+   * - delay-line SRAM clock pins from the mean at ss
+     - +0.078 to +0.750 ns
+     - -0.30 to 0 ns
+     - -0.589 to -0.230 ns, missed
+   * - port registers from the mean at ss
+     - -0.309 to +0.261 ns
+     - inputs -0.30 to -0.20, outputs 0 to +0.20, all within 0.5 ns
+     - inputs -0.751 to -0.167, outputs -0.052 to +0.260 ns, missed
+   * - hold buffers by the hold-cell list
+     - 3,741 (3,870 named ``hold<N>``)
+     - <= 2,000
+     - 2,700, missed
+   * - diodes (most on one net)
+     - 8,277 (66)
+     - <= 3,000 (<= 10)
+     - 1,515 (14), total met, per-net cap missed
+   * - ``make signoff`` from a clean checkout
+     - four calls
+     - one call, no DRT-1231 retry, fewer closing rounds
+     - four calls, no DRT-1231 stop, one closing round (cut short)

@@ -25,26 +25,31 @@ Release 1.1 (area and power recovery) keeps the RTL frozen at commit ba65f07, th
 the testbench, and every release 1.0 limit still holds. It is not released. The flow now holds the
 port registers and the SRAM read capture registers at their pins during global placement, balances
 the `clk` tree through its 91 clock gates with set offsets for the port registers and SRAM clocks
-([doc/plan.rst](doc/plan.rst), Edge registers and Balancing through the gates), fits the RC table
-per layer, and lays the met5 straps on one grid with the twin block across the south joint. Each
-target below is a check of `make signoff`: the two first are sign-off goals (pending in
-[signoff/pending](signoff/pending) until met), the others the project's clock-tree report and diode
-check, each seen to fail on a broken input in `tests/cases`. The trials of
-[runs/run13_trials.rst](runs/run13_trials.rst) and [runs/run14_trials.rst](runs/run14_trials.rst)
-took run 12's databases and trial P1's placement to the tree stage and global route. Run 13, the first full run of this flow, is recorded in
-[runs/run13_run.rst](runs/run13_run.rst) as far as it got. CI (`bash .ci/run`) passed on a clean
-clone of commit 988ab63, which holds every flow change, with an empty HOME in 25 minutes.
+and pads it again after global route ([doc/plan.rst](doc/plan.rst), Edge registers and Balancing
+through the gates), fits the RC table per layer, and lays the met5 straps on one grid with the twin
+block across the south joint. Each target below is a check of `make signoff`: the two first are
+sign-off goals (pending in [signoff/pending](signoff/pending) until met), the others the project's
+clock-tree report and diode check, each seen to fail on a broken input in `tests/cases`.
 
-| figure | release 1.0 (run 12, final database) | release 1.1 target | best so far, with its trial and stage |
+Run 15 ([runs/run15_run.rst](runs/run15_run.rst)) is the first run of this flow to a final database
+and a sign-off: a clean clone of commit da29afe, moved to f33e4d5 and then f0f1da9 after detailed
+routing to mend two faults that it found there, four `make` calls in all, and one closing round in
+place of three so as to end within its session. Its sign-off is not a pass (below). The trials of
+[runs/run13_trials.rst](runs/run13_trials.rst) and [runs/run14_trials.rst](runs/run14_trials.rst)
+took run 12's databases and trial P1's placement to the tree stage and global route; run 13
+([runs/run13_run.rst](runs/run13_run.rst)) stopped in its ECO. CI (`bash .ci/run`) passed on a clean
+clone of commit 336bdab with an empty HOME in 26 minutes, with run 15's sign-off beside it.
+
+| figure | release 1.0 (run 12, final database) | release 1.1 target | run 15, final database (one closing round) |
 |---|---|---|---|
-| `power_mw` at the workload | 142.4 | <= 138.0 | not measured before sign-off |
-| `cell_area_um2` | 520,911 | <= 495,000 | 453,007 after the tree (T5; run 12 there: 487,837), before routing and diodes |
-| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.741 ns (0.479 tt, 0.333 ff) at global route after the padding (T21) |
-| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.227 to -0.035 ns, all SRAMs, at global route (T21) |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | -0.328 to +0.180 ns at global route (T21); the input band missed at both ends (-0.328 and +0.180 ns) |
-| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,204 from the tree and shift repair and 5 at global route (T21), before the ECO's repair |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,408 at global route (T21), 17 of them on the clock root net, which the repair leaves alone |
-| `make signoff` calls from a clean checkout | four in run 12 | one, no DRT-1231 retry, fewer closing rounds | run 13: one call, recorded as far as it got |
+| `power_mw` at the workload | 142.4 | <= 138.0 | 143.79 (sign-off's power check on run 15's database): missed |
+| `cell_area_um2` | 520,911 | <= 495,000 | 486,800 (sign-off's goals check on run 15): met |
+| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 1.288 ns (0.733 tt, 0.497 ff): missed; 0.795 ns at global route |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.589 to -0.230 ns: missed; -0.278 to -0.113 ns at global route |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.751 to -0.167 ns, outputs -0.052 to +0.260 ns: missed, and past sign-off's 0.5 ns; -0.395 to +0.190 ns at global route |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 2,700: missed (about 1,415 of them from global route's repair) |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,515 (14, a clock net): the total met, the per-net cap missed |
+| `make signoff` calls from a clean checkout | four in run 12 | one, no DRT-1231 retry, fewer closing rounds | four calls (two faults mended after detailed routing, one round to fit the session); no DRT-1231 stop; one closing round, with one antenna net left |
 
 The locked sign-off results of release 1.0:
 
@@ -70,22 +75,26 @@ report) passed in the same `make signoff`, and each own check fails on its broke
 
 ## Closed and open
 
-Closed: the release 1.0 sign-off above. Closed in the flow since, not yet through a full sign-off:
-`make signoff` reads the final extraction for slew, load, fanout and antennas at every corner of
-both modes and fails on any pin (`make final-drv`); the RC table is fitted per layer (run 12: met1
-+29.6% and met2 -17.7% under the old single scale, each layer now within 2.4% on run 11, which the
-fit did not see); the met5 straps line up with the twin's across the south joint (two pitches,
-checked by `make check-floorplan`); the port and SRAM read registers stand at their pins.
+Closed: the release 1.0 sign-off above. Closed in the flow since and seen through run 15's sign-off
+(not a pass as a whole): the port and SRAM read registers stand at their pins; the met5 straps line
+up with the twin's across the south joint (two pitches, `make check-floorplan`), with the sign-off
+feed points generated again for them (run 15's IR check, run again with them alone, passed); no
+DRT-1231 stop in a full run with the strip; `make signoff` reads the final extraction for slew,
+load, fanout and antennas (`make final-drv`); the RC table fitted per layer passed its check on
+run 15; clock-pin slew within sign-off's limit with the repeaters beside the tapped nets' drivers.
 
-Open: every release 1.1 target above, none met on a final database yet, and these:
+Open: every release 1.1 target but the cell area and the diode total, and these:
 
-* The tree now hangs each far tap on a repeater beside the tapped net's driver (worst clock-pin slew 1.226 ns at ss in T13, 0.186 ns since), and after global route the groups are padded or stripped back to their targets on the routed wires (T19c, T21; [runs/run14_trials.rst](runs/run14_trials.rst)). Both are in run 15, a `make signoff` from a clean clone of commit da29afe, which needed three calls and is not finished; no final database has them yet. Clock nets keep their diodes (17 on the root net in T21), and the input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns).
-* Run 15 found two faults after detailed routing, both mended in the flow since (commits f33e4d5 and f0f1da9) and in run 15 by moving its clone to them: the ECO's `repair_antennas` stopped on a diode name that stood already, and judged the global route, without the jumpers that global route had laid, so that on run 15's routed database it put 2,369 diodes on 608 nets where the wires broke the rule at 95 pins on 73 nets (diodes now go beside those pins); and 1,809 nets bore the names of instances, so that the SPEF reader dropped their internal nodes and the ECO saw 479 hold endpoints where there were 31 (such nets are now renamed before each save). A clean build of the final commit renames the nets from the tree stage on and has not been run.
-* Run 13, the first full run, started at commit 394d413 and was moved to 4228d79 before its tree stage, so its tree is trial T7's, with 0.9 ns of slew at a gate's clock pin at global route. It stopped in the ECO after 84 minutes: with every wire destroyed, the incremental global route laid all 44,725 nets again and gave up on congestion (GRT-0232). The ECO now ends that route before destroying the wires; on run 13's routed database outside `make` it then routed through in 34 minutes, and the first closing round after it routed through with the DRT-1231 strip and no stop (trial ECO13), but no full run has used either ([runs/run13_run.rst](runs/run13_run.rst)).
-* The new antenna repair (jumpers, diodes at a 20% margin, buffers for any net over 10 diodes) has run to one detailed route on run 12's tree database (60 nets over the rule there, which the ECO takes), not to a final database; on T13's tree it gave 1,378 diodes at global route, but clock nets keep theirs and one took 25 (trial A13). Run 13 has release 1.0's repair (6,892 diodes on 945 nets, up to 55 on one net, at its global route).
+* Run 15's sign-off (`--record`, on the first closing round's database): SIGNOFF FAIL, 24 checks passed, DRC (3,454 s) and LVS among them, and `goals` failed on the cell-area goal's pending row, which run 15 met (486,800 um2; the row is gone since) and on power (pending). It fails `clocks` (117 of 467 port registers beyond 0.5 ns of the mean, the worst `adc_data[100]`'s at -0.751 ns), `electrical` (15 pins at 1.029 ns of slew at ss, on the scan-enable net of `u_link_out.capture_data`) and `antenna` (one net at a ratio of 412 against 400), where a second and third closing round would have acted on the last two. Its IR check stopped (ERROR) on feed points that the moved straps no longer met; generated again (commit 336bdab), they pass.
+* The clock ran 0.385 ns faster on run 15's routed wires than global route had estimated (0.173 to 1.065 ns at each sink), most at the end of long tap-repeater chains, so the padding after global route, right on the estimates, left the final database far outside the targets. The ECO now pads the groups once more on the routed extraction (commit 132ffc3); a dry run on run 15's final extraction padded 29 groups and stripped 71, leaving none late, but no run has routed it. Why global route's estimate of clock wires runs slow (the RC table is fitted on signal nets) is not known.
+* Global route's hold repair (0.1 ns margin) added about 1,415 of run 15's 2,700 hold buffers on those slow estimates.
+* Power: 143.79 mW at the workload against 142.4 in release 1.0 and the 138.0 target. By net group (`make power-groups` on run 15) the instances take 83.79 mW against release 1.0's 82.4, and the clock network's wires 14.13 mW of switching against 10.35: the tap repeaters, the 638 delay cells of the tree and 351 mm of clock wire cost more than the hold buffers saved.
+* Run 15 found two faults after detailed routing, mended in the flow (commits f33e4d5 and f0f1da9) and in run 15 by moving its clone to them: the ECO's `repair_antennas` stopped on a diode name that stood already, and judged the global route without the jumpers that global route had laid (2,369 diodes on 608 nets where the wires broke the rule at 95 pins on 73 nets; diodes now go beside those pins); and 1,809 nets bore the names of instances, so that the SPEF reader dropped their internal nodes (479 hold endpoints in the ECO where there were 31; such nets are now renamed before each save). A clean build of the final commit has not been run.
+* Each antenna pass of a closing round routes the nets around its diodes again (1,014 to 1,630 s each in run 15); one diode a pin left 9, 5, 1 and 1 nets after the round's route and its three passes.
+* Clock nets keep their diodes (14 on one in run 15), and the input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns).
+* The stage-margin check fails on `hclk` (routed setup +1.337 ns in run 15 against 0.774 in run 12, on which the margins were derived); the margins and the RC table are to be derived again on the release 1.1 run.
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
-* Run 12's own RC check read the extraction of its two-round database, not the three-round one (found when the table was refitted); the check now fails on an extraction older than its database.
-* The ECO routes every signal net again (34 minutes in run 12), since one that routed only its changes took in two thirds of the nets.
+* The ECO routes every signal net again (31 minutes in run 15), since one that routed only its changes took in two thirds of the nets.
 * The Liberty models take the wire-delay derate as a 5% change of wire resistance, which also slows the slew that a wire passes on.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first samples ([doc/interface.rst](doc/interface.rst)).
 * The window envelope's constant C = 8 rests on a sweep whose source run is not recorded ([doc/plan.rst](doc/plan.rst), Lossless envelope).
