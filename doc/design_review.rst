@@ -298,7 +298,7 @@ been made says so.
      - high
      - The spread is measured over registers and SRAM clock pins at every corner on the final
        database and fails the clock-tree report above 1.0 ns at ss; no per-stage budget is set.
-     - run 15; open until measured there
+     - run 15: 1.288 ns at ss on its final database, missed (runs/run15_run.rst); open
    * - 35
      - The input band (0.20 to 0.30 ns early) is narrower than one ``clkbuf_2`` stage (0.178 ns), so
        a group landing between -0.378 and -0.30 ns cannot be brought into it by whole stages.
@@ -312,7 +312,9 @@ been made says so.
      - high
      - The padding strips the stages that stand; in T19c, without the bias, every late group had
        stages enough (42 groups lost 48, none left late) and T21 with it left none late. A reserve
-       sized by route risk is not written.
+       sized by route risk is not written. On run 15's routed wires the clock ran faster than the
+       global-route estimates, so the groups ended early, not late; the ECO now pads again on the
+       extraction (commit 132ffc3), not yet routed in a run.
      - trials T19c and T21; run 15
    * - 37
      - Hold is repaired at the tree stage on a tree aimed 0.1 ns early, and the order of the
