@@ -224,3 +224,4 @@ include mk/closure.mk
 include mk/clock.mk
 include mk/views.mk
 include mk/closing.mk
+include mk/envelope.mk
