@@ -97,7 +97,6 @@ Open: every release 1.1 target but the cell area and the diode total, and these:
 * The ECO routes every signal net again (31 minutes in run 15), since one that routed only its changes took in two thirds of the nets.
 * The Liberty models take the wire-delay derate as a 5% change of wire resistance, which also slows the slew that a wire passes on.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first samples ([doc/interface.rst](doc/interface.rst)).
-* The window envelope's constant C = 8 rests on a sweep whose source run is not recorded ([doc/plan.rst](doc/plan.rst), Lossless envelope).
 
 ## Tools
 
@@ -123,6 +122,7 @@ and gate-level runs use the SRAM model in `tb/models/`.
 | `make power-groups` | workload power of the final database by net group and each channel's buses in two placements, after sign-off has written its activity |
 | `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan chains, routing layers and the met5 strap phase across the south joint |
 | `make scan-sim`, `make xprop` | scan shift through every chain of a layout netlist, and a four-state run through both resets |
+| `make envelope-sweep` | the largest lossless delay depth for window lengths 16, 64, 200 and 512 with all eight channels on one trigger, on the RTL |
 | `make rc-fit`, `rc-check`, `stage-margins` | fit the RC table to an extraction, hold global route to it, and hold each stage's slack to the routed one |
 | `make views-cases`, `clock-report-cases`, `closure-cases`, `diode-check-cases`, `final-drv-cases`, `power-groups-cases`, `check-floorplan-cases` | each project check fed a broken input, expected to fail |
 | `signoff run signoff/nemesia_ecap.toml --only bench` | the bench alone |
