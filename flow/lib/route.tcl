@@ -49,13 +49,19 @@ proc destroy_instance_wires {insts} {
     return [dict size $nets]
 }
 
+# Reports print names without the database's escapes, so that
+# u_link_out.capture_data[0]$_DFF_PN0_ is stored as u_link_out.capture_data\[0\]$_DFF_PN0_: run 16's
+# second and third closing rounds found none of the 20 such pins over the slew limit and left them.
 proc find_instance {name} {
     set block [ord::get_db_block]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
+    set plain [string map {\\ {}} $name]
+    foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
     }
-    return $inst
+    return NULL
 }
 
 # Nets whose kept wire has a point inside one of the net's own pins on an edge of the detailed
@@ -423,7 +429,10 @@ proc violating_pins {report} {
             error "$report: unread pin $pin"
         }
         set inst [find_instance $name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL"} {
+            close $file
+            error "$report: no instance for pin $pin"
+        }
         set iterm [$inst findITerm $term]
         if {$iterm eq "NULL"} {
             close $file
