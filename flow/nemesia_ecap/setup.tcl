@@ -182,9 +182,11 @@ set setup_margin 0.1
 set hold_margin 0.05
 
 # global route
-# After a 50 ps repair here, run 04 missed hold at 40 endpoints by up to 15 ps on extracted
-# parasitics, and each such miss costs an ECO with detailed routing.
-set groute_hold_margin 0.1
+# Hold is repaired here to the tree's margin, and the ECO repairs what the routed wires leave on
+# their extraction before it routes every net again. At 0.1 ns, when a miss here still cost an ECO
+# of its own, global route added about 1,500 of run 16's 2,722 hold buffers, and its ECO then found
+# 53 endpoints.
+set groute_hold_margin 0.05
 # Derating met1 and met2 by almost half keeps room for pin access in the dense channel cluster.
 set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 100
