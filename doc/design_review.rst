@@ -185,7 +185,8 @@ been made says so.
      - Direct input registers run 0.25 ns before the mean at ss, output registers 0.08 ns after it,
        delay-line SRAM clocks 0.15 ns before it (Balancing through the gates), and their hold
        buffers count in the 2,000.
-     - clock-tree report on the final database of run 13 (under way); trial T5 at the tree stage
+     - trial T5 at the tree stage; clock-tree report of run 16 (inputs -0.339 to -0.154 ns, outputs
+       -0.012 to +0.172 ns, SRAM clocks -0.238 to -0.106 ns, 2,722 hold buffers)
    * - 19
      - No net over 1,000 um at placement cannot be met: channels 3 and 7 take their ADC samples
        about 2,200 um from the west pins with no register stage in the frozen RTL.
@@ -238,7 +239,8 @@ been made says so.
      - high
      - The clock-tree report measures every target on the final database and fails above it.
        After global route the groups are padded again on the routed wires (``pad_clock_groups``).
-     - trials T19c and T21 (runs/run14_trials.rst); run 15
+     - trials T19c and T21 (runs/run14_trials.rst); run 15; run 16, where the ECO pads again on the
+       routed extraction
    * - 26
      - The 1.0 ns spread has no budget: the ungated registers alone spanned 1.15 ns in run 11.
      - medium
@@ -262,9 +264,10 @@ been made says so.
      - The RC table and stage margins, refitted on the release run itself, read zero by
        construction.
      - medium
-     - The release run is built with the table fitted on run 12 and reports both figures out of
-       sample; a refit follows it.
-     - run 13
+     - The release run is built with a table fitted on an earlier run and reports both figures out
+       of sample. The table and margins were fitted on run 12, then again on run 16 (commit 6ba92bf),
+       after run 16's margins had failed on ``hclk`` by up to 0.720 ns.
+     - runs 13 and 16; the run after commit 6ba92bf judges the refit
    * - 30
      - Fewer closing rounds had no mechanism, and the last round's route was not read.
      - medium
@@ -276,7 +279,8 @@ been made says so.
      - medium
      - A cap of 10 per net in the diode check, and the global-route repair buffers any signal net
        over 10 diodes; clock nets keep theirs, and one took 25 in trial A13, which stays open.
-     - ``make diode-check`` on run 12 (8,277, 66 on one net); trial A13
+     - ``make diode-check`` on run 12 (8,277, 66 on one net); trial A13; run 16 (1,619, 12 on the
+       clock net ``clknet_1_0_0_clk``), open
    * - 32
      - Held registers and shift mode: chains stitched before the registers moved, and shift hold
        from early input registers into late branches.
@@ -298,14 +302,15 @@ been made says so.
      - high
      - The spread is measured over registers and SRAM clock pins at every corner on the final
        database and fails the clock-tree report above 1.0 ns at ss; no per-stage budget is set.
-     - run 15: 1.288 ns at ss on its final database, missed (runs/run15_run.rst); open
+     - run 15: 1.288 ns at ss on its final database, missed (runs/run15_run.rst); run 16: 0.923 ns
+       at ss (0.538 tt, 0.360 ff), met (runs/run16_run.rst)
    * - 35
      - The input band (0.20 to 0.30 ns early) is narrower than one ``clkbuf_2`` stage (0.178 ns), so
        a group landing between -0.378 and -0.30 ns cannot be brought into it by whole stages.
      - high
      - As row 24: kept, reported as a miss where it occurs; a finer trim (resizing the group's own
        leaf buffer) is not written.
-     - run 15; open
+     - run 15; run 16 (-0.339 to -0.154 ns); open
    * - 36
      - The 0.1 ns bias is smaller than the detour it answers (trig_busy moved +0.33 ns in T19), and
        a group with no stage in front of it cannot be mended late.
@@ -314,8 +319,9 @@ been made says so.
        stages enough (42 groups lost 48, none left late) and T21 with it left none late. A reserve
        sized by route risk is not written. On run 15's routed wires the clock ran faster than the
        global-route estimates, so the groups ended early, not late; the ECO now pads again on the
-       extraction (commit 132ffc3), not yet routed in a run.
-     - trials T19c and T21; run 15
+       extraction (commit 132ffc3). In run 16 that padding took the groups from 0.694 ns early and
+       0.377 ns late to the final database's spread of 0.923 ns, none late.
+     - trials T19c and T21; runs 15 and 16
    * - 37
      - Hold is repaired at the tree stage on a tree aimed 0.1 ns early, and the order of the
        global-route steps was not stated.
@@ -323,7 +329,8 @@ been made says so.
      - The plan states the order: padding first, then SRAM output buffers, design rules, hold and
        antennas, so the global-route hold repair sees the padded tree. The tree-stage repair still
        runs on the biased tree; its count is reported, not the final one.
-     - run 15 (hold buffers by the hold-cell list on the final database)
+     - run 15 (hold buffers by the hold-cell list on the final database); run 16 (2,722, about
+       1,480 from global route's repair at 0.1 ns, which is 0.05 ns since commit 886ee55)
    * - 38
      - Clock nets change after the last balancing: the closing rounds split a clock net from 0.98 ns
        of slew at ss, and the plan said nothing balanced after the tree stage.

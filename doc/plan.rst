@@ -938,6 +938,40 @@ new table from synthesis on. The release 1.1 run fits it again on its own extrac
 ``make rc-fit RC_SOURCE="run NN"``, which keeps the net files that it extracted, and the margins
 are then derived again from that run's reports.
 
+Runs 15 and 16 were built with the run 12 table from synthesis on. Run 16's routed ``hclk`` slack
+of +1.290 ns lay 0.37 to 0.72 ns above what the run 12 margins predicted at every stage, since the
+release 1.1 placement keeps the register bank's ``hrdata`` paths short. The table and margins are
+now fitted on run 16 in the same way (commit 6ba92bf). Its global route lays 1,332.6 mm of met1
+where the detailed router laid 895.1 mm, and 758.1 mm of met2 against 779.7 mm, so one scale would
+read met1 +26.9% and met2 -17.2% at ss. Run 16's stages timed again under its own table give, in
+ns at ``func_slow``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``clk``
+     - ``clk`` margin
+     - ``hclk``
+     - ``hclk`` margin
+   * - synthesis
+     - 2.274
+     - 0.961
+     - 5.874
+     - 4.584
+   * - placement
+     - 2.070
+     - 0.757
+     - 1.959
+     - 0.669
+   * - clock tree
+     - 1.316
+     - 0.003
+     - 1.823
+     - 0.533
+
+These read zero on run 16 by construction, and the next run judges them out of sample.
+
 Run 12's own check in ``make signoff`` read the extraction of its two-round database (met1 +30.8%),
 because ``scripts/signoff.sh`` calls ``make`` with the final database marked old (``-o``), which
 kept the net file of the second ``make`` call. The check now fails on a net file older than the
@@ -947,7 +981,10 @@ Routing and repair
 ------------------
 
 Global routing puts a buffer beside each SRAM output, repairs slew, load and hold on its own
-parasitics, repairs antennas (below), and repairs slew and load again after them.
+parasitics, repairs antennas (below), and repairs slew and load again after them. Its hold repair
+uses the tree stage's 0.05 ns margin. At 0.1 ns, run 16's global route found 1,571 endpoints under
+the margin on its estimates and added about 1,480 of the final database's 2,722 hold buffers, while
+the ECO, which repairs hold again on the routed extraction, found 53.
 Detailed routing then runs with fill in place, and the ECO puts diodes on the router's antenna misses,
 repairs slew, load and hold on the extraction, and routes every signal net again from its guides.
 After detailed routing a diode goes beside each pin that ``check_antennas -verbose`` finds over the

@@ -188,3 +188,16 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72
+   * - `run16 <run16_run.rst>`_
+     - 42b643c, one call
+     - first run of the release 1.1 flow in one ``make signoff`` call, no DRT-1231 retry, three
+       closing rounds: SIGNOFF FAIL (27 passed; electrical on one SRAM ``web0`` pin at 1.03 ns,
+       which the closing rounds' name lookup skipped; goals open on power 143.70 mW); cell area
+       487,230 um2, ``clk`` spread 0.923 ns at ss, 2,722 hold buffers, 1,619 diodes (12 on one
+       clock net); tree-stage power trials T0b to T4 in its record
+     - +1.313 / +1.290 (flow, final)
+     - 0
+     - +0.051
+     - 0
+     - pass
+     - 3268.30 x 2178.72

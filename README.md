@@ -9,7 +9,7 @@ ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The specification is `doc/plan.r
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and chip integration is in
 `doc/integration.rst`.
 
-![final layout of release 1.0, run 12](runs/run12_release_layout.png)
+![final layout of run 16](runs/run16_layout.png)
 
 ## Releases
 
@@ -31,25 +31,25 @@ block across the south joint. Each target below is a check of `make signoff`: th
 sign-off goals (pending in [signoff/pending](signoff/pending) until met), the others the project's
 clock-tree report and diode check, each seen to fail on a broken input in `tests/cases`.
 
-Run 15 ([runs/run15_run.rst](runs/run15_run.rst)) is the first run of this flow to a final database
-and a sign-off: a clean clone of commit da29afe, moved to f33e4d5 and then f0f1da9 after detailed
-routing to mend two faults that it found there, four `make` calls in all, and one closing round in
-place of three so as to end within its session. Its sign-off is not a pass (below). The trials of
-[runs/run13_trials.rst](runs/run13_trials.rst) and [runs/run14_trials.rst](runs/run14_trials.rst)
-took run 12's databases and trial P1's placement to the tree stage and global route; run 13
-([runs/run13_run.rst](runs/run13_run.rst)) stopped in its ECO. CI (`bash .ci/run`) passed on a clean
-clone of commit 336bdab with an empty HOME in 26 minutes, with run 15's sign-off beside it.
+Run 16 ([runs/run16_run.rst](runs/run16_run.rst)) is the first run of this flow in one `make
+signoff` call from a clean checkout (commit 42b643c, 12 threads, 2 h 26 min of flow stages to the final extraction
+on this machine) with no DRT-1231 retry. Its sign-off is SIGNOFF FAIL on one SRAM pin over the slew
+limit, which the closing rounds skipped for a fault in their name lookup, mended since (commit
+5f8edbe), with power open. Run 17, a clean build of commit 886ee55 with that fix, the RC table and
+stage margins derived on run 16 and a lighter hold repair at global route, had not ended when these
+figures were written. Runs 13 to 15 and the trials are in [runs/index.rst](runs/index.rst). CI
+(`bash .ci/run`) passed on a clean clone of commit 42b643c with an empty HOME in 15 minutes.
 
-| figure | release 1.0 (run 12, final database) | release 1.1 target | run 15, final database (one closing round) |
+| figure | release 1.0 (run 12, final database) | release 1.1 target | run 16, final database |
 |---|---|---|---|
-| `power_mw` at the workload | 142.4 | <= 138.0 | 143.79 (sign-off's power check on run 15's database): missed |
-| `cell_area_um2` | 520,911 | <= 495,000 | 486,800 (sign-off's goals check on run 15): met |
-| `clk` spread at ss in `func`, registers and SRAM clock pins, final database | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 1.288 ns (0.733 tt, 0.497 ff): missed; 0.795 ns at global route |
-| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.589 to -0.230 ns: missed; -0.278 to -0.113 ns at global route |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.751 to -0.167 ns, outputs -0.052 to +0.260 ns: missed, and past sign-off's 0.5 ns; -0.395 to +0.190 ns at global route |
-| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 2,700: missed (about 1,415 of them from global route's repair) |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,515 (14, a clock net): the total met, the per-net cap missed |
-| `make signoff` calls from a clean checkout | four in run 12 | one, no DRT-1231 retry, fewer closing rounds | four calls (two faults mended after detailed routing, one round to fit the session); no DRT-1231 stop; one closing round, with one antenna net left |
+| `power_mw` at the workload | 142.4 | <= 138.0 | 143.70: missed (sign-off goal, open) |
+| `cell_area_um2` | 520,911 | <= 495,000 | 487,230: met |
+| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.923 ns (0.538 tt, 0.360 ff): met |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.238 to -0.106 ns: met |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.339 to -0.154 ns, outputs -0.012 to +0.172 ns: missed; all inside 0.5 ns |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 2,722: missed (about 1,480 of them from global route's repair) |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,619 (12, the clock net `clknet_1_0_0_clk`): total met, per-net cap missed |
+| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no DRT-1231 retry, three closing rounds (the third found 20 pins that it could not look up) |
 
 The locked sign-off results of release 1.0:
 
@@ -75,26 +75,26 @@ report) passed in the same `make signoff`, and each own check fails on its broke
 
 ## Closed and open
 
-Closed: the release 1.0 sign-off above. Closed in the flow since and seen through run 15's sign-off
-(not a pass as a whole): the port and SRAM read registers stand at their pins; the met5 straps line
-up with the twin's across the south joint (two pitches, `make check-floorplan`), with the sign-off
-feed points generated again for them (run 15's IR check, run again with them alone, passed); no
-DRT-1231 stop in a full run with the strip; `make signoff` reads the final extraction for slew,
-load, fanout and antennas (`make final-drv`); the RC table fitted per layer passed its check on
-run 15; clock-pin slew within sign-off's limit with the repeaters beside the tapped nets' drivers.
+Closed: the release 1.0 sign-off above. Closed in the flow since and seen in run 16's sign-off (not
+a pass as a whole): the port and SRAM read registers stand at their pins; the `clk` spread and the
+SRAM clock offsets meet their targets once the ECO pads the groups again on the routed extraction;
+the met5 straps line up with the twin's across the south joint (two pitches, `make
+check-floorplan`); one `make signoff` call with no DRT-1231 retry; `make signoff` reads the final
+extraction for slew, load, fanout and antennas (`make final-drv`); the cell-area goal (487,230 um2)
+and the diode total (1,619); DRC, LVS, antenna, slack, clocks and IR in sign-off.
 
-Open: every release 1.1 target but the cell area and the diode total, and these:
+Open: power, the port-register band, the hold-buffer count and the diodes on one clock net, and
+these:
 
-* Run 15's sign-off (`--record`, on the first closing round's database): SIGNOFF FAIL, 24 checks passed, DRC (3,454 s) and LVS among them, and `goals` failed on the cell-area goal's pending row, which run 15 met (486,800 um2; the row is gone since) and on power (pending). It fails `clocks` (117 of 467 port registers beyond 0.5 ns of the mean, the worst `adc_data[100]`'s at -0.751 ns), `electrical` (15 pins at 1.029 ns of slew at ss, on the scan-enable net of `u_link_out.capture_data`) and `antenna` (one net at a ratio of 412 against 400), where a second and third closing round would have acted on the last two. Its IR check stopped (ERROR) on feed points that the moved straps no longer met; generated again (commit 336bdab), they pass.
-* The clock ran 0.385 ns faster on run 15's routed wires than global route had estimated (0.173 to 1.065 ns at each sink), most at the end of long tap-repeater chains, so the padding after global route, right on the estimates, left the final database far outside the targets. The ECO now pads the groups once more on the routed extraction (commit 132ffc3); a dry run on run 15's final extraction padded 29 groups and stripped 71, leaving none late, but no run has routed it. Why global route's estimate of clock wires runs slow (the RC table is fitted on signal nets) is not known.
-* Global route's hold repair (0.1 ns margin) added about 1,415 of run 15's 2,700 hold buffers on those slow estimates.
-* Power: 143.79 mW at the workload against 142.4 in release 1.0 and the 138.0 target. By net group (`make power-groups` on run 15) the instances take 83.79 mW against release 1.0's 82.4, and the clock network's wires 14.13 mW of switching against 10.35: the tap repeaters, the 638 delay cells of the tree and 351 mm of clock wire cost more than the hold buffers saved.
-* Run 15 found two faults after detailed routing, mended in the flow (commits f33e4d5 and f0f1da9) and in run 15 by moving its clone to them: the ECO's `repair_antennas` stopped on a diode name that stood already, and judged the global route without the jumpers that global route had laid (2,369 diodes on 608 nets where the wires broke the rule at 95 pins on 73 nets; diodes now go beside those pins); and 1,809 nets bore the names of instances, so that the SPEF reader dropped their internal nodes (479 hold endpoints in the ECO where there were 31; such nets are now renamed before each save). A clean build of the final commit has not been run.
-* Each antenna pass of a closing round routes the nets around its diodes again (1,014 to 1,630 s each in run 15); one diode a pin left 9, 5, 1 and 1 nets after the round's route and its three passes.
-* Clock nets keep their diodes (14 on one in run 15), and the input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns).
-* The stage-margin check fails on `hclk` (routed setup +1.337 ns in run 15 against 0.774 in run 12, on which the margins were derived); the margins and the RC table are to be derived again on the release 1.1 run.
+* Run 16's sign-off fails `electrical` on one pin, the `web0` pin of the delay-line SRAM of channel 2 at 1.03 ns of slew at ss (limit 1.0). Its closing rounds looked up the instances of a slew report by the printed name, which lacks the database's escapes, and skipped every pin whose instance name holds brackets: 20 pins in its second and third rounds. The lookup is mended and fails on a name it cannot find (commit 5f8edbe); a fourth round with it on run 16's database left no pin over 0.95 ns, but no full run has passed sign-off with it.
+* Power: 143.70 mW at the workload against 142.4 in release 1.0 and the 138.0 target. Outside the SRAMs' 86.77 mW the clock network takes 24.67 mW (leaf buffers and tap repeaters 15.24, the tree builder's `clkbuf_16` trunk 7.02, delay cells 2.09), the registers 18.99 and the other logic 13.27 mW. Three attempts at the tree stage are recorded in run 16 (smaller leaf and trunk buffers, and `repair_timing -recover_power`): the best saved 3.3 mW while doubling the tree's hold repair and stretching the spread to 1.185 ns, so none went into the flow. The pending row in [signoff/pending](signoff/pending) carries run 16's figure.
+* The direct-input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns): run 16 ends at -0.339 to -0.154 ns, and its outputs start at -0.012 ns. A finer trim than whole `clkbuf_2` stages is not written.
+* Hold buffers: 2,722 in run 16, about 1,480 of them from global route's repair at 0.1 ns on estimates that run the clock 0.41 ns slow. Global route now repairs to 0.05 ns (commit 886ee55), which no finished run has measured yet.
+* Clock nets keep their diodes: 12 on `clknet_1_0_0_clk` in run 16, over the cap of 10.
+* Run 16's stage margins failed on `hclk` against margins from run 12; they and the RC table are derived again on run 16 (commit 6ba92bf), to be judged on the next run.
+* Each antenna pass of a closing round routes the nets around its diodes again (558 to 940 s each in run 16's first round, three passes).
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
-* The ECO routes every signal net again (31 minutes in run 15), since one that routed only its changes took in two thirds of the nets.
+* The ECO routes every signal net again (22 minutes in run 16), since one that routed only its changes took in two thirds of the nets.
 * The Liberty models take the wire-delay derate as a 5% change of wire resistance, which also slows the slew that a wire passes on.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first samples ([doc/interface.rst](doc/interface.rst)).
 
