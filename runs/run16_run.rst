@@ -301,14 +301,29 @@ with each other, not with sign-off. T0b is the tree stage of run 16's flow at 3 
      - 1,107
      - 0.882 ns
      - +0.654 / +0.802
+   * - T7
+     - leaf clusters of up to 24 sinks within 70 um (14 within 50)
+     - 82.9 (24.4)
+     - 1,055
+     - 0.812 ns
+     - +1.321 / +1.815
+   * - T8
+     - leaf clusters of up to 22 sinks within 50 um
+     - 84.5 (26.0)
+     - 1,137
+     - 0.755 ns
+     - +1.310 / +1.731
 
 The tree builder lays its trunk with the root buffer, so 582 to 705 ``clkbuf_16`` stand in every
 tree whatever the buffer list says. Smaller leaves (T1) take 3.3 mW off, but stretch the insertion
 delay from 5.5 to 7.0 ns at ss, and with it the spread and the hold repair, which doubled. A
 smaller trunk (T3) costs more in delay cells and hold buffers than it saves. Power recovery (T4)
 resized 2,951 cells for 0.8 mW and took 0.65 ns of ``clk`` setup slack and 1.0 ns of ``hclk``'s.
-None of the three moves the 5.8 mW that the target needs without missing the spread or the
-hold-buffer target, so none went into the flow.
+Larger leaf clusters cut leaf buffers and delay cells with them: T7 saved 1.9 mW with less spread
+and fewer hold buffers, but its worst clock pin reads 0.180 ns of slew at tt on placement estimates
+(T0b: 0.118 ns), over sign-off's 150 ps, and T8, which keeps the 50 um diameter, stays at 0.139 ns
+and saves 0.3 mW. None of these moves the 5.8 mW that the target needs without missing another
+target or limit, so none went into the flow. T7 and T8 ran at 2 threads.
 
 Changes after this run
 ----------------------

@@ -38,7 +38,7 @@ limit, which the closing rounds skipped for a fault in their name lookup, mended
 5f8edbe), with power open. Run 17, a clean build of commit 886ee55 with that fix, the RC table and
 stage margins derived on run 16 and a lighter hold repair at global route, had not ended when these
 figures were written. Runs 13 to 15 and the trials are in [runs/index.rst](runs/index.rst). CI
-(`bash .ci/run`) passed on a clean clone of commit 42b643c with an empty HOME in 15 minutes.
+(`bash .ci/run`) passed on a clean clone of commit de3ac05 with an empty HOME in 18 minutes.
 
 | figure | release 1.0 (run 12, final database) | release 1.1 target | run 16, final database |
 |---|---|---|---|
@@ -87,7 +87,7 @@ Open: power, the port-register band, the hold-buffer count and the diodes on one
 these:
 
 * Run 16's sign-off fails `electrical` on one pin, the `web0` pin of the delay-line SRAM of channel 2 at 1.03 ns of slew at ss (limit 1.0). Its closing rounds looked up the instances of a slew report by the printed name, which lacks the database's escapes, and skipped every pin whose instance name holds brackets: 20 pins in its second and third rounds. The lookup is mended and fails on a name it cannot find (commit 5f8edbe); a fourth round with it on run 16's database left no pin over 0.95 ns, but no full run has passed sign-off with it.
-* Power: 143.70 mW at the workload against 142.4 in release 1.0 and the 138.0 target. Outside the SRAMs' 86.77 mW the clock network takes 24.67 mW (leaf buffers and tap repeaters 15.24, the tree builder's `clkbuf_16` trunk 7.02, delay cells 2.09), the registers 18.99 and the other logic 13.27 mW. Three attempts at the tree stage are recorded in run 16 (smaller leaf and trunk buffers, and `repair_timing -recover_power`): the best saved 3.3 mW while doubling the tree's hold repair and stretching the spread to 1.185 ns, so none went into the flow. The pending row in [signoff/pending](signoff/pending) carries run 16's figure.
+* Power: 143.70 mW at the workload against 142.4 in release 1.0 and the 138.0 target. Outside the SRAMs' 86.77 mW the clock network takes 24.67 mW (leaf buffers and tap repeaters 15.24, the tree builder's `clkbuf_16` trunk 7.02, delay cells 2.09), the registers 18.99 and the other logic 13.27 mW. Three kinds of attempt at the tree stage are recorded in run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters): the best saved 3.3 mW while doubling the tree's hold repair and stretching the spread to 1.185 ns, and larger clusters saved 1.9 mW with clock-pin slew over sign-off's 150 ps at tt, so none went into the flow. The pending row in [signoff/pending](signoff/pending) carries run 16's figure.
 * The direct-input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns): run 16 ends at -0.339 to -0.154 ns, and its outputs start at -0.012 ns. A finer trim than whole `clkbuf_2` stages is not written.
 * Hold buffers: 2,722 in run 16, about 1,480 of them from global route's repair at 0.1 ns on estimates that run the clock 0.41 ns slow. Global route now repairs to 0.05 ns (commit 886ee55), which no finished run has measured yet.
 * Clock nets keep their diodes: 12 on `clknet_1_0_0_clk` in run 16, over the cap of 10.
