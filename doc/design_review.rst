@@ -308,8 +308,9 @@ been made says so.
      - The input band (0.20 to 0.30 ns early) is narrower than one ``clkbuf_2`` stage (0.178 ns), so
        a group landing between -0.378 and -0.30 ns cannot be brought into it by whole stages.
      - high
-     - As row 24: kept, reported as a miss where it occurs; a finer trim (resizing the group's own
-       leaf buffer) is not written.
+     - As row 24: kept, reported as a miss where it occurs. The ECO resizes the leaf buffer of a
+       port group left outside its band (``trim_port_groups``); on run 16's final database, outside
+       ``make``, the outputs came into their band and the inputs did not.
      - run 15; run 16 (-0.339 to -0.154 ns); open
    * - 36
      - The 0.1 ns bias is smaller than the detour it answers (trig_busy moved +0.33 ns in T19), and

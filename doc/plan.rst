@@ -752,6 +752,17 @@ still split a clock net whose slew passes 0.98 ns at ss, and the routed wires mo
 (run 12's port registers by 0.07 ns from global route to the final database); the clock-tree report
 measures the result on the final database.
 
+The ECO pads the groups once more on the routed extraction, since the clock runs faster on routed
+wires than on global route's estimates (0.41 ns at the mean in run 16). It then trims each port
+group that whole stages left outside its band by resizing the group's own leaf buffer among
+``clkbuf_2``, ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, keeping the size that lands nearest the
+band while the group's clock pins stay within 0.18 ns of slew at ss (``trim_port_groups``). On run
+16's final database, outside ``make``, this resized ten leaf buffers and took the output groups from
+-0.017 to +0.002 ns at their earliest, into the 0 to +0.20 ns band. The input groups moved from
+-0.360 to -0.340 ns at their earliest, and their latest stayed at -0.166 ns, so the input band is
+still missed there. These offsets are each group's mean late arrival, which reads up to 0.02 ns
+apart from the clock-tree report's midpoint of early and late. No run has routed the trim yet.
+
 The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``
 that it picks by default, since a leaf drives at most 14 sinks within 50 um, and its dummy loads
 are left out (``cts_dummy_loads``), since the balancing sets the branches by delay cells instead.

@@ -747,6 +747,59 @@ proc pad_clock_groups {clock} {
     return [list $groups $reference]
 }
 
+# Distance of an offset from a band {low high}, zero inside it
+proc band_distance {offset band} {
+    lassign $band low high
+    return [expr {$offset < $low ? $low - $offset : ($offset > $high ? $offset - $high : 0.0)}]
+}
+
+# Port groups left outside their band by whole delay stages get their leaf buffer resized, which
+# moves them by less than a stage (the input band is 0.1 ns wide, a clkbuf_2 stage 0.178 ns). Each
+# size is timed in place and the one nearest the band kept, provided the group's clock pins stay
+# within cts_sink_slew. Returns the number of leaf buffers resized.
+proc trim_port_groups {clock} {
+    lassign [clock_balance_groups $clock 0 0.0] groups reference
+    sta::worst_slack_cmd max
+    set target [mean_late_arrival $reference]
+    set scene [sta::cmd_scene]
+    set resized 0
+    foreach group $groups {
+        lassign $group input sinks offset kind
+        if {$kind ni {input output}} continue
+        set band [expr {$kind eq "input" ? $::clock_input_band : $::clock_output_band}]
+        set mean [mean_late_arrival $sinks]
+        if {$mean eq "" || [band_distance [expr {$mean - $target}] $band] == 0.0} continue
+        set inst [$input getInst]
+        set name [$inst getName]
+        set original [[$inst getMaster] getName]
+        set best $original
+        set best_distance [band_distance [expr {$mean - $target}] $band]
+        foreach master $::clock_trim_cells {
+            if {$master eq $original} continue
+            replace_cell $name $master
+            sta::worst_slack_cmd max
+            set distance [band_distance [expr {[mean_late_arrival $sinks] - $target}] $band]
+            set slew 0.0
+            foreach sink $sinks {
+                set slew [expr {max($slew, [pin_slew [sta_pin $sink] $scene])}]
+            }
+            if {$slew <= $::cts_sink_slew && $distance < $best_distance - 0.001} {
+                set best $master
+                set best_distance $distance
+            }
+        }
+        replace_cell $name $best
+        if {$best ne $original} {
+            incr resized
+            puts [format "clock %s: %s group %s %s -> %s, %.3f ns outside its band" $clock $kind $name \
+                [string map [list $::cell_prefix {}] $original] [string map [list $::cell_prefix {}] $best] \
+                $best_distance]
+        }
+    }
+    sta::worst_slack_cmd max
+    return $resized
+}
+
 # The first clock gate above a clock pin, or "" for an ungated one
 proc clock_gate_above {iterm} {
     set current $iterm

@@ -152,6 +152,10 @@ switch $step {
             pad_clock_groups clk
             stage_step "clock groups padded"
         }
+        if {$eco_trim_ports} {
+            puts "clock clk: [trim_port_groups clk] port leaf buffers resized"
+            stage_step "port groups trimmed"
+        }
 
         # Diodes for the pins that the router left over the antenna rule, judged on its wires. The
         # nets keep their guides, so the second route lays most of them out as the first did.

@@ -168,6 +168,13 @@ set eco_pad_clock 1
 set clock_pad_delay 0.178
 set clock_input_offset -0.25
 set clock_output_offset 0.08
+# After the ECO's padding, port groups outside these bands get their leaf buffer resized
+# (trim_port_groups).
+set eco_trim_ports 1
+set clock_input_band {-0.30 -0.20}
+set clock_output_band {0.0 0.20}
+set clock_trim_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16}
 set clock_sram_offset -0.15
 # A clkdlybuf4s25_2 in front of a gate left 1.2 ns of slew at its clock pin at ss (trial T11), so
 # delay is made of clkbuf_2 stages (0.18 to 0.26 ns each at ss).

@@ -25,15 +25,15 @@ Release 1.1 (area and power recovery) keeps the RTL frozen at commit ba65f07, th
 the testbench, and every release 1.0 limit still holds. It is not released. The flow now holds the
 port registers and the SRAM read capture registers at their pins during global placement, balances
 the `clk` tree through its 91 clock gates with set offsets for the port registers and SRAM clocks
-and pads it again after global route ([doc/plan.rst](doc/plan.rst), Edge registers and Balancing
+and pads it again after global route and in the ECO ([doc/plan.rst](doc/plan.rst), Edge registers and Balancing
 through the gates), fits the RC table per layer, and lays the met5 straps on one grid with the twin
 block across the south joint. Each target below is a check of `make signoff`: the two first are
-sign-off goals (pending in [signoff/pending](signoff/pending) until met), the others the project's
+sign-off goals (power pending in [signoff/pending](signoff/pending) until met), the others the project's
 clock-tree report and diode check, each seen to fail on a broken input in `tests/cases`.
 
 Run 16 ([runs/run16_run.rst](runs/run16_run.rst)) is the first run of this flow in one `make
-signoff` call from a clean checkout (commit 42b643c, 12 threads, 2 h 26 min of flow stages to the final extraction
-on this machine) with no DRT-1231 retry. Its sign-off is SIGNOFF FAIL on one SRAM pin over the slew
+signoff` call from a clean checkout (commit 42b643c, 12 threads, 3 h 12 min on this machine) with
+no DRT-1231 retry. Its sign-off is SIGNOFF FAIL on one SRAM pin over the slew
 limit, which the closing rounds skipped for a fault in their name lookup, mended since (commit
 5f8edbe), with power open. Run 17, a clean build of commit 886ee55 with that fix, the RC table and
 stage margins derived on run 16 and a lighter hold repair at global route, had not ended when these
@@ -88,7 +88,7 @@ these:
 
 * Run 16's sign-off fails `electrical` on one pin, the `web0` pin of the delay-line SRAM of channel 2 at 1.03 ns of slew at ss (limit 1.0). Its closing rounds looked up the instances of a slew report by the printed name, which lacks the database's escapes, and skipped every pin whose instance name holds brackets: 20 pins in its second and third rounds. The lookup is mended and fails on a name it cannot find (commit 5f8edbe); a fourth round with it on run 16's database left no pin over 0.95 ns, but no full run has passed sign-off with it.
 * Power: 143.70 mW at the workload against 142.4 in release 1.0 and the 138.0 target. Outside the SRAMs' 86.77 mW the clock network takes 24.67 mW (leaf buffers and tap repeaters 15.24, the tree builder's `clkbuf_16` trunk 7.02, delay cells 2.09), the registers 18.99 and the other logic 13.27 mW. Three kinds of attempt at the tree stage are recorded in run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters): the best saved 3.3 mW while doubling the tree's hold repair and stretching the spread to 1.185 ns, and larger clusters saved 1.9 mW with clock-pin slew over sign-off's 150 ps at tt, so none went into the flow. The pending row in [signoff/pending](signoff/pending) carries run 16's figure.
-* The direct-input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns): run 16 ends at -0.339 to -0.154 ns, and its outputs start at -0.012 ns. A finer trim than whole `clkbuf_2` stages is not written.
+* The direct-input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns): run 16 ends at -0.339 to -0.154 ns, and its outputs start at -0.012 ns. The ECO now resizes the leaf buffer of each port group left outside its band (`trim_port_groups` in `flow/lib/clock.tcl`); run on run 16's final database outside `make` it brought the outputs into their band and the inputs to -0.340 to -0.166 ns (late-arrival means), so the input band stays open. No run has routed it.
 * Hold buffers: 2,722 in run 16, about 1,480 of them from global route's repair at 0.1 ns on estimates that run the clock 0.41 ns slow. Global route now repairs to 0.05 ns (commit 886ee55), which no finished run has measured yet.
 * Clock nets keep their diodes: 12 on `clknet_1_0_0_clk` in run 16, over the cap of 10.
 * Run 16's stage margins failed on `hclk` against margins from run 12; they and the RC table are derived again on run 16 (commit 6ba92bf), to be judged on the next run.
