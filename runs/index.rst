@@ -201,3 +201,15 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72
+   * - `run17 <run17_run.rst>`_
+     - 886ee55, one call
+     - clean build with the mended closing lookup, the run 16 RC table and margins and 0.05 ns hold
+       repair at global route; stopped in its third closing round at the session's end: tree stage
+       1,495 hold buffers, global route 297 endpoints under its margin, ECO 139 buffers, no pin over
+       1.0 ns after the second closing round
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 3268.30 x 2178.72

@@ -35,10 +35,12 @@ Run 16 ([runs/run16_run.rst](runs/run16_run.rst)) is the first run of this flow 
 signoff` call from a clean checkout (commit 42b643c, 12 threads, 3 h 12 min on this machine) with
 no DRT-1231 retry. Its sign-off is SIGNOFF FAIL on one SRAM pin over the slew
 limit, which the closing rounds skipped for a fault in their name lookup, mended since (commit
-5f8edbe), with power open. Run 17, a clean build of commit 886ee55 with that fix, the RC table and
-stage margins derived on run 16 and a lighter hold repair at global route, had not ended when these
-figures were written. Runs 13 to 15 and the trials are in [runs/index.rst](runs/index.rst). CI
-(`bash .ci/run`) passed on a clean clone of commit de3ac05 with an empty HOME in 18 minutes.
+5f8edbe), with power open. Run 17 ([runs/run17_run.rst](runs/run17_run.rst)), a clean build of commit 886ee55 with that fix,
+the RC table and stage margins derived on run 16 and a lighter hold repair at global route, was
+stopped in its third closing round at the end of its session, with no pin over 1.0 ns left after
+its second round; it has no sign-off. No run has been made of the final commit, whose ECO also
+trims the port groups. Runs 13 to 15 and the trials are in [runs/index.rst](runs/index.rst). CI
+(`bash .ci/run`) passed on a clean clone of commit 00b08b3 with an empty HOME in 21 minutes.
 
 | figure | release 1.0 (run 12, final database) | release 1.1 target | run 16, final database |
 |---|---|---|---|
@@ -89,7 +91,8 @@ these:
 * Run 16's sign-off fails `electrical` on one pin, the `web0` pin of the delay-line SRAM of channel 2 at 1.03 ns of slew at ss (limit 1.0). Its closing rounds looked up the instances of a slew report by the printed name, which lacks the database's escapes, and skipped every pin whose instance name holds brackets: 20 pins in its second and third rounds. The lookup is mended and fails on a name it cannot find (commit 5f8edbe); a fourth round with it on run 16's database left no pin over 0.95 ns, but no full run has passed sign-off with it.
 * Power: 143.70 mW at the workload against 142.4 in release 1.0 and the 138.0 target. Outside the SRAMs' 86.77 mW the clock network takes 24.67 mW (leaf buffers and tap repeaters 15.24, the tree builder's `clkbuf_16` trunk 7.02, delay cells 2.09), the registers 18.99 and the other logic 13.27 mW. Three kinds of attempt at the tree stage are recorded in run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters): the best saved 3.3 mW while doubling the tree's hold repair and stretching the spread to 1.185 ns, and larger clusters saved 1.9 mW with clock-pin slew over sign-off's 150 ps at tt, so none went into the flow. The pending row in [signoff/pending](signoff/pending) carries run 16's figure.
 * The direct-input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns): run 16 ends at -0.339 to -0.154 ns, and its outputs start at -0.012 ns. The ECO now resizes the leaf buffer of each port group left outside its band (`trim_port_groups` in `flow/lib/clock.tcl`); run on run 16's final database outside `make` it brought the outputs into their band and the inputs to -0.340 to -0.166 ns (late-arrival means), so the input band stays open. No run has routed it.
-* Hold buffers: 2,722 in run 16, about 1,480 of them from global route's repair at 0.1 ns on estimates that run the clock 0.41 ns slow. Global route now repairs to 0.05 ns (commit 886ee55), which no finished run has measured yet.
+* Hold buffers: 2,722 in run 16, about 1,480 of them from global route's repair at 0.1 ns on estimates that run the clock 0.41 ns slow. Global route now repairs to 0.05 ns (commit 886ee55). Run 17, unfinished, moved the repair rather than saving it: 297 endpoints at global route and 139 ECO buffers, but 1,495 tree-stage and 193 shift buffers against run 16's 1,137 and 59.
+* A slew pin on a net whose driver is already the largest buffer gets a second buffer beside the first, which cannot shorten the wire, so the net keeps its slew (run 17's third round, 27 pins at up to 0.98 ns, under sign-off's 1.0 ns).
 * Clock nets keep their diodes: 12 on `clknet_1_0_0_clk` in run 16, over the cap of 10.
 * Run 16's stage margins failed on `hclk` against margins from run 12; they and the RC table are derived again on run 16 (commit 6ba92bf), to be judged on the next run.
 * Each antenna pass of a closing round routes the nets around its diodes again (558 to 940 s each in run 16's first round, three passes).
