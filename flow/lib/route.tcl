@@ -464,14 +464,68 @@ proc buffer_outputs {inst buffer} {
     return $count
 }
 
+# The timing pins of a group of group_by_reach and the group's centre: {pins x y members}
+proc group_pins_centre {members} {
+    set pins {}
+    set cx 0.0
+    set cy 0.0
+    foreach member $members {
+        lassign $member iterm x y
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+    }
+    return [list $pins [expr {$cx / [llength $members]}] [expr {$cy / [llength $members]}] $members]
+}
+
+# The loads of a signal net whose driver is already the largest buffer are split into groups. A
+# buffer of the same drive beside such a driver only carries the same wire and pins: in run 17's
+# third closing round closing_output_212055, a buf_16 behind another buf_16, drove 77 scan-enable
+# pins up to 381 um away at 0.95 to 0.98 ns at ss, and the round put a third buf_16 beside it.
+# Loads within closing_split_near um of the driver stay on it; the others are grouped, farthest
+# first, with every load within closing_split_group um of a group's first load, and each group gets
+# a closing_split_buffer at its centre, so that the group's wire hangs on a buffer of its own. A net
+# with a port is left to the caller. Returns the number of buffers.
+proc split_signal_loads {driver} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set net [$driver getNet]
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    lassign [iterm_centre $driver] dx dy
+    set far {}
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr count
+        lassign [iterm_centre $iterm] x y
+        set distance [expr {hypot($x - $dx, $y - $dy)}]
+        if {$distance > $::closing_split_near * $dbu} {
+            lappend far [list $distance $iterm $x $y]
+        }
+    }
+    set added 0
+    foreach group [group_by_reach $far [expr {$::closing_split_group * $dbu}]] {
+        lassign [group_pins_centre [lindex $group 2]] pins cx cy members
+        incr ::clock_leaf_count
+        set name closing_split_$::clock_leaf_count
+        insert_buffer -buffer_cell $::closing_split_buffer -load_pins $pins \
+            -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name $name -net_name $name
+        puts [format "closing: %s on %s drives %d of its %d loads, centred at %.0f %.0f um" $name \
+            [$net getName] [llength $members] $count [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+        incr added
+    }
+    return $added
+}
+
 # Drivers of the nets whose pins a report of slew and load violators lists, read on extracted
 # parasitics. repair_design judges slew on its own estimate of the wires, which reads low on a long
 # routed net: in run 09 the second closing round's repair found 4 of the 12 pins that the extraction
 # showed, and a buf_2 hold buffer on a 1 mm net stayed at 1.174 ns into sign-off. Each driver of a
 # listed net that is a standard cell of the kit (no clock net, no macro, no port) is swapped for the
 # smallest size of its family with the drive that its worst miss asks for (below), or the largest
-# one above it, and one already at its family's largest size gets a buffer. Returns the number of
-# cells swapped or buffered.
+# one above it, and one already at its family's largest size gets a buffer, or its loads split when
+# it is itself the largest buffer. Returns the number of cells swapped or buffered.
 proc upsize_violating_drivers {report} {
     set drivers [dict create]
     set ratios [dict create]
@@ -538,9 +592,26 @@ proc upsize_violating_drivers {report} {
         if {$choice eq ""} {
             set strength [expr {$factor * $size}]
             set buffer ""
+            set buffer_size 0
             foreach candidate [lsort -integer [dict get $sizes ${::cell_prefix}buf]] {
                 set buffer ${::cell_prefix}buf_$candidate
+                set buffer_size $candidate
                 if {$candidate >= $strength} break
+            }
+            # A buffer no stronger than a buffer driver would only carry the same wire and pins,
+            # so such a driver's loads are split instead (split_signal_loads).
+            if {$family eq "${::cell_prefix}buf" && $buffer_size <= $size} {
+                set split 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        incr split [split_signal_loads $iterm]
+                    }
+                }
+                if {$split > 0} {
+                    incr buffered $split
+                    continue
+                }
+                puts "closing: $name ($master_name) has no loads to split, buffered beside"
             }
             incr buffered [buffer_outputs $inst $buffer]
             continue
@@ -595,18 +666,7 @@ proc buffer_clock_violators {report slew_limit} {
         }
         set groups [group_by_reach $far $group_reach]
         foreach group $groups {
-            lassign $group sx sy members
-            set pins {}
-            set cx 0.0
-            set cy 0.0
-            foreach member $members {
-                lassign $member iterm x y
-                lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                set cx [expr {$cx + $x}]
-                set cy [expr {$cy + $y}]
-            }
-            set cx [expr {$cx / [llength $members]}]
-            set cy [expr {$cy / [llength $members]}]
+            lassign [group_pins_centre [lindex $group 2]] pins cx cy members
             incr ::clock_leaf_count
             set name clock_repeater_$::clock_leaf_count
             insert_buffer -buffer_cell $::cts_root_buffer -load_pins $pins \

@@ -238,6 +238,12 @@ set closing_antenna_passes 3
 set closing_slew_limit 0.95
 # buffer beside a register's output whose net is over the slew limit
 set closing_output_buffer sky130_fd_sc_hd__buf_4
+# A signal net over the slew limit whose driver is already the largest buffer has its loads beyond
+# closing_split_near um split into groups within closing_split_group um of their first load, each
+# behind a closing_split_buffer at its centre (split_signal_loads).
+set closing_split_near 60.0
+set closing_split_group 120.0
+set closing_split_buffer sky130_fd_sc_hd__buf_8
 # A clock net is split only from this slew (ns) at one of its pins, since its repeaters move its
 # branches' latency; loads within clock_split_near um of the driver stay on it, and far loads
 # within clock_split_group um of each other share a repeater.
