@@ -113,7 +113,7 @@ switch $step {
         repair_timing -setup -setup_margin $setup_margin
         stage_step "setup repaired"
 
-        repair_hold
+        repair_hold $tree_hold_margin
         detailed_placement
         optimize_mirroring
         save_stage
@@ -124,7 +124,7 @@ switch $step {
         set_routing_layers -signal $signal_layers -clock $clock_layers
         set_placement_padding -masters $pad_masters -left 1 -right 1
         read_tree_sdc -placement
-        repair_hold
+        repair_hold $tree_hold_margin
         detailed_placement
         optimize_mirroring
         capture $report_dir/cts.check_placement.txt {check_placement -verbose}

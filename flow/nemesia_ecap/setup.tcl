@@ -187,6 +187,13 @@ set setup_margin 0.1
 # Hold is repaired 50 ps beyond the SDC's own 50 ps of uncertainty, to cover the change in clock
 # and data wire delay from placement estimates to routed wires.
 set hold_margin 0.05
+# The tree and shift stages repair hold to the SDC's uncertainty alone. Buffers placed there on
+# placement estimates were partly surplus: on run 17's placement the tree stage at 0.05 ns added
+# 1,495 hold buffers and shift 193, at 0.0 ns 744 and 104 (trial on run 17's place.odb, same tree
+# and setup slack +0.702 ns on clk), global route then read hold at +0.002 ns and still inserted
+# only 3, and the ECO repairs to hold_margin on the routed extraction. Run 17 ended with 2,132
+# hold buffers against a target of 2,000.
+set tree_hold_margin 0.0
 
 # global route
 # Hold is repaired here to the tree's margin, and the ECO repairs what the routed wires leave on
