@@ -331,7 +331,8 @@ been made says so.
        antennas, so the global-route hold repair sees the padded tree. The tree-stage repair still
        runs on the biased tree; its count is reported, not the final one.
      - run 15 (hold buffers by the hold-cell list on the final database); run 16 (2,722, about
-       1,480 from global route's repair at 0.1 ns, which is 0.05 ns since commit 886ee55)
+       1,480 from global route's repair at 0.1 ns, which is 0.05 ns since commit 886ee55); run 18
+       (1,781, with the tree and shift stages at the SDC's uncertainty alone since commit 07ad2ad)
    * - 38
      - Clock nets change after the last balancing: the closing rounds split a clock net from 0.98 ns
        of slew at ss, and the plan said nothing balanced after the tree stage.

@@ -993,9 +993,13 @@ Routing and repair
 
 Global routing puts a buffer beside each SRAM output, repairs slew, load and hold on its own
 parasitics, repairs antennas (below), and repairs slew and load again after them. Its hold repair
-uses the tree stage's 0.05 ns margin. At 0.1 ns, run 16's global route found 1,571 endpoints under
-the margin on its estimates and added about 1,480 of the final database's 2,722 hold buffers, while
-the ECO, which repairs hold again on the routed extraction, found 53.
+uses a 0.05 ns margin beyond the SDC's uncertainty, as the ECO and the closing rounds do. At 0.1 ns,
+run 16's global route found 1,571 endpoints under the margin on its estimates and added about 1,480
+of the final database's 2,722 hold buffers, while the ECO, which repairs hold again on the routed
+extraction, found 53. The tree and shift stages repair hold to the SDC's uncertainty alone
+(``tree_hold_margin`` 0.0, since commit 07ad2ad): at 0.05 ns they added 1,495 and 193 buffers in
+run 17 on placement estimates, at 0.0 ns 744 and 104 in run 18 on the same placement, whose final
+database counts 1,781 hold buffers against run 17's 2,132, with hold at +0.053 ns at ff.
 Detailed routing then runs with fill in place, and the ECO puts diodes on the router's antenna misses,
 repairs slew, load and hold on the extraction, and routes every signal net again from its guides.
 After detailed routing a diode goes beside each pin that ``check_antennas -verbose`` finds over the
@@ -1101,7 +1105,12 @@ limit is mended before the round's own route lays it again:
   least max(2, 1.5 x worst slew or load / limit) times its drive, or the largest size when none is
   that strong. A ``clkbuf`` repeater on a signal net is upsized like any other driver, and a driver
   already at its family's largest size gets a ``buf`` of that drive beside its output (since commit
-  8b4d8bd, after run 11).
+  8b4d8bd, after run 11). When that driver is itself a ``buf`` of the largest size, the buffer
+  would carry the same wire, so its loads are split instead (``split_signal_loads``, since commit
+  0438250, after run 17's third round put a ``buf_16`` beside a ``buf_16``): loads within 60 um of
+  the driver stay on it, the others are grouped within 120 um of each group's first load, and each
+  group gets a ``buf_8`` at its centre. Run 18 listed no such driver, so it has not yet run in a
+  round.
 * A register or latch keeps its size and gets a ``buf_4`` beside its output instead, because
   resizing it would route its clock and reset nets again.
 

@@ -204,12 +204,24 @@ clock tree and propagated after it. A dash means the stage was not reached.
    * - `run17 <run17_run.rst>`_
      - 886ee55, one call
      - clean build with the mended closing lookup, the run 16 RC table and margins and 0.05 ns hold
-       repair at global route; stopped in its third closing round at the session's end: tree stage
-       1,495 hold buffers, global route 297 endpoints under its margin, ECO 139 buffers, no pin over
-       1.0 ns after the second closing round
-     - -
-     - -
-     - -
+       repair at global route; stopped five minutes into sign-off at its session's end, and signed
+       off outside make in the next: SIGNOFF FAIL (28 passed; record, run without --record; power
+       open at 143.13 mW); 2,132 hold buffers, 1,598 diodes (10 on one net), stage margins failed
+     - +0.634 / +1.693 (flow, final)
      - 0
-     - -
+     - +0.050
+     - 0
+     - pass
+     - 3268.30 x 2178.72
+   * - `run18 <run18_run.rst>`_
+     - 07ad2ad, one call
+     - one ``make signoff`` call, no DRT-1231 retry, two closing rounds that did work: SIGNOFF OPEN
+       (28 passed, none failed; goals open on power 143.06 mW); cell area 4.7772e+05 um2, ``clk``
+       spread 0.934 ns at ss, 1,781 hold buffers, 1,618 diodes (10 on one net); every own check
+       passed but the direct-input band (-0.318 to -0.163 ns)
+     - +0.668 / +1.726 (flow, final)
+     - 0
+     - +0.053
+     - 0
+     - pass
      - 3268.30 x 2178.72

@@ -4,16 +4,16 @@ nemesia_ecap,bench_lost_samples,0
 nemesia_ecap,bench_open_pct,45.3
 nemesia_ecap,bench_workload_from_ns,13350
 nemesia_ecap,bench_workload_to_ns,366475
-nemesia_ecap,cell_area_um2,520911
+nemesia_ecap,cell_area_um2,477721
 nemesia_ecap,core_area_um2,7.00594e+06
 nemesia_ecap,die_area_um2,7.12071e+06
-nemesia_ecap,excepted_endpoints,1424
+nemesia_ecap,excepted_endpoints,1414
 nemesia_ecap,exceptions,15
-nemesia_ecap,hold_slack_ns,0.045114
+nemesia_ecap,hold_slack_ns,0.052718
 nemesia_ecap,max_delays_ns,12.5
 nemesia_ecap,period_ns,12.5
-nemesia_ecap,power_mw,142.357
-nemesia_ecap,setup_slack_ns,0.761776
+nemesia_ecap,power_mw,143.06
+nemesia_ecap,setup_slack_ns,0.682865
 nemesia_ecap,synth_cells,36894
-nemesia_ecap,timed_endpoints,41374
-nemesia_ecap,wire_length_um,2.60977e+06
+nemesia_ecap,timed_endpoints,41369
+nemesia_ecap,wire_length_um,2.71104e+06
