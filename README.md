@@ -9,7 +9,7 @@ ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The specification is `doc/plan.r
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and chip integration is in
 `doc/integration.rst`.
 
-![final layout of run 16](runs/run16_layout.png)
+![final layout of run 18](runs/run18_layout.png)
 
 ## Releases
 
@@ -31,27 +31,29 @@ block across the south joint. Each target below is a check of `make signoff`: th
 sign-off goals (power pending in [signoff/pending](signoff/pending) until met), the others the project's
 clock-tree report and diode check, each seen to fail on a broken input in `tests/cases`.
 
-Run 16 ([runs/run16_run.rst](runs/run16_run.rst)) is the first run of this flow in one `make
-signoff` call from a clean checkout (commit 42b643c, 12 threads, 3 h 12 min on this machine) with
-no DRT-1231 retry. Its sign-off is SIGNOFF FAIL on one SRAM pin over the slew
-limit, which the closing rounds skipped for a fault in their name lookup, mended since (commit
-5f8edbe), with power open. Run 17 ([runs/run17_run.rst](runs/run17_run.rst)), a clean build of commit 886ee55 with that fix,
-the RC table and stage margins derived on run 16 and a lighter hold repair at global route, was
-stopped in its third closing round at the end of its session, with no pin over 1.0 ns left after
-its second round; it has no sign-off. No run has been made of the final commit, whose ECO also
-trims the port groups. Runs 13 to 15 and the trials are in [runs/index.rst](runs/index.rst). CI
-(`bash .ci/run`) passed on a clean clone of commit 00b08b3 with an empty HOME in 21 minutes.
+Run 18 ([runs/run18_run.rst](runs/run18_run.rst)) is one `make signoff` call from a clean checkout
+of commit 07ad2ad (12 threads, 3 h 21 min on this machine, no DRT-1231 retry, two closing rounds
+that did work). Its sign-off is SIGNOFF OPEN: 28 passed and none failed, with the power goal open
+at 143.06 mW, so it is not signed off and release 1.1 is not made. Every own check passed except
+the clock-tree report's direct-input band. `runs/signoff.csv` is the file that it wrote. Runs 16 and 17 and the trials are in
+[runs/index.rst](runs/index.rst). CI (`bash .ci/run`) passed on a clean clone of commit 07ad2ad
+with an empty HOME in 12 minutes.
 
-| figure | release 1.0 (run 12, final database) | release 1.1 target | run 16, final database |
+| figure | release 1.0 (run 12, final database) | release 1.1 target | run 18, final database |
 |---|---|---|---|
-| `power_mw` at the workload | 142.4 | <= 138.0 | 143.70: missed (sign-off goal, open) |
-| `cell_area_um2` | 520,911 | <= 495,000 | 487,230: met |
-| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.923 ns (0.538 tt, 0.360 ff): met |
-| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.238 to -0.106 ns: met |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.339 to -0.154 ns, outputs -0.012 to +0.172 ns: missed; all inside 0.5 ns |
-| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 2,722: missed (about 1,480 of them from global route's repair) |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,619 (12, the clock net `clknet_1_0_0_clk`): total met, per-net cap missed |
-| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no DRT-1231 retry, three closing rounds (the third found 20 pins that it could not look up) |
+| `power_mw` at the workload | 142.4 | <= 138.0 | 143.06: missed (sign-off goal, open) |
+| `cell_area_um2` | 520,911 | <= 495,000 | 4.7772e+05: met |
+| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.934 ns (0.508 tt, 0.348 ff): met |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.215 to -0.088 ns: met |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.318 to -0.163 ns: missed; outputs -0.000 to +0.159 ns: met; all inside 0.5 ns |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,781: met |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,618 (10): met |
+| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no retry, two closing rounds that did work (the third found one clock pin at 0.95 ns and changed nothing): met |
+
+Run 18's worst sign-off slack: `func` setup +0.683 ns at ss (+2.774 tt, +3.217 ff), hold +0.053 ns
+at ff (+0.099 tt, +0.137 ss); `shift` setup +10.771 ns at ss, hold +0.053 ns at ff. Its stage
+margins (derived on run 17) held within 0.041 ns and the RC table (fitted on run 16) read -0.3% in total and
+within 0.9% on every layer at every corner (limit 10%).
 
 The locked sign-off results of release 1.0:
 
@@ -77,27 +79,23 @@ report) passed in the same `make signoff`, and each own check fails on its broke
 
 ## Closed and open
 
-Closed: the release 1.0 sign-off above. Closed in the flow since and seen in run 16's sign-off (not
-a pass as a whole): the port and SRAM read registers stand at their pins; the `clk` spread and the
-SRAM clock offsets meet their targets once the ECO pads the groups again on the routed extraction;
-the met5 straps line up with the twin's across the south joint (two pitches, `make
-check-floorplan`); one `make signoff` call with no DRT-1231 retry; `make signoff` reads the final
-extraction for slew, load, fanout and antennas (`make final-drv`); the cell-area goal (487,230 um2)
-and the diode total (1,619); DRC, LVS, antenna, slack, clocks and IR in sign-off.
+Closed: the release 1.0 sign-off above. Closed in the flow since and seen in run 18's sign-off
+(SIGNOFF OPEN, not a pass): every sign-off check but the power goal; the port and SRAM read
+registers at their pins; the `clk` spread, the SRAM clock offsets and the output-register band; the
+hold-buffer count (1,781); the diode total and cap (1,618, at most 10 on a net); the met5 straps on
+one grid with the twin's across the south joint (`make check-floorplan`); one `make signoff` call
+with no DRT-1231 retry and two working closing rounds; `make signoff` reads the final extraction
+for slew, load, fanout and antennas (`make final-drv`); the cell-area goal; the RC table and stage
+margins derived again and judged out of sample.
 
-Open: power, the port-register band, the hold-buffer count and the diodes on one clock net, and
-these:
+Open:
 
-* Run 16's sign-off fails `electrical` on one pin, the `web0` pin of the delay-line SRAM of channel 2 at 1.03 ns of slew at ss (limit 1.0). Its closing rounds looked up the instances of a slew report by the printed name, which lacks the database's escapes, and skipped every pin whose instance name holds brackets: 20 pins in its second and third rounds. The lookup is mended and fails on a name it cannot find (commit 5f8edbe); a fourth round with it on run 16's database left no pin over 0.95 ns, but no full run has passed sign-off with it.
-* Power: 143.70 mW at the workload against 142.4 in release 1.0 and the 138.0 target. Outside the SRAMs' 86.77 mW the clock network takes 24.67 mW (leaf buffers and tap repeaters 15.24, the tree builder's `clkbuf_16` trunk 7.02, delay cells 2.09), the registers 18.99 and the other logic 13.27 mW. Three kinds of attempt at the tree stage are recorded in run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters): the best saved 3.3 mW while doubling the tree's hold repair and stretching the spread to 1.185 ns, and larger clusters saved 1.9 mW with clock-pin slew over sign-off's 150 ps at tt, so none went into the flow. The pending row in [signoff/pending](signoff/pending) carries run 16's figure.
-* The direct-input band (-0.30 to -0.20 ns) is narrower than one delay stage (0.178 ns): run 16 ends at -0.339 to -0.154 ns, and its outputs start at -0.012 ns. The ECO now resizes the leaf buffer of each port group left outside its band (`trim_port_groups` in `flow/lib/clock.tcl`); run on run 16's final database outside `make` it brought the outputs into their band and the inputs to -0.340 to -0.166 ns (late-arrival means), so the input band stays open. No run has routed it.
-* Hold buffers: 2,722 in run 16, about 1,480 of them from global route's repair at 0.1 ns on estimates that run the clock 0.41 ns slow. Global route now repairs to 0.05 ns (commit 886ee55). Run 17, unfinished, moved the repair rather than saving it: 297 endpoints at global route and 139 ECO buffers, but 1,495 tree-stage and 193 shift buffers against run 16's 1,137 and 59.
-* A slew pin on a net whose driver is already the largest buffer gets a second buffer beside the first, which cannot shorten the wire, so the net keeps its slew (run 17's third round, 27 pins at up to 0.98 ns, under sign-off's 1.0 ns).
-* Clock nets keep their diodes: 12 on `clknet_1_0_0_clk` in run 16, over the cap of 10.
-* Run 16's stage margins failed on `hclk` against margins from run 12; they and the RC table are derived again on run 16 (commit 6ba92bf), to be judged on the next run.
-* Each antenna pass of a closing round routes the nets around its diodes again (558 to 940 s each in run 16's first round, three passes).
+* Power: 143.06 mW at the workload against 142.4 in release 1.0 and the 138.0 target (pending row in [signoff/pending](signoff/pending)). By net group (`make power-groups`, tt) the clock network's nets take 13.97 mW of switching over 348 mm of routed wire. In run 16's breakdown, outside the SRAMs' 86.77 mW, the clock network took 24.67 mW with its cells, the registers 18.99 and the other logic 13.27 mW. Tree-stage attempts on run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters) saved at most 3.3 mW while doubling the hold repair and stretching the spread to 1.185 ns, or 1.9 mW with clock-pin slew over sign-off's 150 ps at tt, so none went into the flow. Fewer hold buffers (1,781 against 2,722) did not move the total.
+* The direct-input band (-0.30 to -0.20 ns): run 18 ends at -0.318 to -0.163 ns. The ECO's trim resized 11 of the 22 input groups' leaf buffers, and 9 of them stayed outside at their means by up to 0.087 ns: sizes clkbuf_2 to clkbuf_16 within the clock-pin slew limit move a group too little and a delay stage (0.178 ns) too far.
+* The loads of a net whose driver is already the largest buffer are now split (commit 0438250); run 18 listed no such driver, so the step has not run in a round. It was tried outside `make` on run 17's database only.
+* Each antenna pass of a closing round routes about 260 nets around its diodes again (520 to 650 s a pass for two to four diodes in run 18), most of the closing time.
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
-* The ECO routes every signal net again (22 minutes in run 16), since one that routed only its changes took in two thirds of the nets.
+* The ECO routes every signal net again (the ECO stage took 20 minutes in run 18), since one that routed only its changes took in two thirds of the nets.
 * The Liberty models take the wire-delay derate as a 5% change of wire resistance, which also slows the slew that a wire passes on.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first samples ([doc/interface.rst](doc/interface.rst)).
 
