@@ -165,8 +165,10 @@ first review, made on the release 1.1 plan before any work on it. Rows 23 to 33 
 second, made on ``doc/plan.rst``'s release 1.1 sections (Edge registers, Balancing through the
 gates, the RC table and routing) as they stood before run 13. Rows 34 to 41 come from the third,
 made on Balancing through the gates with the repeater beside the tapped net's driver, the 0.1 ns
-bias and the padding after global route, as they stood before run 15. A row whose run has not yet
-been made says so.
+bias and the padding after global route, as they stood before run 15. Rows 42 to 45 come from a
+review of the SRAM clock gating (Plan, SRAM clock gating) by one reviewer who had the requirements,
+the architecture, this review and the proposal with its RTL, before the change was written. A row
+whose run has not yet been made says so.
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +361,33 @@ been made says so.
      - The plan states ``floor((abs(error) + 0.08) / 0.178)``; a group left outside after ten passes
        is printed and judged by the clock-tree report, not failed at the stage.
      - plan, Balancing through the gates
+   * - 42
+     - Gating the record buffer's port 1 with ``~csb1`` brings the ``rec_ready`` pin, through
+       ``read_enable``, to the gate's enable, which must settle 0.338 ns (gate delay) plus
+       0.445 ns (gate setup) before the macro's clock edge at ss, against 0.103 ns for ``csb1``
+       today: 0.68 ns less room on a path whose run 18 slack is not known to cover it.
+     - should fix
+     - Port 1's gate takes ``block_ready``, from registers, which is high in every cycle that reads.
+     - bench (every run); the next full run's sign-off slack
+   * - 43
+     - With the gates' test enable tied low, shift mode would clock the macros by chip selects
+       decoded from shifting scan flops, unlike release 1.0 and unlike the plan's rule that every
+       gate opens while ``scan_en`` is high.
+     - should fix
+     - Each SRAM gate's test enable is ``scan_en``; ``ecap_record_buffer`` and the wrapper take it.
+     - the next full run's shift mode
+   * - 44
+     - The saving (5.67 mW for about 137.4 mW) leaves 0.6 mW of margin, about the spread of runs 16
+       to 18, and the macro's view is typical-only, so the figure is an estimate.
+     - note
+     - Kept; the next full run's sign-off power is the measure.
+     - the next full run
+   * - 45
+     - The gate is slower than the leaf buffer it replaces (0.338 / 0.165 / 0.103 ns at ss / tt /
+       ff against 0.240 / 0.133 / 0.088 ns), so an SRAM pin balanced at ss runs about 0.02 ns
+       earlier at ff, and twelve more gates join the gated branches that set the spread. A mutant
+       that holds an SRAM gate open is set aside only if sign-off's analysis settles it.
+     - note
+     - The clock-tree report gives SRAM offsets and the spread at every corner; mutants are read
+       from the next full run.
+     - the next full run

@@ -558,10 +558,41 @@ this table the whole choice is worth about 1.2 mW of the 4.4 mW that release 1.1
 about 20 mW in the clock network, so the clock tree comes first. ``make power-groups`` gives both
 tables for any final database once sign-off has written its activity.
 
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Run 18's final database reads 143.06 mW at the workload against the goal of 138.0 mW, and
+``make power-groups`` on it puts 26.51 mW in the ten SRAMs' internal power. The macro's Liberty
+view gives each clock pin a scalar energy of 13.808 pJ for each rising and each falling edge under
+every ``when`` condition, chip select high or low, so a clock pin that toggles at 80 MHz costs
+13.808 pJ x 2 x 80 MHz = 2.209 mW whether its port is selected or not; twelve pins toggle (each
+delay line's ``clk0``, both pins of each record-buffer SRAM), 12 x 2.209 = 26.51 mW, all of the
+Liberty figure. Sign-off's workload activity of run 18 holds each delay line's ``csb0`` high (port
+idle) 28.2% of the time and each record-buffer SRAM's ``csb0`` and ``csb1`` 7.8% of it. Clock edges
+that reach an idle port do nothing at its pins but let its read data go undefined, so dropping them
+saves 8 x 2.209 x 0.282 + 4 x 2.209 x 0.078 = 4.98 + 0.69 = 5.67 mW, for about 137.4 mW, a margin
+of 0.6 mW that is about the spread of runs 16 to 18 (143.70, 143.13 and 143.06 mW).
+
+The RTL change (after the freeze below, with this report as its reason): ``ecap_sram_512x32`` puts
+an ``ecap_clock_gate`` in front of each used clock pin, with its test enable on ``scan_en`` as every
+other gate of the block, so shift mode clocks the macros every cycle as release 1.0 did. A port's
+enable is high in every cycle in which its chip select is low: ``~sram_csb`` for a delay line
+(from registers), ``write_valid`` for port 0 of the record buffer (a register) and ``block_ready``
+for its port 1, which is high in every cycle that reads and comes from registers, where
+``read_enable`` would bring the ``rec_ready`` pin to the gate's enable with 0.68 ns less room than
+the macro's own ``csb1`` check (0.338 ns of gate delay and 0.445 ns of gate setup at ss, against
+0.103 ns of macro setup). Each consumer of the read data captures it only in the cycle after its
+read, so holding ``dout`` over idle cycles, where the kit's model let it go X, changes no port's
+cycle behaviour; the locked bench passes unchanged on the new RTL. The flow keeps a gated SRAM
+clock pin on the registers' tree and balances it at its gate's clock pin with the SRAM offset
+(``flow/lib/clock.tcl``, ``flow/nemesia_ecap/cts.tcl``). The change was reviewed before it was
+written (Design review, row 42 onwards).
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ba65f07, the last commit that changed ``rtl/``. The outline comes from
+The RTL was frozen at commit ba65f07; the one change since is the SRAM clock gating above, which
+keeps every port's cycle behaviour and the netlist's utilization within a few gates. The outline comes from
 its netlist (``WINDOWS = 2``): 380,651 um2 of standard cells with every flop at its scan twin's
 area, plus 2,845,385 um2 of macros, at 46% utilization and 1.5:1 gives a die of 3,268.30 by
 2,178.72 um (7.121 mm2) and a core of 3,248.06 by 2,156.96 um, which the floorplan script builds

@@ -98,16 +98,21 @@ module ecap_channel #(
         .sram_din        (sram_din)
     );
 
-    // Delay-line memory, port 1 tied off
-    ecap_sram_512x32 u_delay_memory (
-        .clk0   (clk),
+    // Delay-line memory, port 1 tied off; clocked in the cycles that write or read it
+    ecap_sram_512x32 #(
+        .PORT1_USED (0)
+    ) u_delay_memory (
+        .scan_en     (scan_en),
+        .clk0        (clk),
+        .clk0_enable (~sram_csb),
         .csb0   (sram_csb),
         .web0   (sram_web),
         .wmask0 (4'b1111),
         .addr0  (sram_address),
         .din0   (sram_din),
         .dout0  (read_data),
-        .clk1   (1'b0),
+        .clk1        (1'b0),
+        .clk1_enable (1'b0),
         .csb1   (1'b1),
         .addr1  (9'd0),
         .dout1  ()

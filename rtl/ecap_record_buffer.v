@@ -6,6 +6,7 @@
 module ecap_record_buffer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        write_valid,
     input  wire [8:0]  write_address,
     input  wire [63:0] write_data,
@@ -73,33 +74,41 @@ module ecap_record_buffer (
         end
     end
 
-    // SRAMs: bits 31:0 and 63:32
+    // SRAMs: bits 31:0 and 63:32. Port 0 is clocked in the cycles that write it. Port 1 is clocked
+    // while the oldest block is complete, which it is in every cycle that reads it: its gate takes
+    // block_ready, from registers, and not read_enable, which rec_ready reaches from its pin.
     wire [31:0] unused_low;
     wire [31:0] unused_high;
 
     ecap_sram_512x32 u_sram_low (
-        .clk0   (clk),
+        .scan_en     (scan_en),
+        .clk0        (clk),
+        .clk0_enable (write_valid),
         .csb0   (~write_valid),
         .web0   (1'b0),
         .wmask0 (4'hF),
         .addr0  (write_address),
         .din0   (write_data[31:0]),
         .dout0  (unused_low),
-        .clk1   (clk),
+        .clk1        (clk),
+        .clk1_enable (block_ready),
         .csb1   (~read_enable),
         .addr1  ({read_block, read_word}),
         .dout1  (read_data[31:0])
     );
 
     ecap_sram_512x32 u_sram_high (
-        .clk0   (clk),
+        .scan_en     (scan_en),
+        .clk0        (clk),
+        .clk0_enable (write_valid),
         .csb0   (~write_valid),
         .web0   (1'b0),
         .wmask0 (4'hF),
         .addr0  (write_address),
         .din0   (write_data[63:32]),
         .dout0  (unused_high),
-        .clk1   (clk),
+        .clk1        (clk),
+        .clk1_enable (block_ready),
         .csb1   (~read_enable),
         .addr1  ({read_block, read_word}),
         .dout1  (read_data[63:32])

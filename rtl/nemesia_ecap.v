@@ -261,6 +261,7 @@ module nemesia_ecap #(
     ecap_record_buffer u_record_buffer (
         .clk             (clk),
         .rst_n           (reset_n),
+        .scan_en         (scan_en),
         .write_valid     (write_valid),
         .write_address   (write_address),
         .write_data      (write_data),

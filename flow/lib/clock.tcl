@@ -419,13 +419,28 @@ proc clock_balance_groups {clock split bias} {
         set gclk [$inst findITerm GCLK]
         if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
         if {[driving_port [$inst findITerm CLK]] ne $clock} continue
+        set sinks [sinks_below [$gclk getNet]]
+        # A gate in front of SRAM clock pins alone is the input of their SRAM group below.
+        set srams 0
+        foreach sink $sinks {
+            incr srams [[[$sink getInst] getMaster] isBlock]
+        }
+        if {$srams > 0 && $srams == [llength $sinks]} continue
         set offset [expr {[dict exists $gated_ports [$inst getName]] ? [dict get $gated_ports [$inst getName]] : 0.0}]
-        lappend groups [list [$inst findITerm CLK] [sinks_below [$gclk getNet]] [expr {$offset - $bias}] gate]
+        lappend groups [list [$inst findITerm CLK] $sinks [expr {$offset - $bias}] gate]
     }
     foreach inst [sram_insts] {
         foreach pin $::sram_clock_pins {
             set iterm [$inst findITerm $pin]
             if {[$iterm getNet] eq "NULL" || [driving_port $iterm] ne $clock} continue
+            # An SRAM clock pin behind a gate of its own (clocked only while its port is selected)
+            # is balanced at the gate's clock pin, which is the one the tree can tap or pad.
+            set gate [clock_gate_above $iterm]
+            if {$gate ne ""} {
+                lappend groups [list [$gate findITerm CLK] [list $iterm] \
+                    [expr {$::clock_sram_offset - $bias}] sram]
+                continue
+            }
             set driver [net_driver [$iterm getNet]]
             if {$driver eq "" || [llength [sinks_below [$iterm getNet]]] != 1} {
                 error "balance_clock_tree: [$inst getName]/$pin has no leaf buffer of its own"

@@ -19,14 +19,15 @@ switch $step {
         # SRAM clock pins
         # The tree builder puts macro clock pins on a tree of their own that arrives long before the
         # registers' tree. The SRAM pins are taken off the clock here and each one is hung on the
-        # register leaf nearest to it once the tree stands.
+        # register leaf nearest to it once the tree stands. A pin behind its own clock gate stays
+        # there: the gate's clock pin is a sink of the registers' tree like any other gate's.
         set block [ord::get_db_block]
         set sram_clocks {}
         foreach inst [sram_insts] {
             foreach pin $sram_clock_pins {
                 set iterm [$inst findITerm $pin]
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [driving_port $iterm] in $clocks} {
+                if {$net ne "NULL" && [driving_port $iterm] in $clocks && [clock_gate_above $iterm] eq ""} {
                     lappend sram_clocks [list $iterm [driving_port $iterm]]
                     $iterm disconnect
                 }
