@@ -792,7 +792,24 @@ band while the group's clock pins stay within 0.18 ns of slew at ss (``trim_port
 -0.017 to +0.002 ns at their earliest, into the 0 to +0.20 ns band. The input groups moved from
 -0.360 to -0.340 ns at their earliest, and their latest stayed at -0.166 ns, so the input band is
 still missed there. These offsets are each group's mean late arrival, which reads up to 0.02 ns
-apart from the clock-tree report's midpoint of early and late. No run has routed the trim yet.
+apart from the clock-tree report's midpoint of early and late. Run 18 routed the trim: it resized
+11 of the 22 input groups' leaf buffers, and its final database still read -0.318 to -0.163 ns,
+since the ECO's estimates of its new delay cells' nets put the padded groups up to 0.07 ns early
+of where the ECO's own route left them, and groups that had just entered the band drifted out.
+
+The first closing round therefore trims the input groups again, on the ECO route's extraction
+(``trim_port_groups_routed``), and measures them as the clock-tree report does: each group's mean
+from the mean of every register of the clock, gated or not, at the midpoint of early and late
+arrivals, which under the SDC's 0.95 and 1.05 derates on clock cells and wires is the late arrival
+divided by 1.05. A group more than 0.02 ns from its band's centre (-0.25 ns) gets its leaf buffer
+and then each delay cell that feeds it alone resized in turn to the size nearest the centre, with
+the same 0.18 ns slew bound. Sizes make no group earlier, since a larger cell loads the stage
+before it, so a group late past its band first loses the delay cell in front of it and is brought
+back by the sizes, which move a group later by up to 0.07 ns. The closing route lays again only the
+changed cells' nets and the rewired leaf buffers', so the groups keep their place. On run 18's final
+database outside ``make`` (it reads the same offsets as the clock-tree report, -0.318 to -0.163 ns),
+this removed five delay cells and resized 23 cells, and left every input group within -0.294 to
+-0.206 ns, the three that it did not move included.
 
 The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``
 that it picks by default, since a leaf drives at most 14 sinks within 50 um, and its dummy loads

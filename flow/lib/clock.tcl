@@ -816,6 +816,140 @@ proc trim_port_groups {clock} {
 }
 
 # The first clock gate above a clock pin, or "" for an ungated one
+# Input groups on the routed wires' extraction, in the first closing round, as the clock-tree
+# report reads them: the offset of a group's mean from the mean of every register clock pin of
+# its clock, gated or not, at the midpoint of the early and late arrivals. Under the SDC's equal
+# early and late derates on clock cells and wires that midpoint is the late arrival divided by
+# clock_late_derate. A group whose offset lies more than clock_trim_window from its band's centre
+# gets its leaf buffer, and then each delay cell that feeds that leaf alone, resized in turn to
+# the size that brings it nearest the centre, provided its clock pins and the cell's loads stay
+# within cts_sink_slew. Sizes move a group by 0.01 to 0.07 ns, finer than the 0.178 ns of one
+# delay stage, and the closing route changes only the resized cells' nets, so the group keeps the
+# place that its extraction gave it (run 18: groups trimmed on the ECO's estimates moved by up to
+# 0.07 ns once the ECO's route was extracted). A late group may first lose a delay cell (below).
+# Returns the number of cells resized or removed; the leaf buffers whose input net changed are
+# added to ::closing_touched, whose nets the closing route lays again.
+proc trim_port_groups_routed {clock kinds} {
+    lassign [clock_balance_groups $clock 0 0.0] groups reference
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set arrival [late_clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend times $arrival
+        }
+    }
+    if {[llength $times] == 0} {
+        error "trim_port_groups_routed: $clock reaches no register"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set scene [sta::cmd_scene]
+    set resized 0
+    foreach group $groups {
+        lassign $group input sinks offset kind
+        if {$kind ni $kinds} continue
+        lassign [expr {$kind eq "input" ? $::clock_input_band : $::clock_output_band}] low high
+        set centre [expr {($low + $high) / 2.0}]
+        set error [trim_error $sinks $mean $centre]
+        if {$error eq "" || abs($error) <= $::clock_trim_window} continue
+        set start $error
+        set changes {}
+        set cells [exclusive_delay_cells $input]
+        # A group late past its band loses the first delay cell in front of it, and the sizes
+        # below then bring it back towards the centre: sizes make no group earlier, since a larger
+        # cell loads the stage before it, but they make one up to 0.07 ns later.
+        if {$error > ($high - $low) / 2.0 && [llength $cells] > 0} {
+            set cell [lindex $cells 0]
+            set cell_name [$cell getName]
+            remove_delay_cell $input
+            lappend ::closing_touched [$input getInst]
+            lappend changes "$cell_name removed"
+            incr resized
+            set error [trim_error $sinks $mean $centre]
+            set cells [exclusive_delay_cells $input]
+        }
+        set cells [linsert $cells 0 [$input getInst]]
+        foreach inst $cells {
+            set name [$inst getName]
+            set original [[$inst getMaster] getName]
+            set best $original
+            set best_error $error
+            foreach master $::clock_trim_cells {
+                if {$master eq $original} continue
+                replace_cell $name $master
+                set candidate [trim_error $sinks $mean $centre]
+                set slew 0.0
+                foreach iterm [concat $sinks [[[output_iterm $inst] getNet] getITerms]] {
+                    if {[$iterm isInputSignal]} {
+                        set slew [expr {max($slew, [pin_slew [sta_pin $iterm] $scene])}]
+                    }
+                }
+                if {$candidate ne "" && $slew <= $::cts_sink_slew && abs($candidate) < abs($best_error) - 0.001} {
+                    set best $master
+                    set best_error $candidate
+                }
+            }
+            replace_cell $name $best
+            set error $best_error
+            if {$best ne $original} {
+                incr resized
+                lappend changes "$name [string map [list $::cell_prefix {}] $original]->[string map [list $::cell_prefix {}] $best]"
+            }
+            if {abs($error) <= $::clock_trim_window} break
+        }
+        puts [format "clock %s: %s group %s from %+.3f to %+.3f ns of its band's centre %+.3f: %s" $clock $kind \
+            [[$input getInst] getName] $start $error $centre [expr {[llength $changes] ? [join $changes ", "] : "no size nearer"}]]
+    }
+    return $resized
+}
+
+# The delay cell that drives a group's input alone goes, and the input takes the cell's input net,
+# which the delay cell's place, beside the input, already reaches
+proc remove_delay_cell {input} {
+    set cell [[net_driver [$input getNet]] getInst]
+    set net [$input getNet]
+    set upper [[passing_input $cell] getNet]
+    set pin [sta_pin $input]
+    disconnect_pin [sta::find_net [$net getName]] $pin
+    connect_pin [sta::find_net [$upper getName]] $pin
+    set net_name [$net getName]
+    delete_instance [sta::find_instance [$cell getName]]
+    delete_net [sta::find_net $net_name]
+}
+
+# The delay cells above a group's input, nearest first, each of which drives only the next
+proc exclusive_delay_cells {input} {
+    set cells {}
+    set at $input
+    while {1} {
+        set driver [net_driver [$at getNet]]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match clock_pad_* [$inst getName]] && ![string match clock_balance_* [$inst getName]]} break
+        set loads 0
+        foreach iterm [[$at getNet] getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        if {$loads != 1} break
+        lappend cells $inst
+        set at [passing_input $inst]
+    }
+    return $cells
+}
+
+# A group's offset as the clock-tree report reads it, less its band's centre, or "" with no arrival
+proc trim_error {sinks mean centre} {
+    # arrivals are searched again only on a slack query, not on reading them
+    sta::worst_slack_cmd max
+    set group [mean_late_arrival $sinks]
+    if {$group eq ""} {
+        return ""
+    }
+    return [expr {($group - $mean) / $::clock_late_derate - $centre}]
+}
+
 proc clock_gate_above {iterm} {
     set current $iterm
     for {set depth 0} {$depth < 64} {incr depth} {

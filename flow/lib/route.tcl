@@ -689,7 +689,9 @@ proc buffer_clock_violators {report slew_limit} {
 # no choice of nets here prevents every stop: scripts/route_retry.sh runs the stage again with the
 # nets around the reported pin stripped.
 proc route_changed {before} {
-    set changed [changed_cells $before]
+    # cells rewired in place, such as a leaf buffer whose delay cell was removed
+    set changed [lsort -unique [concat [changed_cells $before] $::closing_touched]]
+    set ::closing_touched {}
     set touched [dict create]
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -715,10 +717,14 @@ proc route_changed {before} {
 # the same session, since the check needs no extraction, until none is left or
 # closing_antenna_passes passes have run: one pass left one net 0.7% over the rule in a trial
 # round on run 11's database, on wires that the pass itself had routed.
-proc repair_routed_design {{violators ""}} {
+set closing_touched {}
+proc repair_routed_design {{violators ""} {trim 0}} {
     set before [cell_states]
     remove_fill
     global_route -start_incremental
+    if {$trim} {
+        puts "closing: [trim_port_groups_routed clk input] cells of input clock groups resized"
+    }
     capture $::report_dir/$::stage.antenna_pins.txt {check_antennas -verbose} 0
     insert_pin_diodes $::report_dir/$::stage.antenna_pins.txt
     if {$violators ne ""} {
