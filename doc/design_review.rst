@@ -368,20 +368,21 @@ whose run has not yet been made says so.
        today: 0.68 ns less room on a path whose run 18 slack is not known to cover it.
      - should fix
      - Port 1's gate takes ``block_ready``, from registers, which is high in every cycle that reads.
-     - bench (every run); the next full run's sign-off slack
+     - bench (every run); run 19 (``func`` setup +0.862 ns at ss, its worst path from ``rec_ready``
+       into ``block_complete``, not through a gate)
    * - 43
      - With the gates' test enable tied low, shift mode would clock the macros by chip selects
        decoded from shifting scan flops, unlike release 1.0 and unlike the plan's rule that every
        gate opens while ``scan_en`` is high.
      - should fix
      - Each SRAM gate's test enable is ``scan_en``; ``ecap_record_buffer`` and the wrapper take it.
-     - the next full run's shift mode
+     - run 19 (``shift`` mode timed at every corner, setup +10.813 ns, hold +0.050 ns)
    * - 44
      - The saving (5.67 mW for about 137.4 mW) leaves 0.6 mW of margin, about the spread of runs 16
        to 18, and the macro's view is typical-only, so the figure is an estimate.
      - note
      - Kept; the next full run's sign-off power is the measure.
-     - the next full run
+     - run 19: 138.04 mW, the SRAMs 5.675 mW lower as estimated, the clock network 0.73 mW higher
    * - 45
      - The gate is slower than the leaf buffer it replaces (0.338 / 0.165 / 0.103 ns at ss / tt /
        ff against 0.240 / 0.133 / 0.088 ns), so an SRAM pin balanced at ss runs about 0.02 ns
@@ -390,4 +391,5 @@ whose run has not yet been made says so.
      - note
      - The clock-tree report gives SRAM offsets and the spread at every corner; mutants are read
        from the next full run.
-     - the next full run
+     - run 19: delay-line SRAM pins -0.265 to -0.067 ns at ss, the gates about 11 uW each; the
+       spread of 1.134 ns is set by one register on a trunk net, not by the gates; mutants passed

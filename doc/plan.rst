@@ -571,7 +571,9 @@ Liberty figure. Sign-off's workload activity of run 18 holds each delay line's `
 idle) 28.2% of the time and each record-buffer SRAM's ``csb0`` and ``csb1`` 7.8% of it. Clock edges
 that reach an idle port do nothing at its pins but let its read data go undefined, so dropping them
 saves 8 x 2.209 x 0.282 + 4 x 2.209 x 0.078 = 4.98 + 0.69 = 5.67 mW, for about 137.4 mW, a margin
-of 0.6 mW that is about the spread of runs 16 to 18 (143.70, 143.13 and 143.06 mW).
+of 0.6 mW that is about the spread of runs 16 to 18 (143.70, 143.13 and 143.06 mW). Run 19 measured
+the SRAMs 5.675 mW lower, as estimated, and the clock network 0.73 mW higher (the twelve gates at
+about 11 uW each, and more ``clkbuf_16``), for 138.04 mW.
 
 The RTL change (after the freeze below, with this report as its reason): ``ecap_sram_512x32`` puts
 an ``ecap_clock_gate`` in front of each used clock pin, with its test enable on ``scan_en`` as every
@@ -809,7 +811,10 @@ back by the sizes, which move a group later by up to 0.07 ns. The closing route 
 changed cells' nets and the rewired leaf buffers', so the groups keep their place. On run 18's final
 database outside ``make`` (it reads the same offsets as the clock-tree report, -0.318 to -0.163 ns),
 this removed five delay cells and resized 23 cells, and left every input group within -0.294 to
--0.206 ns, the three that it did not move included.
+-0.206 ns, the three that it did not move included. In run 19 it changed 16 of 23 groups; one
+group whose delay cell went ended 0.017 ns early of the band, since the sizes brought it back only
+part of the way, and the final database reads -0.323 to -0.207 ns. The output groups, which it does
+not trim, drifted to -0.003 to +0.231 ns (band 0 to +0.20 ns) after the ECO (runs/run19_run.rst).
 
 The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``
 that it picks by default, since a leaf drives at most 14 sinks within 50 um, and its dummy loads

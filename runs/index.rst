@@ -225,3 +225,16 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72
+   * - `run19 <run19_run.rst>`_
+     - 85f0ab3, one call
+     - one ``make signoff`` call, no DRT-1231 retry, SRAM clock gates and the routed input trim:
+       SIGNOFF FAIL (26 passed; antenna one net, electrical 8 pins at up to 1.075 ns, both left by
+       the third closing round; goals open on power 138.04 mW); cell area 4.7501e+05 um2, ``clk``
+       spread 1.134 ns at ss (one register on a trunk net), 1,394 hold buffers, 1,627 diodes (10 on
+       one net); port bands missed (inputs -0.323 to -0.207 ns, outputs -0.003 to +0.231 ns)
+     - +0.856 / +1.346 (flow, final)
+     - 0
+     - +0.050
+     - 0
+     - pass
+     - 3268.30 x 2178.72

@@ -9,7 +9,7 @@ ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The specification is `doc/plan.r
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and chip integration is in
 `doc/integration.rst`.
 
-![final layout of run 18](runs/run18_layout.png)
+![final layout of run 18, the best database on record](runs/run18_layout.png)
 
 ## Releases
 
@@ -21,34 +21,41 @@ from a clean checkout. In a reproduction made outside this repository, not a run
 such call with 12 threads took 3 h 52 min, with two DRT-1231 retries and three closing rounds, and
 wrote the same `runs/signoff.csv` byte for byte.
 
-Release 1.1 (area and power recovery) keeps the RTL frozen at commit ba65f07, the locked limits and
-the testbench, and every release 1.0 limit still holds. It is not released. The flow now holds the
-port registers and the SRAM read capture registers at their pins during global placement, balances
-the `clk` tree through its 91 clock gates with set offsets for the port registers and SRAM clocks
-and pads it again after global route and in the ECO ([doc/plan.rst](doc/plan.rst), Edge registers and Balancing
-through the gates), fits the RC table per layer, and lays the met5 straps on one grid with the twin
-block across the south joint. Each target below is a check of `make signoff`: the two first are
-sign-off goals (power pending in [signoff/pending](signoff/pending) until met), the others the project's
-clock-tree report and diode check, each seen to fail on a broken input in `tests/cases`.
+Release 1.1 (area and power recovery) keeps the locked limits and the testbench, and every release
+1.0 limit still holds. It is not released. The RTL, frozen at commit ba65f07, has one change since:
+each SRAM clock pin behind a clock gate opened by its port's select (commit 55ebe44, [doc/plan.rst](doc/plan.rst),
+SRAM clock gating), which keeps every port's cycle behaviour and passes the locked bench unchanged.
+The flow holds the port registers and the SRAM read capture registers at their pins during global
+placement, balances the `clk` tree through its clock gates with set offsets for the port registers
+and SRAM clocks and pads it again after global route and in the ECO, trims the input groups again on
+the ECO route's extraction ([doc/plan.rst](doc/plan.rst), Edge registers and Balancing through the gates), fits the
+RC table per layer, and lays the met5 straps on one grid with the twin block across the south
+joint. Each target below is a check of `make signoff`: the two first are sign-off goals (power
+pending in [signoff/pending](signoff/pending) until met), the others the project's clock-tree report and diode
+check, each seen to fail on a broken input in `tests/cases`.
 
-Run 18 ([runs/run18_run.rst](runs/run18_run.rst)) is one `make signoff` call from a clean checkout
-of commit 07ad2ad (12 threads, 3 h 21 min on this machine, no DRT-1231 retry, two closing rounds
-that did work). Its sign-off is SIGNOFF OPEN: 28 passed and none failed, with the power goal open
-at 143.06 mW, so it is not signed off and release 1.1 is not made. Every own check passed except
-the clock-tree report's direct-input band. `runs/signoff.csv` is the file that it wrote. Runs 16 and 17 and the trials are in
-[runs/index.rst](runs/index.rst). CI (`bash .ci/run`) passed on a clean clone of commit 07ad2ad
-with an empty HOME in 12 minutes.
+Run 18 ([runs/run18_run.rst](runs/run18_run.rst)), one `make signoff` call from a clean checkout of
+commit 07ad2ad, is the best database on record: SIGNOFF OPEN, 28 passed and none failed, with the
+power goal open at 143.06 mW; every own check passed except the clock-tree report's direct-input
+band. `runs/signoff.csv` is the file that it wrote. Run 19 ([runs/run19_run.rst](runs/run19_run.rst)), one call from
+a clean checkout of commit 85f0ab3 (12 threads, 3 h 39 min, no DRT-1231 retry), adds the SRAM clock
+gates and the routed input trim: power fell to 138.04 mW, 0.04 mW over the goal, but its third
+closing round left one antenna net and 8 pins over the slew limit, so its sign-off is SIGNOFF FAIL
+(26 passed; antenna, electrical), and its `clk` spread (1.134 ns, set by one register on a trunk
+net) and both port bands miss. Earlier runs and the trials are in [runs/index.rst](runs/index.rst). CI
+(`bash .ci/run`) passed on a clean clone of commit 85f0ab3 with an empty HOME in 18 minutes, with
+run 19 beside it.
 
-| figure | release 1.0 (run 12, final database) | release 1.1 target | run 18, final database |
-|---|---|---|---|
-| `power_mw` at the workload | 142.4 | <= 138.0 | 143.06: missed (sign-off goal, open) |
-| `cell_area_um2` | 520,911 | <= 495,000 | 4.7772e+05: met |
-| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.934 ns (0.508 tt, 0.348 ff): met |
-| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.215 to -0.088 ns: met |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.318 to -0.163 ns: missed; outputs -0.000 to +0.159 ns: met; all inside 0.5 ns |
-| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,781: met |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,618 (10): met |
-| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no retry, two closing rounds that did work (the third found one clock pin at 0.95 ns and changed nothing): met |
+| figure | release 1.0 (run 12, final database) | release 1.1 target | run 18, final database | run 19, final database |
+|---|---|---|---|---|
+| `power_mw` at the workload | 142.4 | <= 138.0 | 143.06: missed | 138.04: missed |
+| `cell_area_um2` | 520,911 | <= 495,000 | 4.7772e+05: met | 4.7501e+05: met |
+| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.934 ns (0.508 tt, 0.348 ff): met | 1.134 ns (0.628 tt, 0.404 ff): missed |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.215 to -0.088 ns: met | -0.265 to -0.067 ns: met |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.318 to -0.163 ns: missed; outputs -0.000 to +0.159 ns: met | inputs -0.323 to -0.207 ns, outputs -0.003 to +0.231 ns: missed |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,781: met | 1,394: met |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,618 (10): met | 1,627 (10): met |
+| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no retry, two closing rounds that did work: met | one call, no retry, three rounds that did work and left work: missed |
 
 Run 18's worst sign-off slack: `func` setup +0.683 ns at ss (+2.774 tt, +3.217 ff), hold +0.053 ns
 at ff (+0.099 tt, +0.137 ss); `shift` setup +10.771 ns at ss, hold +0.053 ns at ff. Its stage
@@ -82,17 +89,20 @@ report) passed in the same `make signoff`, and each own check fails on its broke
 Closed: the release 1.0 sign-off above. Closed in the flow since and seen in run 18's sign-off
 (SIGNOFF OPEN, not a pass): every sign-off check but the power goal; the port and SRAM read
 registers at their pins; the `clk` spread, the SRAM clock offsets and the output-register band; the
-hold-buffer count (1,781); the diode total and cap (1,618, at most 10 on a net); the met5 straps on
-one grid with the twin's across the south joint (`make check-floorplan`); one `make signoff` call
-with no DRT-1231 retry and two working closing rounds; `make signoff` reads the final extraction
-for slew, load, fanout and antennas (`make final-drv`); the cell-area goal; the RC table and stage
-margins derived again and judged out of sample.
+hold-buffer count (1,781; 1,394 in run 19); the diode total and cap (1,618, at most 10 on a net);
+the met5 straps on one grid with the twin's across the south joint (`make check-floorplan`); one
+`make signoff` call with no DRT-1231 retry and two working closing rounds; `make signoff` reads the
+final extraction for slew, load, fanout and antennas (`make final-drv`); the cell-area goal; the
+RC table and stage margins derived again and judged out of sample.
 
 Open:
 
-* Power: 143.06 mW at the workload against 142.4 in release 1.0 and the 138.0 target (pending row in [signoff/pending](signoff/pending)). By net group (`make power-groups`, tt) the clock network's nets take 13.97 mW of switching over 348 mm of routed wire. In run 16's breakdown, outside the SRAMs' 86.77 mW, the clock network took 24.67 mW with its cells, the registers 18.99 and the other logic 13.27 mW. Tree-stage attempts on run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters) saved at most 3.3 mW while doubling the hold repair and stretching the spread to 1.185 ns, or 1.9 mW with clock-pin slew over sign-off's 150 ps at tt, so none went into the flow. Fewer hold buffers (1,781 against 2,722) did not move the total.
-* The direct-input band (-0.30 to -0.20 ns): run 18 ends at -0.318 to -0.163 ns. The ECO's trim resized 11 of the 22 input groups' leaf buffers, and 9 of them stayed outside at their means by up to 0.087 ns: sizes clkbuf_2 to clkbuf_16 within the clock-pin slew limit move a group too little and a delay stage (0.178 ns) too far.
-* The loads of a net whose driver is already the largest buffer are now split (commit 0438250); run 18 listed no such driver, so the step has not run in a round. It was tried outside `make` on run 17's database only.
+* Power: run 19 reads 138.04 mW at the workload, 0.04 mW over the 138.0 target (pending row in [signoff/pending](signoff/pending)); run 18, without the SRAM clock gates, 143.06. The gates took 5.675 mW off the SRAMs, as planned, and the clock network rose by 0.73 mW (25 more `clkbuf_16`, among them the input trim's delay cells, and the twelve gates at about 11 uW each). Tree-stage attempts on run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters) are in [runs/run16_run.rst](runs/run16_run.rst).
+* Closing rounds: the flow runs a fixed three. Run 19's third round did work and its own route left one antenna net and 8 pins at up to 1.075 ns (limit 1.0), which failed sign-off's `antenna` and `electrical`; the flow has no rule that runs another round while the last one leaves work.
+* `clk` spread: run 19's 1.134 ns comes from one ungated register that the tree builder hangs on a trunk net (0.22 ns before every other); the balancing moves only gate, SRAM and port groups, so nothing moves it.
+* Port bands (inputs -0.30 to -0.20 ns, outputs 0 to +0.20 ns): run 18 missed the input band (-0.318 to -0.163 ns); run 19's routed trim brought the inputs to -0.323 to -0.207 ns, one group ending 0.017 ns early after its delay cell went, and the outputs, which it does not trim, drifted to -0.003 to +0.231 ns.
+* Stage margins: run 19's `hclk` at synthesis reads 0.347 ns off the routed slack against margins derived on run 17 (limit 0.3 ns).
+* The loads of a net whose driver is already the largest buffer are split (commit 0438250); run 19's first round split one net (`net7814`, five buffers), which sign-off has judged only in a failing run.
 * Each antenna pass of a closing round routes about 260 nets around its diodes again (520 to 650 s a pass for two to four diodes in run 18), most of the closing time.
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in [doc/plan.rst](doc/plan.rst)) and is not in the flow.
 * The ECO routes every signal net again (the ECO stage took 20 minutes in run 18), since one that routed only its changes took in two thirds of the nets.
