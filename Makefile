@@ -129,8 +129,10 @@ $(eval $(call closing_round,3,closing2))
 $(eval $(call closing_round,4,closing3))
 
 # run 10 ended after two rounds, and a third round with the code of commit d8ed47e cleared its
-# last slew and load pins in trial E (runs/run10_closure.rst)
-CLOSING_LAST ?= closing3
+# last slew and load pins in trial E (runs/run10_closure.rst); run 19's third round did work and
+# its own route left one antenna net and 8 slew pins, so a fourth round reads what the third left
+# (a round with nothing to mend saves the database unchanged, 255 s in run 18)
+CLOSING_LAST ?= closing4
 # The final stage writes the database, its DEF and its netlist together. They are one grouped
 # target: as a rule of their own without a recipe, the DEF and netlist were never seen to change
 # when the database was rebuilt over an earlier one, so the stream was not made again (run 12).

@@ -816,6 +816,17 @@ group whose delay cell went ended 0.017 ns early of the band, since the sizes br
 part of the way, and the final database reads -0.323 to -0.207 ns. The output groups, which it does
 not trim, drifted to -0.003 to +0.231 ns (band 0 to +0.20 ns) after the ECO (runs/run19_run.rst).
 
+Since then the round trims the output groups too, and its sizes run from ``clkbuf_1`` to
+``clkbuf_16`` (``clock_routed_trim_cells``), a larger size kept only where it gains 3 ps over a
+smaller one, since run 19's trim put 20-odd delay cells at ``clkbuf_16`` for a few picoseconds
+each and its clock network rose by 0.73 mW. A smaller cell is slower but loads the stage before it
+less, so sizes move a group either way. A late group's delay cell is now removed only where that,
+with the sizes after it, brings the group nearer the centre than the sizes alone; else the cell
+and the sizes are put back. On run 19's ECO database outside ``make`` this changed 69 cells and
+left the input groups within -0.29 to -0.20 ns and the output groups within +0.05 to +0.19 ns, on
+the extraction that the round reads, measured again after every group's change. No full run has
+used it yet.
+
 The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``
 that it picks by default, since a leaf drives at most 14 sinks within 50 um, and its dummy loads
 are left out (``cts_dummy_loads``), since the balancing sets the branches by delay cells instead.
@@ -1144,7 +1155,9 @@ step as written here, run again at 20% from the same database, gave that column'
 figures exactly. The antenna steps take about 320 s against 160 s before. Neither trial went on to the ECO
 or the closing rounds, so the final diode count and the number of rounds are not measured.
 
-Three closing rounds follow (``CLOSING_LAST`` in the Makefile, ``closing3`` by default), the first
+Four closing rounds follow (``CLOSING_LAST`` in the Makefile, ``closing4`` by default since run
+19, whose third round did work and whose own route left one antenna net and 8 pins over the slew
+limit that no round read afterwards), the first
 on the ECO's extraction and each later one on the extraction of the round before it. A round
 that reads no violation saves the database unchanged. Where antenna, slew, load or fanout
 violations remain, a round adds a diode beside each pin over the rule, then acts on the extracted slew and load
@@ -1162,8 +1175,8 @@ limit is mended before the round's own route lays it again:
   would carry the same wire, so its loads are split instead (``split_signal_loads``, since commit
   0438250, after run 17's third round put a ``buf_16`` beside a ``buf_16``): loads within 60 um of
   the driver stay on it, the others are grouped within 120 um of each group's first load, and each
-  group gets a ``buf_8`` at its centre. Run 18 listed no such driver, so it has not yet run in a
-  round.
+  group gets a ``buf_8`` at its centre. Run 19's first round split one net this way (``net7814``,
+  five buffers).
 * A register or latch keeps its size and gets a ``buf_4`` beside its output instead, because
   resizing it would route its clock and reset nets again.
 

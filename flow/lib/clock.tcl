@@ -816,17 +816,17 @@ proc trim_port_groups {clock} {
 }
 
 # The first clock gate above a clock pin, or "" for an ungated one
-# Input groups on the routed wires' extraction, in the first closing round, as the clock-tree
+# Port groups on the routed wires' extraction, in the first closing round, as the clock-tree
 # report reads them: the offset of a group's mean from the mean of every register clock pin of
 # its clock, gated or not, at the midpoint of the early and late arrivals. Under the SDC's equal
 # early and late derates on clock cells and wires that midpoint is the late arrival divided by
 # clock_late_derate. A group whose offset lies more than clock_trim_window from its band's centre
-# gets its leaf buffer, and then each delay cell that feeds that leaf alone, resized in turn to
-# the size that brings it nearest the centre, provided its clock pins and the cell's loads stay
-# within cts_sink_slew. Sizes move a group by 0.01 to 0.07 ns, finer than the 0.178 ns of one
-# delay stage, and the closing route changes only the resized cells' nets, so the group keeps the
+# gets its leaf buffer, and then each delay cell that feeds that leaf alone, resized in turn among
+# clock_routed_trim_cells to the size that brings it nearest the centre, provided its clock pins and
+# the cell's loads stay within cts_sink_slew; a larger size must gain clock_trim_gain ns over a
+# smaller one. The closing route changes only the changed cells' nets, so the group keeps the
 # place that its extraction gave it (run 18: groups trimmed on the ECO's estimates moved by up to
-# 0.07 ns once the ECO's route was extracted). A late group may first lose a delay cell (below).
+# 0.07 ns once the ECO's route was extracted). A late group may lose a delay cell (below).
 # Returns the number of cells resized or removed; the leaf buffers whose input net changed are
 # added to ::closing_touched, whose nets the closing route lays again.
 proc trim_port_groups_routed {clock kinds} {
@@ -855,68 +855,100 @@ proc trim_port_groups_routed {clock kinds} {
         set error [trim_error $sinks $mean $centre]
         if {$error eq "" || abs($error) <= $::clock_trim_window} continue
         set start $error
-        set changes {}
-        set cells [exclusive_delay_cells $input]
-        # A group late past its band loses the first delay cell in front of it, and the sizes
-        # below then bring it back towards the centre: sizes make no group earlier, since a larger
-        # cell loads the stage before it, but they make one up to 0.07 ns later.
-        if {$error > ($high - $low) / 2.0 && [llength $cells] > 0} {
-            set cell [lindex $cells 0]
-            set cell_name [$cell getName]
-            remove_delay_cell $input
-            lappend ::closing_touched [$input getInst]
-            lappend changes "$cell_name removed"
-            incr resized
-            set error [trim_error $sinks $mean $centre]
-            set cells [exclusive_delay_cells $input]
-        }
-        set cells [linsert $cells 0 [$input getInst]]
-        foreach inst $cells {
-            set name [$inst getName]
-            set original [[$inst getMaster] getName]
-            set best $original
-            set best_error $error
-            foreach master $::clock_trim_cells {
-                if {$master eq $original} continue
-                replace_cell $name $master
-                set candidate [trim_error $sinks $mean $centre]
-                set slew 0.0
-                foreach iterm [concat $sinks [[[output_iterm $inst] getNet] getITerms]] {
-                    if {[$iterm isInputSignal]} {
-                        set slew [expr {max($slew, [pin_slew [sta_pin $iterm] $scene])}]
+        set cells [linsert [exclusive_delay_cells $input] 0 [$input getInst]]
+        lassign [trim_sizes $cells $sinks $mean $centre $error $scene] error changes
+        # Sizes move a group by 0.01 to 0.07 ns (a smaller cell is slower but loads the stage
+        # before it less). A group that they leave late past its band is tried without the first
+        # delay cell in front of it, sized again, and kept so if that brings it nearer the centre;
+        # else the cell and the sizes are put back.
+        if {$error > ($high - $low) / 2.0 && [llength $cells] > 1} {
+            set saved {}
+            foreach inst $cells {
+                lappend saved [$inst getName] [[$inst getMaster] getName]
+            }
+            lassign [bypass_delay_cell $input] cell net upper
+            set rest [linsert [exclusive_delay_cells $input] 0 [$input getInst]]
+            lassign [trim_sizes $rest $sinks $mean $centre [trim_error $sinks $mean $centre] $scene] \
+                bypassed more
+            if {abs($bypassed) < abs($error)} {
+                set cell_name [$cell getName]
+                set net_name [$net getName]
+                delete_instance [sta::find_instance $cell_name]
+                delete_net [sta::find_net $net_name]
+                lappend ::closing_touched [$input getInst]
+                lappend changes "$cell_name removed" {*}$more
+                set error $bypassed
+            } else {
+                set pin [sta_pin $input]
+                disconnect_pin [sta::find_net [$upper getName]] $pin
+                connect_pin [sta::find_net [$net getName]] $pin
+                connect_pin [sta::find_net [$upper getName]] [sta::find_pin "[$cell getName]/A"]
+                foreach {name master} $saved {
+                    if {[[[ord::get_db_block] findInst $name] getMaster] ne [[ord::get_db] findMaster $master]} {
+                        replace_cell $name $master
                     }
                 }
-                if {$candidate ne "" && $slew <= $::cts_sink_slew && abs($candidate) < abs($best_error) - 0.001} {
-                    set best $master
-                    set best_error $candidate
-                }
+                set error [trim_error $sinks $mean $centre]
             }
-            replace_cell $name $best
-            set error $best_error
-            if {$best ne $original} {
-                incr resized
-                lappend changes "$name [string map [list $::cell_prefix {}] $original]->[string map [list $::cell_prefix {}] $best]"
-            }
-            if {abs($error) <= $::clock_trim_window} break
         }
+        incr resized [llength $changes]
         puts [format "clock %s: %s group %s from %+.3f to %+.3f ns of its band's centre %+.3f: %s" $clock $kind \
             [[$input getInst] getName] $start $error $centre [expr {[llength $changes] ? [join $changes ", "] : "no size nearer"}]]
     }
     return $resized
 }
 
-# The delay cell that drives a group's input alone goes, and the input takes the cell's input net,
-# which the delay cell's place, beside the input, already reaches
-proc remove_delay_cell {input} {
+# The delay cell that drives a group's input alone is bypassed: the input takes the cell's input
+# net, which the cell's place, beside the input, already reaches. The cell stays, driving nothing,
+# and is returned with its output net, to be deleted or reconnected.
+proc bypass_delay_cell {input} {
     set cell [[net_driver [$input getNet]] getInst]
     set net [$input getNet]
     set upper [[passing_input $cell] getNet]
     set pin [sta_pin $input]
+    set cell_input [sta_pin [passing_input $cell]]
+    disconnect_pin [sta::find_net [$upper getName]] $cell_input
     disconnect_pin [sta::find_net [$net getName]] $pin
     connect_pin [sta::find_net [$upper getName]] $pin
-    set net_name [$net getName]
-    delete_instance [sta::find_instance [$cell getName]]
-    delete_net [sta::find_net $net_name]
+    return [list $cell $net $upper]
+}
+
+# Each of cells resized in turn to the size that brings the group nearest its band's centre, its
+# sinks and the cell's loads within cts_sink_slew, until the group is within clock_trim_window;
+# returns the group's error and the changes
+proc trim_sizes {cells sinks mean centre error scene} {
+    set changes {}
+    foreach inst $cells {
+        set name [$inst getName]
+        set original [[$inst getMaster] getName]
+        set best $original
+        set best_error $error
+        foreach master $::clock_routed_trim_cells {
+            if {$master eq $original} continue
+            replace_cell $name $master
+            set candidate [trim_error $sinks $mean $centre]
+            set slew 0.0
+            foreach iterm [concat $sinks [[[output_iterm $inst] getNet] getITerms]] {
+                if {[$iterm isInputSignal]} {
+                    set slew [expr {max($slew, [pin_slew [sta_pin $iterm] $scene])}]
+                }
+            }
+            # The sizes go from small to large, and a larger one must gain clock_trim_gain ns, so
+            # that ties go to the cell that takes less power.
+            if {$candidate ne "" && $slew <= $::cts_sink_slew
+                    && abs($candidate) < abs($best_error) - $::clock_trim_gain} {
+                set best $master
+                set best_error $candidate
+            }
+        }
+        replace_cell $name $best
+        set error $best_error
+        if {$best ne $original} {
+            lappend changes "$name [string map [list $::cell_prefix {}] $original]->[string map [list $::cell_prefix {}] $best]"
+        }
+        if {abs($error) <= $::clock_trim_window} break
+    }
+    return [list $error $changes]
 }
 
 # The delay cells above a group's input, nearest first, each of which drives only the next

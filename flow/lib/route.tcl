@@ -723,7 +723,7 @@ proc repair_routed_design {{violators ""} {trim 0}} {
     remove_fill
     global_route -start_incremental
     if {$trim} {
-        puts "closing: [trim_port_groups_routed clk input] cells of input clock groups resized"
+        puts "closing: [trim_port_groups_routed clk {input output}] cells of port clock groups resized or removed"
     }
     capture $::report_dir/$::stage.antenna_pins.txt {check_antennas -verbose} 0
     insert_pin_diodes $::report_dir/$::stage.antenna_pins.txt

@@ -217,7 +217,7 @@ switch $step {
         set antenna_nets [antenna_violations $report_dir/$stage.antennas_before.txt]
         set drv_pins [drv_violations $report_dir/$stage.drv_before.txt]
         puts "closing: $antenna_nets nets over the antenna rule, $drv_pins slew, load or fanout violations"
-        # The first round, on the ECO's extracted route, also trims the input clock groups.
+        # The first round, on the ECO's extracted route, also trims the port clock groups.
         set trim [expr {$closing_trim_ports && $from eq "eco"}]
         if {$antenna_nets > 0 || $drv_pins > 0 || $trim} {
             repair_routed_design $report_dir/$stage.drv_before.txt $trim

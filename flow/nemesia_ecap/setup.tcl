@@ -176,12 +176,15 @@ set clock_output_band {0.0 0.20}
 set clock_trim_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_16}
 set clock_sram_offset -0.15
-# The first closing round trims the input groups again on the ECO route's extraction, towards
-# their band's centre, as the clock-tree report reads the offsets (trim_port_groups_routed): the
+# The first closing round trims the input and output groups again on the ECO route's extraction,
+# towards their band's centre, as the clock-tree report reads the offsets (trim_port_groups_routed): the
 # midpoint of early and late arrivals over every register of the clock, which under the SDC's
 # 0.95 and 1.05 derates on clock cells and wires is the late arrival divided by 1.05.
 set closing_trim_ports 1
 set clock_trim_window 0.02
+set clock_routed_trim_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_trim_gain 0.003
 set clock_late_derate 1.05
 # A clkdlybuf4s25_2 in front of a gate left 1.2 ns of slew at its clock pin at ss (trial T11), so
 # delay is made of clkbuf_2 stages (0.18 to 0.26 ns each at ss).

@@ -98,9 +98,9 @@ RC table and stage margins derived again and judged out of sample.
 Open:
 
 * Power: run 19 reads 138.04 mW at the workload, 0.04 mW over the 138.0 target (pending row in [signoff/pending](signoff/pending)); run 18, without the SRAM clock gates, 143.06. The gates took 5.675 mW off the SRAMs, as planned, and the clock network rose by 0.73 mW (25 more `clkbuf_16`, among them the input trim's delay cells, and the twelve gates at about 11 uW each). Tree-stage attempts on run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters) are in [runs/run16_run.rst](runs/run16_run.rst).
-* Closing rounds: the flow runs a fixed three. Run 19's third round did work and its own route left one antenna net and 8 pins at up to 1.075 ns (limit 1.0), which failed sign-off's `antenna` and `electrical`; the flow has no rule that runs another round while the last one leaves work.
+* Closing rounds: run 19's third round did work and its own route left one antenna net and 8 pins at up to 1.075 ns (limit 1.0), which failed sign-off's `antenna` and `electrical`. The flow now runs a fourth round (commit after run 19, not yet in a full run); it still has no rule that runs another round while the last one leaves work.
 * `clk` spread: run 19's 1.134 ns comes from one ungated register that the tree builder hangs on a trunk net (0.22 ns before every other); the balancing moves only gate, SRAM and port groups, so nothing moves it.
-* Port bands (inputs -0.30 to -0.20 ns, outputs 0 to +0.20 ns): run 18 missed the input band (-0.318 to -0.163 ns); run 19's routed trim brought the inputs to -0.323 to -0.207 ns, one group ending 0.017 ns early after its delay cell went, and the outputs, which it does not trim, drifted to -0.003 to +0.231 ns.
+* Port bands (inputs -0.30 to -0.20 ns, outputs 0 to +0.20 ns): run 18 missed the input band (-0.318 to -0.163 ns); run 19's routed trim brought the inputs to -0.323 to -0.207 ns, one group ending 0.017 ns early after its delay cell went, and the outputs, which it did not trim, drifted to -0.003 to +0.231 ns. The trim now takes the outputs too, with sizes from `clkbuf_1` and a removal kept only where it helps; on run 19's ECO database outside `make` every group then lay inside its band, which no full run has confirmed yet.
 * Stage margins: run 19's `hclk` at synthesis reads 0.347 ns off the routed slack against margins derived on run 17 (limit 0.3 ns).
 * The loads of a net whose driver is already the largest buffer are split (commit 0438250); run 19's first round split one net (`net7814`, five buffers), which sign-off has judged only in a failing run.
 * Each antenna pass of a closing round routes about 260 nets around its diodes again (520 to 650 s a pass for two to four diodes in run 18), most of the closing time.
@@ -125,7 +125,7 @@ and gate-level runs use the SRAM model in `tb/models/`.
 | `bash .ci/run` | the CI test: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, `xprop` and `scan-sim` |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute` | flow stages to global route in `build/nemesia_ecap/` (`THREADS=8` for more threads) |
-| `make route`, `eco`, `closing`, `final`, `gds`, `extract`, `final-timing` | detailed route, ECO, closing rounds (`CLOSING_LAST`, default `closing3`), final database, GDS, extraction at three RC corners and timing of both modes at every corner ([doc/plan.rst](doc/plan.rst), Routing and repair) |
+| `make route`, `eco`, `closing`, `final`, `gds`, `extract`, `final-timing` | detailed route, ECO, closing rounds (`CLOSING_LAST`, default `closing4`), final database, GDS, extraction at three RC corners and timing of both modes at every corner ([doc/plan.rst](doc/plan.rst), Routing and repair) |
 | `make signoff` | the whole level to GDS, then `signoff run signoff/nemesia_ecap.toml`, the own checks, the clock-tree report and the views, with a summary in `build/nemesia_ecap/reports/signoff_summary.txt` |
 | `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/nemesia_ecap/views/`, each read back, and the Liberty model against flat timing |
 | `make clock-report` | insertion, spread and skew of each clock at each corner and mode, the SRAM and port register offsets and the hold-buffer count, failing above the release 1.1 targets |
