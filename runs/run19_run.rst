@@ -237,13 +237,19 @@ Stage margins (derived on run 17): ``hclk`` at synthesis reads 0.347 ns off the 
 .. image:: run19_layout.png
    :alt: final layout of run 19
 
-What the next run needs
------------------------
+Changes after this run
+----------------------
 
-* Closing: a round that leaves antenna nets or pins over the limit must be followed by another,
-  judged on its own extraction, instead of a fixed third round.
-* Power: 0.04 mW over. The trim's delay cells resized to ``clkbuf_16`` cost power for a few
-  picoseconds each; smaller sizes, or fewer clock buffers elsewhere, give the margin.
-* Spread: an ungated register on a trunk net needs a leaf of its own at the tree stage.
-* Port bands: the output groups need the routed trim too, and a late group whose delay cell goes
-  needs a finer way back than sizes.
+* Commit 5d33bf1: the first closing round trims the output groups too; its sizes run from
+  ``clkbuf_1`` (a smaller cell is slower but loads the stage before it less, so sizes move a group
+  either way), a larger size kept only where it gains 3 ps; a late group's delay cell is removed
+  only where that beats the sizes alone. On this run's ECO database outside ``make`` (the trim
+  alone, no route) it changed 69 cells and left the input groups within -0.29 to -0.20 ns and the
+  output groups within +0.05 to +0.19 ns on the extraction that the round reads. Of its 59
+  resized cells, over 31 groups, 28 went to ``clkbuf_1`` and 12 to ``clkbuf_16``; this run's trim
+  sent 22 of its 37, over 18 input groups, to ``clkbuf_16``.
+* Commit 5d33bf1: four closing rounds by default, so that a fourth reads what the third left.
+
+Still open for the next run: an ungated register on a trunk net needs a leaf of its own at the tree
+stage; the power margin (0.04 mW over here); a rule that runs another closing round while the last
+one leaves work.
