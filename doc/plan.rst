@@ -816,16 +816,17 @@ group whose delay cell went ended 0.017 ns early of the band, since the sizes br
 part of the way, and the final database reads -0.323 to -0.207 ns. The output groups, which it does
 not trim, drifted to -0.003 to +0.231 ns (band 0 to +0.20 ns) after the ECO (runs/run19_run.rst).
 
-Since then the round trims the output groups too, and its sizes run from ``clkbuf_1`` to
-``clkbuf_16`` (``clock_routed_trim_cells``), a larger size kept only where it gains 3 ps over a
-smaller one, since run 19's trim put 20-odd delay cells at ``clkbuf_16`` for a few picoseconds
-each and its clock network rose by 0.73 mW. A smaller cell is slower but loads the stage before it
-less, so sizes move a group either way. A late group's delay cell is now removed only where that,
-with the sizes after it, brings the group nearer the centre than the sizes alone; else the cell
-and the sizes are put back. On run 19's ECO database outside ``make`` this changed 69 cells and
-left the input groups within -0.29 to -0.20 ns and the output groups within +0.05 to +0.19 ns, on
-the extraction that the round reads, measured again after every group's change. No full run has
-used it yet.
+Since then the round trims the output groups too, a larger size is kept only where it gains 3 ps
+over a smaller one (``clock_trim_gain``), since run 19's trim put 22 cells at ``clkbuf_16`` and its
+clock network rose by 0.73 mW, and a late group's delay cell is removed only where that, with the
+sizes after it, brings the group nearer the centre than the sizes alone; else the cell and the
+sizes are put back. A trial of the first round on run 19's ECO database, outside ``make`` and with
+``clkbuf_1`` among the sizes, changed 69 cells and left the input groups within -0.29 to -0.20 ns
+and the output groups within +0.05 to +0.19 ns as the trim measured them; on the round's own route
+and extraction the outputs read +0.074 to +0.187 ns, inside their band, but the inputs -0.283 to
+-0.082 ns, the groups whose delay cells had gone to ``clkbuf_1`` up to 0.13 ns later than
+measured. ``clkbuf_1`` is therefore out of the sizes (``clock_routed_trim_cells``: ``clkbuf_2`` to
+``clkbuf_16``); the round as it now stands has not been routed.
 
 The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``
 that it picks by default, since a leaf drives at most 14 sinks within 50 um, and its dummy loads

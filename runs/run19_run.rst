@@ -248,6 +248,12 @@ Changes after this run
   output groups within +0.05 to +0.19 ns on the extraction that the round reads. Of its 59
   resized cells, over 31 groups, 28 went to ``clkbuf_1`` and 12 to ``clkbuf_16``; this run's trim
   sent 22 of its 37, over 18 input groups, to ``clkbuf_16``.
+* The whole first round of 5d33bf1 then ran on this run's ECO database outside ``make``
+  (``make closing1.odb`` at 10 threads, 3,202 s, three antenna passes with misses left after
+  them). On its own route and extraction the output groups read +0.074 to +0.187 ns, inside their
+  band, and the input groups -0.283 to -0.082 ns: groups whose delay cells had gone to
+  ``clkbuf_1`` read up to 0.13 ns later than the trim had measured them. The next commit takes
+  ``clkbuf_1`` out of the sizes; that version has not been routed.
 * Commit 5d33bf1: four closing rounds by default, so that a fourth reads what the third left.
 
 Still open for the next run: an ungated register on a trunk net needs a leaf of its own at the tree

@@ -182,8 +182,12 @@ set clock_sram_offset -0.15
 # 0.95 and 1.05 derates on clock cells and wires is the late arrival divided by 1.05.
 set closing_trim_ports 1
 set clock_trim_window 0.02
-set clock_routed_trim_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# clkbuf_1 is left out: in a closing-round trial on run 19's ECO database, groups whose delay
+# cells the trim had set to clkbuf_1 read up to 0.13 ns later on the round's own route than the
+# trim had measured them, one 0.12 ns past the band (two groups of run 19's own trim, without
+# clkbuf_1, moved by 0.002 and 0.011 ns).
+set clock_routed_trim_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16}
 set clock_trim_gain 0.003
 set clock_late_derate 1.05
 # A clkdlybuf4s25_2 in front of a gate left 1.2 ns of slew at its clock pin at ss (trial T11), so

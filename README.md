@@ -100,7 +100,7 @@ Open:
 * Power: run 19 reads 138.04 mW at the workload, 0.04 mW over the 138.0 target (pending row in [signoff/pending](signoff/pending)); run 18, without the SRAM clock gates, 143.06. The gates took 5.675 mW off the SRAMs, as planned, and the clock network rose by 0.73 mW (25 more `clkbuf_16`, among them the input trim's delay cells, and the twelve gates at about 11 uW each). Tree-stage attempts on run 16 (smaller leaf and trunk buffers, `repair_timing -recover_power`, larger leaf clusters) are in [runs/run16_run.rst](runs/run16_run.rst).
 * Closing rounds: run 19's third round did work and its own route left one antenna net and 8 pins at up to 1.075 ns (limit 1.0), which failed sign-off's `antenna` and `electrical`. The flow now runs a fourth round (commit after run 19, not yet in a full run); it still has no rule that runs another round while the last one leaves work.
 * `clk` spread: run 19's 1.134 ns comes from one ungated register that the tree builder hangs on a trunk net (0.22 ns before every other); the balancing moves only gate, SRAM and port groups, so nothing moves it.
-* Port bands (inputs -0.30 to -0.20 ns, outputs 0 to +0.20 ns): run 18 missed the input band (-0.318 to -0.163 ns); run 19's routed trim brought the inputs to -0.323 to -0.207 ns, one group ending 0.017 ns early after its delay cell went, and the outputs, which it did not trim, drifted to -0.003 to +0.231 ns. The trim now takes the outputs too, with sizes from `clkbuf_1` and a removal kept only where it helps; on run 19's ECO database outside `make` every group then lay inside its band, which no full run has confirmed yet.
+* Port bands (inputs -0.30 to -0.20 ns, outputs 0 to +0.20 ns): run 18 missed the input band (-0.318 to -0.163 ns); run 19's routed trim brought the inputs to -0.323 to -0.207 ns, one group ending 0.017 ns early after its delay cell went, and the outputs, which it did not trim, drifted to -0.003 to +0.231 ns. The trim now takes the outputs too, and keeps a removal only where it helps. A trial of that first round on run 19's ECO database, routed and extracted outside `make`, put the outputs inside their band (+0.074 to +0.187 ns) but left inputs up to 0.12 ns late where its delay cells had gone to `clkbuf_1`, which the sizes no longer include; that last version has not been routed.
 * Stage margins: run 19's `hclk` at synthesis reads 0.347 ns off the routed slack against margins derived on run 17 (limit 0.3 ns).
 * The loads of a net whose driver is already the largest buffer are split (commit 0438250); run 19's first round split one net (`net7814`, five buffers), which sign-off has judged only in a failing run.
 * Each antenna pass of a closing round routes about 260 nets around its diodes again (520 to 650 s a pass for two to four diodes in run 18), most of the closing time.
