@@ -43,8 +43,8 @@ gates and the routed input trim: power fell to 138.04 mW, 0.04 mW over the goal,
 closing round left one antenna net and 8 pins over the slew limit, so its sign-off is SIGNOFF FAIL
 (26 passed; antenna, electrical), and its `clk` spread (1.134 ns, set by one register on a trunk
 net) and both port bands miss. Earlier runs and the trials are in [runs/index.rst](runs/index.rst). CI
-(`bash .ci/run`) passed on a clean clone of commit 85f0ab3 with an empty HOME in 18 minutes, with
-run 19 beside it.
+(`bash .ci/run`) passed with an empty HOME on clean clones of commit 85f0ab3 (18 minutes, run 19
+beside it) and of commit d6e6620, the last flow change (16 minutes).
 
 | figure | release 1.0 (run 12, final database) | release 1.1 target | run 18, final database | run 19, final database |
 |---|---|---|---|---|
