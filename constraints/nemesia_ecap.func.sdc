@@ -57,14 +57,26 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes the release at any alignment, so rst_n has no removal check to keep.
 set_false_path -hold -from [get_ports rst_n]
 
-# hclk: AHB-Lite, hresetn included for its recovery and removal
+# hclk: AHB-Lite
 set outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hready hwdata*}]
 set_input_delay {*}$outside -max 10.0 $ahb_inputs
 set_input_delay {*}$outside -min 0.0 $ahb_inputs
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
 set_output_delay {*}$outside -max 10.0 $ahb_outputs
 set_output_delay {*}$outside -min 0.0 $ahb_outputs
+
+# hclk: reset
+# hresetn is asserted at any time, so like rst_n its arrival has no clock, and the delay of 0 only
+# marks the port as constrained for check_setup.
+set_input_delay 0.0 [get_ports hresetn]
+# The master releases hresetn at most 10 ns after an hclk edge, and the hclk flops take it as
+# delivered, so it must reach each of them within the 9.4 ns that the AHB budget leaves. The same
+# bound holds its assertion into the clk side's copy of the hclk running flag.
+set_max_delay 9.4 -ignore_clock_latency -from [get_ports hresetn]
+# The running flag's synchronizer takes the release at any alignment, and no hclk flop has a
+# removal check against an unclocked input.
+set_false_path -hold -from [get_ports hresetn]
 
 # test ports
 # scan_in is held low in use. The chain heads take their scan input whatever scan_en is, so
@@ -74,12 +86,12 @@ set_case_analysis 0 [get_ports scan_in*]
 
 # clock crossings
 # Only ecap_cfg_cdc crosses between clk and hclk: request and acknowledge toggles and the clk
-# domain's state flags into the first stage of an ecap_sync, and snapshot words into the copy that
-# the synchronized toggle loads.
+# domain's state flags into the first stage of an ecap_sync, snapshot words into the copy that
+# the synchronized toggle loads, and the clk domain reset into both stages of u_clk_up_sync.
 set into_clk [get_cells {u_cfg_cdc.u_config_request_sync.stage1*
     u_cfg_cdc.u_status_acknowledge_sync.stage1* u_cfg_cdc.config_clk*}]
 set into_hclk [get_cells {u_cfg_cdc.u_config_acknowledge_sync.stage1*
-    u_cfg_cdc.u_status_request_sync.stage1* u_cfg_cdc.u_clk_up_sync.stage1*
+    u_cfg_cdc.u_status_request_sync.stage1* u_cfg_cdc.u_clk_up_sync.stage*
     u_cfg_cdc.u_clk_ready_sync.stage1* u_cfg_cdc.status_hclk*}]
 # A snapshot is launched with its request toggle and holds until the acknowledge returns, and the
 # copy loads two destination edges after the toggle reaches the synchronizer. One clk period

@@ -63,13 +63,15 @@ set_output_delay {*}$outside -min 0.0 -add_delay [get_ports scan_out*]
 
 # clock crossings
 # Only ecap_cfg_cdc crosses between clk and hclk: request and acknowledge toggles and the clk
-# domain's state flags into the first stage of an ecap_sync, and snapshot words into the copy that
-# the synchronized toggle loads. The functional paths stay timed in shift, since a scan flop's D
-# check does not depend on scan_en.
+# domain's state flags into the first stage of an ecap_sync, snapshot words into the copy that
+# the synchronized toggle loads, and each domain's reset into both stages of the other's copy of
+# its running flag. The functional paths stay timed in shift, since a scan flop's D check does not
+# depend on scan_en.
 set into_clk [get_cells {u_cfg_cdc.u_config_request_sync.stage1*
-    u_cfg_cdc.u_status_acknowledge_sync.stage1* u_cfg_cdc.config_clk*}]
+    u_cfg_cdc.u_status_acknowledge_sync.stage1* u_cfg_cdc.config_clk*
+    u_cfg_cdc.u_hclk_up_sync.stage*}]
 set into_hclk [get_cells {u_cfg_cdc.u_config_acknowledge_sync.stage1*
-    u_cfg_cdc.u_status_request_sync.stage1* u_cfg_cdc.u_clk_up_sync.stage1*
+    u_cfg_cdc.u_status_request_sync.stage1* u_cfg_cdc.u_clk_up_sync.stage*
     u_cfg_cdc.u_clk_ready_sync.stage1* u_cfg_cdc.status_hclk*}]
 # A snapshot is launched with its request toggle and holds until the acknowledge returns, and the
 # copy loads two destination edges after the toggle reaches the synchronizer. The functional

@@ -1,10 +1,9 @@
 // Configuration crossing from hclk to clk, status crossing from clk to hclk.
 // Each direction loads a snapshot register in its source domain and toggles a request; the
 // destination sees the toggle through ecap_sync, loads its copy from the snapshot through a clock
-// gate and returns the toggle as acknowledge. A snapshot has no reset and changes only at a launch,
-// which waits for the previous acknowledge, so a reset of the source domain alone never changes data
-// being captured. Configuration is sent after a write, after hresetn and after the clk domain leaves
-// reset; status is sent again at every acknowledge.
+// gate and returns the toggle as acknowledge. A launch waits for the previous acknowledge, so the
+// snapshot holds while it is captured. Each destination also keeps a copy of the source's running
+// flag, which the source's reset clears at once, and loads only while that copy is high.
 module ecap_cfg_cdc #(
     parameter                    CONFIG_WIDTH = 209,
     parameter [CONFIG_WIDTH-1:0] CONFIG_RESET = {CONFIG_WIDTH{1'b0}},
@@ -39,12 +38,12 @@ module ecap_cfg_cdc #(
             clk_up <= 1'b1;
     end
 
-    // Reset to 1 so that hresetn alone does not look like a restart of the clk domain.
-    ecap_sync #(
-        .RESET_VALUE (1'b1)
-    ) u_clk_up_sync (
+    // The clk domain reset clears this copy at once, ahead of the status request edge that the
+    // same reset makes, so that no status capture follows that edge. hresetn leaves it alone, so
+    // hresetn by itself does not look like a restart of the clk domain.
+    ecap_sync u_clk_up_sync (
         .clk   (hclk),
-        .rst_n (hresetn),
+        .rst_n (rst_n),
         .d     (clk_up),
         .q     (clk_up_hclk)
     );
@@ -106,9 +105,21 @@ module ecap_cfg_cdc #(
 
     // configuration capture in clk
     reg  config_acknowledge;
+    reg  config_load;
+    wire hclk_up_clk;
     wire config_request_clk;
-    wire config_load;
+    wire config_new;
     wire config_shadow_clock;
+
+    // hresetn clears this copy of the hclk side's running flag at once, before the request edge
+    // that hresetn itself makes can pass u_config_request_sync, since the snapshot may have been
+    // loaded from registers that were clearing. The release goes through the synchronizer.
+    ecap_sync u_hclk_up_sync (
+        .clk   (clk),
+        .rst_n (hresetn),
+        .d     (1'b1),
+        .q     (hclk_up_clk)
+    );
 
     ecap_sync u_config_request_sync (
         .clk   (clk),
@@ -117,14 +128,23 @@ module ecap_cfg_cdc #(
         .q     (config_request_clk)
     );
 
-    assign config_load = config_request_clk ^ config_acknowledge;
+    assign config_new = config_request_clk ^ config_acknowledge;
 
+    // The load is registered because hclk_up_clk falls at any time and must not reach the shadow
+    // gate directly, where a short gated clock would load part of the word. While hclk_up_clk is low
+    // the acknowledge is held at the request's reset value, so the first request after hresetn is
+    // loaded however late the flag releases.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             config_acknowledge <= 1'b0;
+            config_load        <= 1'b0;
             config_ready       <= 1'b0;
         end else begin
-            config_acknowledge <= config_request_clk;
+            config_load <= hclk_up_clk & config_new & ~config_load;
+            if (!hclk_up_clk)
+                config_acknowledge <= 1'b0;
+            else if (config_load)
+                config_acknowledge <= config_request_clk;
             if (config_load)
                 config_ready <= 1'b1;
         end
@@ -180,8 +200,9 @@ module ecap_cfg_cdc #(
 
     // status capture in hclk
     reg  status_acknowledge;
+    reg  status_capture;
     wire status_request_hclk;
-    wire status_capture;
+    wire status_new;
     wire status_copy_clock;
 
     ecap_sync u_status_request_sync (
@@ -191,13 +212,21 @@ module ecap_cfg_cdc #(
         .q     (status_request_hclk)
     );
 
-    assign status_capture = status_request_hclk ^ status_acknowledge;
+    assign status_new = status_request_hclk ^ status_acknowledge;
 
+    // As in clk, the capture is registered and the acknowledge is held at 0 while the clk domain
+    // is seen in reset.
     always @(posedge hclk or negedge hresetn) begin
-        if (!hresetn)
+        if (!hresetn) begin
             status_acknowledge <= 1'b0;
-        else
-            status_acknowledge <= status_request_hclk;
+            status_capture     <= 1'b0;
+        end else begin
+            status_capture <= clk_up_hclk & status_new & ~status_capture;
+            if (!clk_up_hclk)
+                status_acknowledge <= 1'b0;
+            else if (status_capture)
+                status_acknowledge <= status_request_hclk;
+        end
     end
 
     ecap_clock_gate u_status_copy_gate (

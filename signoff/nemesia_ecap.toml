@@ -62,6 +62,23 @@ to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cfg_cdc.u_hclk_up_sync.stage1", "u_cfg_cdc.u_hclk_up_sync.stage2"]
+reason = "hresetn clears the clk copy of the hclk running flag at once and is released through its two stages; configuration loads wait for it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_reset_sync.stage2"]
+to = ["u_cfg_cdc.u_clk_up_sync.stage1", "u_cfg_cdc.u_clk_up_sync.stage2"]
+reason = "the clk domain reset clears the hclk copy of the clk running flag at once and is released through its two stages; status captures wait for it"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "hclk domain reset used as delivered: asserted at any time, released by the AHB-Lite master within 10 ns after an hclk edge, and bounded to 9.4 ns from the pin to every hclk flop"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.config_acknowledge", "u_cfg_cdc.config_ready", "u_cfg_cdc.config_request", "u_cfg_cdc.status_acknowledge", "u_cfg_cdc.status_request"]
 reason = "request and acknowledge levels of the configuration and status handshakes, two stages each"
@@ -75,13 +92,13 @@ reason = "level that is high while the clk domain is out of reset, two stages in
 scheme = "qualified"
 from = ["u_cfg_cdc.config_snapshot"]
 to = ["u_cfg_cdc.config_clk"]
-reason = "held in the hclk snapshot from the request until its acknowledge returns; loaded in clk only by the gate on the synchronized request"
+reason = "held in the hclk snapshot from the request until its acknowledge returns; loaded in clk only by the gate on the registered load, which follows the synchronized request and hclk running flag"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.status_snapshot"]
 to = ["u_cfg_cdc.status_hclk"]
-reason = "held in the clk snapshot from the request until its acknowledge returns; copied in hclk only by the gate on the synchronized request"
+reason = "held in the clk snapshot from the request until its acknowledge returns; copied in hclk only by the gate on the registered capture, which follows the synchronized request and clk running flag"
 
 # release 1.1: area and power recovered on the same RTL (release 1.0, run 12: 142.4 mW and 520,911 um2)
 [[goal]]
