@@ -1000,6 +1000,24 @@ module nemesia_ecap_tb;
     hresetn = 1'b1;
   endtask
 
+  // Reads from the second hclk edge of rst_n: the status copy is stale, whatever transfer the
+  // reset met, so the counters read 0 and STATUS shows no synced state or free blocks
+  task automatic expect_stale_in_clk_reset(string what);
+    ahb_acquire();
+    @(negedge rst_n);
+    @(posedge hclk);
+    #1;
+    ahb_ops.push_back(op_read(ADDR_CNT_TRIGGERS));
+    ahb_ops.push_back(op_read(ADDR_STATUS));
+    ahb_run(1, 1);
+    if (rst_n !== 1'b0)
+      fail($sformatf("%s: rst_n rose before the reads in it ended", what));
+    if (ahb_read_data[0] !== 32'd0)
+      fail($sformatf("%s: CNT_TRIGGERS read %08h in rst_n from its second hclk edge, expected 0", what, ahb_read_data[0]));
+    expect_value($sformatf("%s: STATUS in rst_n from its second hclk edge", what), ahb_read_data[1],
+                 32'h0100_0000, 32'h017F_0002);
+  endtask
+
   // Random traffic
 
   int traffic_trigger_per_mille = 25;
@@ -2346,7 +2364,10 @@ module nemesia_ecap_tb;
       begin
         wait_cycles(random_range(400, 560));
         traffic_stop = 1;
-        clk_reset_pulse();
+        fork
+          clk_reset_pulse();
+          expect_stale_in_clk_reset("rst_n alone in mid-traffic");
+        join
       end
     join
     traffic_stop = 0;
@@ -2478,6 +2499,9 @@ module nemesia_ecap_tb;
         if (probe_cycles[first_high] > release_cycle + model.config_latency)
           fail($sformatf("hresetn from hclk cycle %0d after a write: reset value in force %0d cycles after hresetn rose", j + 2,
                          probe_cycles[first_high] - release_cycle));
+        if (real'(j + 1) * hclk_period_ns + 1.0 < hclk_period_ns + 2.0 * period_ns && first_low != first_high)
+          fail($sformatf("hresetn from hclk cycle %0d after a write: the written value came into force, though hresetn was asserted %.2f ns after its data phase, within one hclk and two clk cycles",
+                         j + 2, real'(j + 1) * hclk_period_ns + 1.0));
         note($sformatf("hresetn from hclk cycle %0d after the write: new value %s, reset value in force %0d cycles after release",
                        j + 2, first_low == first_high ? "skipped" : "taken", probe_cycles[first_high] - release_cycle));
       end
@@ -2495,7 +2519,10 @@ module nemesia_ecap_tb;
       ahb_write(ADDR_CH_BASE + 12'h004, (j % 2) ? 32'd21 : 32'd10);
       write_cycle = ahb_data_cycle[0];
       wait_sampled(write_cycle + j);
-      clk_reset_pulse();
+      fork
+        clk_reset_pulse();
+        expect_stale_in_clk_reset($sformatf("rst_n %0d cycles after a write", j));
+      join
       ahb_read(ADDR_CNT_TRIGGERS, value);
       if (value[15:0] != counter_before[15:0] && value[15:0] != 16'd0)
         fail($sformatf("CNT_TRIGGERS read %04h during and after rst_n, expected %04h or 0", value[15:0], counter_before[15:0]));
