@@ -66,7 +66,8 @@ First review
      - An ``hresetn`` synchronizer kept the slave in reset for two cycles while ``hreadyout`` was
        high, so a write in the first cycle after reset was lost and a read returned 0.
      - high
-     - ``hresetn`` is used as delivered, with recovery and removal timed against the 10 ns budget.
+     - ``hresetn`` is used as delivered, and its release reaches every ``hclk`` flop within 9.4 ns
+       of the pin, so a release 10 ns after an ``hclk`` edge is taken at the next edge.
      - ``ahb``, ``resets``
    * - 8
      - After ``rst_n`` alone the sequence number never realigned with the twin block.
@@ -152,8 +153,10 @@ Second review
        data bits clear at different times.
      - high
      - The crossing data is held in source registers with no reset, loaded only when a new request
-       is launched, and the minimum reset lengths cover the passage of a request already under way.
-       Status crosses the same way.
+       is launched. The destination loads only while its copy of the source's running flag is high,
+       and the source reset clears that copy at once, so the request edge that the reset makes is
+       never taken and a transfer that had not begun to load is dropped. Status crosses the same
+       way.
      - ``reset_cdc``
 
 Release 1.1 review

@@ -340,10 +340,14 @@ wires and 10% on the SRAMs.
      - none
      - at most 12.5 ns to the reset synchronizer, no removal check
      - asynchronous
-   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``hwdata`` in
+   * - ``hresetn`` in
+     - none
+     - at most 9.4 ns to every flop that it clears, no removal check
+     - asynchronous
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``hwdata`` in
      - ``hclk`` (20 ns)
      - 10.0, 0.0
-     - 10 ns through address-phase decode, and ``hresetn`` is timed for recovery and removal
+     - 10 ns through address-phase decode
    * - ``hreadyout``, ``hresp``, ``hrdata`` out
      - ``hclk``
      - 10.0, 0.0
@@ -384,8 +388,8 @@ Each clock domain has its own reset, and the block needs no order between them.
    * - ``hresetn``
      - ``hclk``
      - asynchronously
-     - synchronously to ``hclk``, as AHB-Lite requires, and a transfer in the first cycle after
-       it is served
+     - synchronously to ``hclk``, as AHB-Lite requires, at most 10 ns after the edge, and a
+       transfer in the first cycle after it is served
      - 4 ``hclk`` cycles and 6 ``clk`` cycles
 
 Both clocks must run while either reset is low, since each minimum counts cycles of both. A reset

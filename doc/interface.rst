@@ -369,9 +369,9 @@ reads of unmapped addresses return 0. Bits not listed read as 0.
      - 11:0 window length L of channel n (0 makes records with no samples)
 
 The counters are in the ``clk`` domain. They wrap at 2\ :sup:`16`, are cleared by ``rst_n`` only,
-and read as their value at most 1 us before the read. After either reset, until the first status
-transfer from the ``clk`` domain has arrived, the counters read 0 and ``STATUS`` reads 0 in bits 1
-and 22:16 and 1 in bit 24.
+and read as their value at most 1 us before the read. After ``hresetn``, and from the second
+``hclk`` edge after ``rst_n`` is asserted, the counters read 0 and ``STATUS`` reads 0 in bits 1 and
+22:16 and 1 in bit 24 until the first status transfer after the reset has arrived.
 
 ``STATUS.envelope`` bit n is set when ``CH_DEPTH`` n + ``CH_LENGTH`` n + ``CH_LENGTH`` n / 16
 (integer division) + 40 is more than 1024.
@@ -411,9 +411,17 @@ Each domain has its own reset, asserted asynchronously.
 
 The ``rst_n`` release is synchronized to ``clk``, so the domain leaves reset two or three cycles
 after the pin rises. ``hresetn`` is used as delivered: a transfer in the first ``hclk`` cycle after
-its release is served. The minimum low times let a configuration or status transfer already under
-way finish while its source is held, so a reset of one domain alone never leaves a mixed value in
-the other. In test mode (``test_mode`` high) ``rst_n`` drives the ``clk`` domain's reset directly.
+its release is served. In test mode (``test_mode`` high) ``rst_n`` drives the ``clk`` domain's
+reset directly.
+
+A reset of one domain alone never leaves a mixed value in the other. A configuration or status
+transfer that the other domain has not begun to take when the reset is asserted is dropped, and the
+other domain keeps its copy until the source sends again after the release. For example, if
+``hresetn`` is asserted less than one ``hclk`` cycle and two ``clk`` cycles after the data phase of
+a write, the written value never comes into force: the ``clk`` domain goes on with the old
+configuration until the reset values take effect. A later ``hresetn`` may let the written value
+come into force first. The minimum low times let the other domain see the cleared request before
+the reset is released.
 
 Samples that entered before the ``clk`` domain left reset are not defined, so a window that opens
 within D + 6 cycles after the release records undefined values in its first samples.

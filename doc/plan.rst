@@ -27,11 +27,26 @@ Clocks, resets and modes
      - AHB-Lite slave and register file
 
 The two clocks are asynchronous. The only paths between them are the configuration and status
-handshakes in ``ecap_cfg_cdc`` and the reset indication, each behind an ``ecap_sync``.
+handshakes in ``ecap_cfg_cdc`` and each domain's running flag, each behind an ``ecap_sync``.
+
+Each handshake loads a snapshot register in the source domain at a launch and toggles a request.
+The destination sees the toggle through its synchronizer, loads its copy from the snapshot through
+a clock gate and returns the toggle as the acknowledge. A source reset clears the request, and if
+it is asserted during a launch, the snapshot can take bits of registers that are clearing. The
+destination must therefore never take a request edge that the source reset made. Each destination
+keeps a copy of the source's running flag (``u_hclk_up_sync`` in ``clk``, ``u_clk_up_sync`` in
+``hclk``) that the source reset clears at once and that is released through the two stages. The
+load is a register of the destination that is set only while that copy is high, so the copy never
+reaches a clock gate enable at an arbitrary time. While the copy is low the acknowledge is held at
+the request's reset value. The first request after the release is then taken however the two
+clocks are aligned, and a transfer that had not begun to load is dropped.
 
 ``rst_n`` is asserted asynchronously and released through ``ecap_reset_sync``. ``hresetn`` is used as
 delivered, since AHB-Lite releases it synchronously and a master may start a transfer in the first
-cycle after it. In test mode the ``rst_n`` synchronizer is bypassed.
+cycle after it. Like ``rst_n`` it is constrained as an asynchronous input, bounded to 9.4 ns from
+the pin so that a release 10 ns after an ``hclk`` edge is taken at the next edge. In test mode the
+``rst_n`` synchronizer is bypassed. The running flags need no bypass, since they gate only
+functional loads and scan reaches their flops.
 
 Units
 -----
