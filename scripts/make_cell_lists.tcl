@@ -7,7 +7,7 @@ set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 # Liberty reader
-# Returns {cell {pins {pin {direction D function F}} sequential 0|1}} for the top-level
+# Returns {cell {pins {pin {direction D function F max_capacitance C}} sequential 0|1}} for the top-level
 # pins of each cell; test_cell groups and pg_pins are skipped.
 proc read_liberty {path} {
     set cells {}
@@ -23,12 +23,12 @@ proc read_liberty {path} {
         } elseif {$cell ne "" && $depth == $cell_depth + 1} {
             if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
                 set pin $name
-                dict set cells $cell pins $pin [dict create direction "" function ""]
+                dict set cells $cell pins $pin [dict create direction "" function "" max_capacitance ""]
             } elseif {[regexp {^\s*(ff|latch|statetable)\s*\(} $line]} {
                 dict set cells $cell sequential 1
             }
         } elseif {$pin ne "" && $depth == $cell_depth + 2} {
-            if {[regexp {^\s*(direction|function)\s*:\s*"?([^";]*)"?\s*;} $line -> key value]} {
+            if {[regexp {^\s*(direction|function|max_capacitance)\s*:\s*"?([^";]*)"?\s*;} $line -> key value]} {
                 dict set cells $cell pins $pin $key [string trim $value]
             }
         }
@@ -154,6 +154,33 @@ set clock_groups [list \
 ]
 lassign [remove clock_buffers $clock_family $clock_groups] clock_buffers
 
+# Clock delay and trim cells
+# Delay chains and trimmed leaf buffers drive one cell or a few nearby clock pins, so the tree's
+# weak sizes serve here.
+set delay_groups [list \
+    "dont-use" $dont_use \
+    "drive 1, up to 0.13 ns later on routed wire than a trim had measured it" {clkbuf_1} \
+]
+lassign [remove clock_delay_cells $clock_family $delay_groups] clock_delay_cells
+
+# The flow picks clock cells by the drive in their name (_2, _4 and so on), so that order must
+# match the output pin's max_capacitance at tt.
+set drive_failures {}
+foreach cells [list $clock_buffers $clock_delay_cells] {
+    set by_name {}
+    set by_liberty {}
+    foreach cell $cells {
+        set output [lindex [pins_of $typical $cell output] 0]
+        lappend by_name [list $cell [regsub {.*_} $cell ""]]
+        lappend by_liberty [list $cell [dict get $typical $cell pins $output max_capacitance]]
+    }
+    set by_name [lmap pair [lsort -integer -index 1 $by_name] {lindex $pair 0}]
+    set by_liberty [lmap pair [lsort -real -index 1 $by_liberty] {lindex $pair 0}]
+    if {$by_name ne $by_liberty} {
+        lappend drive_failures "drive order by name ($by_name) differs from max_capacitance at tt ($by_liberty)"
+    }
+}
+
 # Hold-fix cells
 set buffers {}
 foreach cell $all_cells {
@@ -211,9 +238,9 @@ puts "dont-use beyond the platform's: [string map [list $prefix ""] $only_ours]"
 
 # Every listed cell at every corner
 # A spacer is physical only, so it must be a LEF spacer with no signal pin instead.
-set lists [dict create dont_use $dont_use clock_buffers $clock_buffers hold_cells $hold_cells \
-    tie_cells $tie_cells fill_cells $fill_cells]
-set failures {}
+set lists [dict create dont_use $dont_use clock_buffers $clock_buffers clock_delay_cells $clock_delay_cells \
+    hold_cells $hold_cells tie_cells $tie_cells fill_cells $fill_cells]
+set failures $drive_failures
 dict for {name cells} $lists {
     if {![llength $cells]} { lappend failures "$name is empty" }
     foreach cell $cells {

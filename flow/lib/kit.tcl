@@ -1,4 +1,4 @@
-# Kit views, cell lists and cell areas
+# Kit views and cell areas
 
 proc read_kit_lefs {} {
     read_lef $::tech_lef
@@ -36,19 +36,6 @@ proc read_kit_scenes {modes} {
             define_scene ${mode}_$corner -mode $mode -liberty [list $::corner_lib($corner) $::sram_lib] {*}$spef
         }
     }
-}
-
-proc cell_list {name} {
-    set cells {}
-    set file [open $::root_dir/flow/cells/$name.txt]
-    foreach line [split [read $file] "\n"] {
-        set line [string trim [lindex [split $line "#"] 0]]
-        if {$line ne ""} {
-            lappend cells {*}$line
-        }
-    }
-    close $file
-    return $cells
 }
 
 proc is_flop_master {name} {

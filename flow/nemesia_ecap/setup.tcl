@@ -24,6 +24,27 @@ set corner_lib(typical) $pdk_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v
 set report_corners {slow fast typical}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 
+# generated cell lists (scripts/make_cell_lists.tcl)
+proc cell_list {name} {
+    set cells {}
+    set file [open $::root_dir/flow/cells/$name.txt]
+    foreach line [split [read $file] "\n"] {
+        set line [string trim [lindex [split $line "#"] 0]]
+        if {$line ne ""} {
+            lappend cells {*}$line
+        }
+    }
+    close $file
+    return $cells
+}
+
+# A clock cell is picked by its place in a list ordered by the drive in its name, which the list
+# generator holds to the Liberty.
+proc by_drive {cells} {
+    set pairs [lmap cell $cells {list $cell [regsub {.*_} $cell ""]}]
+    return [lmap pair [lsort -integer -index 1 $pairs] {lindex $pair 0}]
+}
+
 # SRAM views: run-time copies from the Makefile, typical Liberty only
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $root_dir/build/kit/$sram.lef
@@ -108,20 +129,24 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set pad_masters {sky130_fd_sc_hd__conb_1}
 
 # clock tree, built at the slow corner
+# The root takes the strongest tree buffer, leaves and repeaters the next one down, and delay
+# chains the weakest delay cell.
 set cts_scene func_slow
-set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tree_cells [by_drive [cell_list clock_buffers]]
+set clock_delay_cells [by_drive [cell_list clock_delay_cells]]
+set cts_root_buffer [lindex $clock_tree_cells end]
 set cts_cluster_size 14
 set cts_cluster_diameter 50
 # Leaf buffers drive at most 14 sinks within 50 um, which a clkbuf_8 does at under half the input
 # capacitance and internal power of the clkbuf_16 that the tree builder picks by default. The
 # builder's dummy loads only pad branches that the balancing below sets by delay cells anyway.
-set cts_sink_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_sink_buffer [lindex $clock_tree_cells end-1]
 set cts_dummy_loads 0
 set cts_far_sink_distance 80
 # Sign-off allows 150 ps of clock-pin slew at the typical corner. The slow corner reads about 1.5
 # times the typical slew, and routed wires added about 7% after the tree in run 04.
 set cts_sink_slew 0.18
-set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_leaf_buffer [lindex $clock_tree_cells end-1]
 # Balancing through the clock gates (balance_clock_tree): each gate's registers, each SRAM clock
 # pin and each group of port registers is moved to the mean late arrival of the other ungated
 # registers at ss plus its offset, within the tolerance. Input registers that take a pin directly
@@ -151,7 +176,7 @@ set clock_tap_rounds 1
 set clock_tap_distance 150
 set clock_repeater_spacing 500.0
 set clock_tap_stub 60.0
-set clock_repeater_cell sky130_fd_sc_hd__clkbuf_8
+set clock_repeater_cell [lindex $clock_tree_cells end-1]
 set clock_repeater_delay 0.45
 set clock_tap_margin 0.1
 # After global route (pad_clock_groups), delay cells are added in front of the groups that the
@@ -173,8 +198,7 @@ set clock_output_offset 0.08
 set eco_trim_ports 1
 set clock_input_band {-0.30 -0.20}
 set clock_output_band {0.0 0.20}
-set clock_trim_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_16}
+set clock_trim_cells $clock_delay_cells
 set clock_sram_offset -0.15
 # The first closing round trims the input and output groups again on the ECO route's extraction,
 # towards their band's centre, as the clock-tree report reads the offsets (trim_port_groups_routed): the
@@ -182,18 +206,13 @@ set clock_sram_offset -0.15
 # 0.95 and 1.05 derates on clock cells and wires is the late arrival divided by 1.05.
 set closing_trim_ports 1
 set clock_trim_window 0.02
-# clkbuf_1 is left out: in a closing-round trial on run 19's ECO database, groups whose delay
-# cells the trim had set to clkbuf_1 read up to 0.13 ns later on the round's own route than the
-# trim had measured them, one 0.12 ns past the band (two groups of run 19's own trim, without
-# clkbuf_1, moved by 0.002 and 0.011 ns).
-set clock_routed_trim_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_16}
+set clock_routed_trim_cells $clock_delay_cells
 set clock_trim_gain 0.003
 set clock_late_derate 1.05
 # A clkdlybuf4s25_2 in front of a gate left 1.2 ns of slew at its clock pin at ss (trial T11), so
 # delay is made of clkbuf_2 stages (0.18 to 0.26 ns each at ss).
-set clock_gate_delay_cell sky130_fd_sc_hd__clkbuf_2
-set clock_gate_short_cell sky130_fd_sc_hd__clkbuf_2
+set clock_gate_delay_cell [lindex $clock_delay_cells 0]
+set clock_gate_short_cell [lindex $clock_delay_cells 0]
 set sram_clock_pins {clk0 clk1}
 
 # repair on the built tree
