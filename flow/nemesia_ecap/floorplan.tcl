@@ -10,29 +10,18 @@ foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
     if {$found ne "NULL"} {
         set site_width [expr {[$found getWidth] / double($dbu)}]
-        set row_height [expr {[$found getHeight] / double($dbu)}]
     }
 }
 
 # outline
-# The die is 1.5:1 and the core sits a margin inside it, on the site and row grid, so the die
-# height h solves (a h - 2 mx) (h - 2 my) = core area.
-lassign [netlist_area [block_master_counts]] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect_ratio
-set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
-set b [expr {$a * $core_y0 + $core_x0}]
-set die_height [expr {($b + sqrt($b ** 2 - $a * (4 * $core_x0 * $core_y0 - $core_area))) / $a}]
-set core_height [expr {round(($die_height - 2 * $core_y0) / $row_height) * $row_height}]
-set core_width [expr {round(($a * ($core_height + 2 * $core_y0) - 2 * $core_x0) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_x0}]
-set die_height [expr {$core_height + 2 * $core_y0}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site
 source $platform_dir/make_tracks.tcl
+set die_width [lindex $die_outline 2]
+set die_height [lindex $die_outline 3]
+lassign $core_outline core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+lassign [netlist_area [block_master_counts]] cell_area macro_area
 set utilization_now [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # macro grid

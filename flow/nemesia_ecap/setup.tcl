@@ -63,10 +63,14 @@ set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 set prefix_adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # floorplan
+# The outline was fixed at RTL freeze, 1.5:1 at 46% utilization for that netlist with the core on
+# the site and row grid at least 10 um inside the die. A later netlist keeps it as long as its
+# utilization on this core stays within half a point of 46%, which make check-floorplan holds.
+set die_outline {0 0 3268.30 2178.72}
+set core_outline {10.12 10.88 3258.18 2167.84}
 set utilization 0.46
 set utilization_tolerance 0.005
 set aspect_ratio 1.5
-set core_margin 10.0
 set north_strip 60.0
 set south_gap 20.0
 set west_strip 60.0
