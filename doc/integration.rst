@@ -388,7 +388,9 @@ Each clock domain has its own reset, and the block needs no order between them.
        it is served
      - 4 ``hclk`` cycles and 6 ``clk`` cycles
 
-Both clocks must run while either reset is low, since each minimum counts cycles of both. A reset
+Both clocks must run while either reset is low, since each minimum counts cycles of both. With
+both resets high either clock may stop. The other domain goes on, and a configuration or status
+transfer finishes once the stopped clock runs again. A reset
 of one domain alone leaves the other running (``interface.rst``, Resets).
 
 After ``rst_n`` the block keeps ``trig_busy`` high until the ``clk`` domain is out of reset and has

@@ -157,7 +157,8 @@ with the same samples, and the order of those two records on the link is free.
 
 A sync in pin cycle s retires every armed window of a trigger from before cycle s that has not
 opened by cycle s + 3, counting each in ``CNT_RETIRED``. Such windows make no record. Windows opened
-by cycle s + 3 run to their length. Messages are applied in bus order: a trigger after the sync is
+by cycle s + 3 run to their length. The window of a trigger from before the sync compares T with the
+old time up to cycle s + 3. Messages are applied in bus order: a trigger after the sync is
 judged against the new time, and one before it against the old.
 
 Records
@@ -235,9 +236,12 @@ Record link
 -----------
 
 A word is transferred at each rising edge of ``clk`` at which ``rec_valid`` and ``rec_ready`` are
-both high. Once ``rec_valid`` is high, it and ``rec_data`` hold until the word is transferred.
+both high. ``rec_valid`` rises once a complete block is waiting, whatever ``rec_ready``. Once
+``rec_valid`` is high, it and ``rec_data`` hold until the word is transferred.
 ``rec_ready`` may change in any cycle and may be high while ``rec_valid`` is low. With ``rec_ready``
-held high the link carries one word in every cycle in which a complete block is waiting.
+held high the link carries one word in every cycle in which a complete block is waiting, so with
+windows of length L eight channels can each be open at most L / (64 * ceil((L + 12) / 31)) of the
+time (47% at L = 512).
 
 The record buffer holds 64 blocks. While it is full, packers wait, and their samples keep aging in
 the delay lines, so a long stall shows as lost samples in the tails of later records. No record is
@@ -246,7 +250,7 @@ dropped for a full buffer.
 Lossless envelope
 -----------------
 
-When one trigger opens a window of length L on all eight channels with their packers idle, every
+When one trigger opens a window of length L on any set of channels with their packers idle, every
 sample reaches the link intact when
 
     D + 4 + L + 2 * ceil((L + 12) / 31) + C <= 1024
@@ -310,12 +314,14 @@ reads of unmapped addresses return 0. Bits not listed read as 0.
      - ``BUSY_CFG``
      - RW
      - 0x03FF0010
-     - 6:0 free-block threshold (0 to 64), 25:16 lag threshold
+     - 6:0 free-block threshold, 0 to 64 (a larger value holds ``trig_busy`` high), 25:16 lag
+       threshold
    * - 0x010
      - ``STATUS``
      - RO
      - 0x01000004
-     - 0 ``clk`` domain ready, 1 synced, 2 configuration transfer pending, 15:8 envelope flag per
+     - 0 ``clk`` domain ready (out of reset and holding its configuration, seen up to three
+       ``hclk`` cycles late), 1 synced, 2 configuration transfer pending, 15:8 envelope flag per
        channel, 22:16 free blocks, 24 ``trig_busy``
    * - 0x020
      - ``CNT_TRIGGERS``
@@ -361,7 +367,8 @@ reads of unmapped addresses return 0. Bits not listed read as 0.
      - ``CH_DEPTH`` n
      - RW
      - 0
-     - 9:0 depth D of channel n; a write above 1000 stores 1000
+     - 9:0 depth D of channel n. A write that makes it above 1000, after its byte lanes are
+       merged, stores 1000.
    * - 0x104 + 8n
      - ``CH_LENGTH`` n
      - RW
@@ -370,8 +377,8 @@ reads of unmapped addresses return 0. Bits not listed read as 0.
 
 The counters are in the ``clk`` domain. They wrap at 2\ :sup:`16`, are cleared by ``rst_n`` only,
 and read as their value at most 1 us before the read. After either reset, until the first status
-transfer from the ``clk`` domain has arrived, the counters read 0 and ``STATUS`` reads 0 in bits 1
-and 22:16 and 1 in bit 24.
+transfer from the ``clk`` domain has arrived, at most 1 us after both resets are high, the counters
+read 0 and ``STATUS`` reads 0 in bits 1 and 22:16 and 1 in bit 24.
 
 ``STATUS.envelope`` bit n is set when ``CH_DEPTH`` n + ``CH_LENGTH`` n + ``CH_LENGTH`` n / 16
 (integer division) + 40 is more than 1024.
@@ -383,7 +390,8 @@ Register values reach the ``clk`` domain together, as one consistent set, throug
 write's value is in force in the ``clk`` domain at most 1 us after the write's data phase. An AHB
 write to a register while an earlier value is crossing is kept, and follows in the next transfer, so
 the ``clk`` domain takes the earlier value first and then the later one. ``STATUS`` bit 2 is high
-from a write until its value is in force. Depth and length apply to windows that open after they
+from any write to a read-write register, even one that changes no bit, until its value is in force.
+Depth and length apply to windows that open after they
 are in force; enable applies to trigger messages taken after it is in force.
 
 Resets
@@ -403,7 +411,7 @@ Each domain has its own reset, asserted asynchronously.
      - time, sequence count, windows, packers, record buffer, link, counters, the ``clk`` copy of
        the configuration; the block becomes unsynced
      - register values are kept and sent again once the ``clk`` domain is out of reset;
-       ``STATUS`` bit 0 is low while it is in reset
+       ``STATUS`` bit 0 is low until the ``clk`` domain is ready again (``STATUS`` row)
    * - ``hresetn``
      - 4 ``hclk`` cycles and 6 ``clk`` cycles
      - register values, the received status copy
@@ -421,5 +429,5 @@ within D + 6 cycles after the release records undefined values in its first samp
 No port takes a transfer while the logic behind it is in reset: during ``rst_n`` the trigger bus,
 the ADC inputs and ``rec_ready`` are ignored, ``rec_valid`` is low and ``trig_busy`` is high; during
 ``hresetn`` no AHB transfer is taken and ``hreadyout`` is high. A ``rst_n`` in the middle of a record
-cuts it off on the link. The receiver sees a record without its last block, and the next block after
-the reset begins a new record.
+cuts it off on the link. The receiver sees a record that stops after any word, even inside a
+block, and the next block after the reset begins a new record.

@@ -4,8 +4,9 @@ Nemesia-ECAP is an eight-channel event-tagged capture block for sky130hd. At 80 
 14-bit sample from each channel into that channel's SRAM delay line, opens per-channel windows on
 the exact sample that a 72-bit trigger message names, and sends the windowed samples as CRC-32
 records in labelled 64-byte blocks over a 64-bit valid/ready link. AHB-Lite at 50 MHz carries
-configuration and status. It is one flat block, `nemesia_ecap`, with 36,894 synthesized cells and
-ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros. The specification is `doc/plan.rst` with
+configuration and status. It is one flat block, `nemesia_ecap`, with two windows per channel (four
+planned, two to six accepted), 36,894 synthesized cells and ten `sky130_sram_2kbyte_1rw1r_32x512_8`
+macros. The specification is `doc/plan.rst` with
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and chip integration is in
 `doc/integration.rst`.
 
@@ -73,7 +74,7 @@ The locked sign-off results of release 1.0:
 | scan shift, both clocks at 50 ns | slack >= 0 | setup +10.629 ns, hold +0.045 ns |
 | static IR drop, 6 mW per SRAM | 3% per rail | 0.363% on `VDD`, 0.342% on `VSS` |
 | DRC, LVS, antenna, slew and load | no violation | DRC (236 KLayout rules), LVS and routing pass, 0 antenna nets, no pin over a limit |
-| cells | at most 76,000 | 36,894 synthesized, 54,454 placed |
+| cells | at most 76,000 | 36,894 synthesized with two windows per channel (four planned, two to six accepted), 54,454 placed |
 | workload goals | `bench_open_pct >= 45`, `bench_lost_samples <= 0` | 45.3 and 0 |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass |
 | hand-off views, Liberty against flat timing at ss | within 50 ps | within 34 ps on every interface |
