@@ -30,9 +30,13 @@ module ecap_channel #(
     output wire [10:0] lag
 );
 
+    // Room for every window's record blocks at once
+    localparam OPENED_BITS = 8 + $clog2(WINDOWS);
+
     wire [31:0]           pair;
     wire                  write_cycle;
     wire [8:0]            write_address;
+    wire [10:0]           write_position;
     wire [10:0]           output_position;
     wire                  read_request;
     wire [8:0]            read_address;
@@ -68,6 +72,7 @@ module ecap_channel #(
     wire                  head_envelope;
     wire                  head_expired;
     wire                  take;
+    wire [OPENED_BITS-1:0] opened_blocks;
 
     genvar i;
 
@@ -91,6 +96,7 @@ module ecap_channel #(
         .read_address    (read_address),
         .write_cycle     (write_cycle),
         .write_address   (write_address),
+        .write_position  (write_position),
         .output_position (output_position),
         .sram_csb        (sram_csb),
         .sram_web        (sram_web),
@@ -153,7 +159,8 @@ module ecap_channel #(
     endgenerate
 
     ecap_gate #(
-        .WINDOWS (WINDOWS)
+        .WINDOWS      (WINDOWS),
+        .OPENED_BITS  (OPENED_BITS)
     ) u_gate (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -178,6 +185,7 @@ module ecap_channel #(
         .retire          (retire),
         .open_length     (open_length),
         .open_envelope   (open_envelope),
+        .opened_blocks   (opened_blocks),
         .head_valid      (head_valid),
         .head_time       (head_time),
         .head_tag        (head_tag),
@@ -192,7 +200,8 @@ module ecap_channel #(
 
     // Record packer
     ecap_packer #(
-        .CHANNEL (CHANNEL)
+        .CHANNEL      (CHANNEL),
+        .OPENED_BITS  (OPENED_BITS)
     ) u_packer (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -208,7 +217,8 @@ module ecap_channel #(
         .take            (take),
         .write_cycle     (write_cycle),
         .write_address   (write_address),
-        .output_position (output_position),
+        .write_position  (write_position),
+        .opened_blocks   (opened_blocks),
         .read_data       (read_data),
         .read_request    (read_request),
         .read_address    (read_address),

@@ -1,7 +1,8 @@
 // Delay-line write pointer, output position and port-0 schedule of the delay-line SRAM.
 // The free-running sample count writes one sample pair on every even count and gives every odd
 // count to the packer's read. Sample number n is the one at the channel input when the count was
-// n - 2, so the output position (count - depth) is the sample of pin cycle c - depth - 4.
+// n - 2, so the output position (count - depth) is the sample of pin cycle c - depth - 4. The
+// write position is the count itself, the sample pair that the current write cycle stores.
 module ecap_delay_line (
     input  wire        clk,
     input  wire        rst_n,
@@ -11,6 +12,7 @@ module ecap_delay_line (
     input  wire [8:0]  read_address,
     output wire        write_cycle,
     output wire [8:0]  write_address,
+    output wire [10:0] write_position,
     output reg  [10:0] output_position,
     output wire        sram_csb,
     output wire        sram_web,
@@ -40,6 +42,7 @@ module ecap_delay_line (
 
     assign write_cycle = !sample_count[0];
     assign write_address = sample_count[9:1];
+    assign write_position = sample_count;
 
     // Port 0 schedule
     assign sram_csb = !write_cycle && !read_request;

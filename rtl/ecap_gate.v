@@ -4,7 +4,8 @@
 // follows the sync on the bus can take it. An order bit for each pair of windows records which
 // one opened first, and the oldest waiting window is offered to the packer.
 module ecap_gate #(
-    parameter WINDOWS = 4
+    parameter WINDOWS = 4,
+    parameter OPENED_BITS = 10
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
@@ -29,6 +30,7 @@ module ecap_gate #(
     output reg                   retire,
     output reg  [11:0]           open_length,
     output reg                   open_envelope,
+    output reg  [OPENED_BITS-1:0] opened_blocks,
     output wire                  head_valid,
     output reg  [47:0]           head_time,
     output reg  [15:0]           head_tag,
@@ -46,6 +48,10 @@ module ecap_gate #(
     wire [WINDOWS*WINDOWS-1:0] opened_first;
     wire [WINDOWS-1:0]         head;
     reg  [2:0]                 retired_count;
+    reg  [7:0]                 open_blocks;
+    wire [12:0]                record_span;
+    wire [7:0]                 span_fold;
+    wire [5:0]                 span_refold;
     integer                    k;
 
     genvar i;
@@ -68,6 +74,28 @@ module ecap_gate #(
             retire <= dist_sync;
             open_length <= cfg_length;
             open_envelope <= cfg_envelope;
+        end
+    end
+
+    // Record blocks of the open length, ceil((length + 12) / 31)
+    // Division by 31 as x / 32 + x / (32 * 31), folded twice, which is exact up to x = 4137.
+    assign record_span = {1'b0, cfg_length} + 13'd42;
+    assign span_fold = record_span[12:5] + {3'd0, record_span[4:0]};
+    assign span_refold = {3'd0, span_fold[7:5]} + {1'b0, span_fold[4:0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_blocks <= 8'd0;
+        end else begin
+            open_blocks <= record_span[12:5] + {5'd0, span_fold[7:5]} + {7'd0, span_refold >= 6'd31};
+        end
+    end
+
+    // Blocks of the windows that open in this cycle, all of the same length
+    always @* begin
+        opened_blocks = {OPENED_BITS{1'b0}};
+        for (k = 0; k < WINDOWS; k = k + 1) begin
+            opened_blocks = opened_blocks + (open_blocks & {8{hit[k]}});
         end
     end
 

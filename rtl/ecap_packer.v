@@ -4,7 +4,8 @@
 // the samples, the trailer with the CRC-32, and zero padding. Halfwords shift into an assembly
 // word, which moves to the staging word that the commit arbiter takes.
 module ecap_packer #(
-    parameter CHANNEL = 0
+    parameter CHANNEL = 0,
+    parameter OPENED_BITS = 10
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,7 +21,8 @@ module ecap_packer #(
     output wire        take,
     input  wire        write_cycle,
     input  wire [8:0]  write_address,
-    input  wire [10:0] output_position,
+    input  wire [10:0] write_position,
+    input  wire [OPENED_BITS-1:0] opened_blocks,
     input  wire [31:0] read_data,
     output reg         read_request,
     output reg  [8:0]  read_address,
@@ -35,6 +37,7 @@ module ecap_packer #(
 );
 
     localparam [2:0] CHANNEL_NUMBER = CHANNEL;
+    localparam BACKLOG_BITS = OPENED_BITS + 5;
 
     localparam [1:0] HEADER  = 2'd0;
     localparam [1:0] SAMPLES = 2'd1;
@@ -101,6 +104,8 @@ module ecap_packer #(
     wire        assembly_clk;
     wire        staging_clk;
 
+    reg  [BACKLOG_BITS-1:0] backlog;
+
     wire [10:0] distance;
     wire        behind;
     wire        eligible;
@@ -157,10 +162,11 @@ module ecap_packer #(
     end
 
     // Read eligibility and loss
-    // The pair is read only once its high sample has passed the output position, which also
-    // keeps the first write of the word out of the overwrite check below. A write to the word's
-    // address after that is its overwrite, and it is seen no later than the read decision.
-    assign distance = output_position - read_pointer;
+    // A pair is read only after the write cycle that stored it, whatever the depth now in force,
+    // which also keeps the first write of the word out of the overwrite check below. A write to
+    // the word's address after that is its overwrite, and it is seen no later than the read
+    // decision. The distance is taken from the write position of the cycle before.
+    assign distance = write_position + ~read_pointer;
     assign behind = !distance[10];
     assign eligible = behind && (read_pointer[0] || (distance != 11'd0));
     assign word_match = write_cycle && (write_address == read_pointer[9:1]);
@@ -521,17 +527,25 @@ module ecap_packer #(
         end
     end
 
-    // Lag behind the output position
-    // While a lost tail is sent the lag reads full scale, since those samples are never read.
+    // Backlog
+    // Halfwords still to be sent for the windows that have opened: 32 for each record block,
+    // one off for each halfword emitted. Lost samples still take their slots, and while a lost
+    // tail is sent the lag reads full scale.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            backlog <= {BACKLOG_BITS{1'b0}};
+        end else begin
+            backlog <= backlog + {opened_blocks, 5'd0} - {{(BACKLOG_BITS-1){1'b0}}, emit};
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lag <= 11'd0;
-        end else if (read_state == READ_LOST) begin
+        end else if ((read_state == READ_LOST) || (|backlog[BACKLOG_BITS-1:11])) begin
             lag <= 11'h7FF;
-        end else if ((read_state == READ_ACTIVE) && behind) begin
-            lag <= distance;
         end else begin
-            lag <= 11'd0;
+            lag <= backlog[10:0];
         end
     end
 
