@@ -58,8 +58,9 @@ closure-cases: $(RC_GROUTE_DB) $(RC_NETS)
 	    tests/cases/rc_check_wrong_table.sh
 
 # The floorplan check fed the power-grid database with its met5 straps moved to release 1.0's phase
-# and with none, each expected to fail on the joint with the twin. The database is read as it
-# stands, so that a missing one fails the case instead of starting the flow again.
+# and with none, each expected to fail on the joint with the twin, then with an outline one row
+# taller than the fixed one and a netlist a point over the utilization. The database and netlist
+# are read as they stand, so that a missing one fails the case instead of starting the flow again.
 FLOORPLAN_CASE_DB ?= $(BUILD)/pdn.odb
 
 .PHONY: check-floorplan-cases
@@ -67,3 +68,5 @@ FLOORPLAN_CASE_DB ?= $(BUILD)/pdn.odb
 check-floorplan-cases:
 	env CASE_DB=$(FLOORPLAN_CASE_DB) CASE_DIR=$(dir $(BUILD))floorplan_cases OPENROAD="$(OPENROAD)" \
 	    tests/cases/floorplan_moved_straps.sh
+	env CASE_DB=$(FLOORPLAN_CASE_DB) CASE_NETLIST=$(BUILD)/synth.v CASE_DIR=$(dir $(BUILD))floorplan_cases \
+	    OPENROAD="$(OPENROAD)" tests/cases/floorplan_moved_outline.sh

@@ -31,6 +31,18 @@ proc um {value} {
 }
 
 # outline
+set problems {}
+foreach {name box fixed} [list die $die $die_outline core $core $core_outline] {
+    set built [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}]
+    foreach edge $built target $fixed {
+        if {round($edge * $dbu) != round($target * $dbu)} {
+            lappend problems [format "%s is (%.2f %.2f %.2f %.2f), fixed at (%s)" $name {*}$built $fixed]
+            break
+        }
+    }
+}
+verdict outline $problems "die ($die_outline) and core ($core_outline) um as fixed at RTL freeze"
+
 set width [um [$die dx]]
 set height [um [$die dy]]
 set ratio [expr {$width / $height}]
@@ -40,12 +52,14 @@ verdict aspect [expr {abs($ratio - $aspect_ratio) > $tolerance * $aspect_ratio ?
 
 # utilization
 # Standard cells of the scan-inserted netlist, before taps, clock tree and repair, are the
-# synthesized netlist with every flop at its scan twin's area.
+# synthesized netlist with every flop at its scan twin's area, taken on the fixed core. A netlist
+# that fails here needs a new outline.
 lassign [netlist_area [netlist_master_counts $netlist]] cell_area macro_area
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+lassign $core_outline core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set measured [expr {($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {abs($measured - $utilization) > $utilization_tolerance ? [list [format "%.2f%%" [expr {100 * $measured}]]] : {}}] \
-    [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%% within %.1f points)" \
+    [format "%.2f%% of the fixed core (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%% within %.1f points)" \
         [expr {100 * $measured}] $cell_area $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
 
 # macros
