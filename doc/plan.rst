@@ -140,8 +140,8 @@ Sizes and margins
 The macro is 683.1 by 416.54 um (0.2845 mm2), so the ten SRAMs take 2.845 mm2. The floorplan rule
 is 46% utilization, defined as the standard-cell area of the scan-inserted netlist, before taps,
 clock tree and repair buffers, plus the macro area, over the core area. With about 0.48 mm2 of cells
-the core is (0.48 + 2.845) / 0.46 = 7.23 mm2, which at 1.5:1 is 3,290 by 2,195 um. The outline is
-computed again from each synthesis until RTL freeze, and fixed from the freeze netlist.
+the core is (0.48 + 2.845) / 0.46 = 7.23 mm2, which at 1.5:1 is 3,290 by 2,195 um. The outline was
+computed from each synthesis until RTL freeze and has been fixed since (RTL freeze, below).
 
 In height the core holds the 60 um trigger strip, the north macro row (416.5 um), the central band,
 the south row and a 20 um margin below it, which leaves a band of about 1,280 um. In width a row
@@ -226,9 +226,8 @@ stricter than the bound for every length up to 4,095.
 Floorplan
 ---------
 
-The floorplan script places every macro and pin group by query, from the data flow. Run 02 of
-``runs/`` gives the built outline: a die of 3,268.30 by 2,178.72 um (1.5:1) with 46.05%
-utilization.
+The floorplan script builds the outline fixed at RTL freeze (below) and places every macro and
+pin group in it by query, from the data flow. Run 02 of ``runs/`` was the first to build it.
 
 * The eight delay-line SRAMs stand in two rows of four, 60 um apart: the north row (channels 0 to
   3) in R0 under a 62.5 um trigger strip, the south row (channels 4 to 7) in MX 21.9 um above the
@@ -597,11 +596,16 @@ The RTL was frozen at commit ba65f07; the one change since is the SRAM clock gat
 keeps every port's cycle behaviour and the netlist's utilization within a few gates. The outline comes from
 its netlist (``WINDOWS = 2``): 380,651 um2 of standard cells with every flop at its scan twin's
 area, plus 2,845,385 um2 of macros, at 46% utilization and 1.5:1 gives a die of 3,268.30 by
-2,178.72 um (7.121 mm2) and a core of 3,248.06 by 2,156.96 um, which the floorplan script builds
-(run 02, ``reports/floorplan.txt``; the outline has not changed since). After the freeze, every RTL
-change needs a reason from a report, a review or a failing test, and the outline is computed again
-only if such a change moves the netlist's utilization by more than the half point that the
-floorplan check allows.
+2,178.72 um (7.121 mm2) and a core of 3,248.06 by 2,156.96 um. The core's corner at (10.12, 10.88)
+um is the first site and row boundary at least 10 um inside the die. These figures are written into the
+flow settings (``die_outline`` and ``core_outline`` in ``flow/nemesia_ecap/setup.tcl``), and the
+floorplan script builds them whatever netlist it reads.
+
+After the freeze, every RTL change needs a reason from a report, a review or a failing test. The
+floorplan check (``make check-floorplan``) takes the new netlist's standard cells, counted as
+above, and the macros on the fixed core, and fails if they are more than half a point from 46%. It
+also fails if the database's die or core differs from the fixed figures by one database unit. The
+outline is computed again only for a change that fails the first of these.
 
 Clock structure
 ---------------
@@ -614,6 +618,16 @@ their test enable on ``scan_en``. ``hclk`` serves only the AHB slave, the regist
 ``hclk`` half of the crossings, all in the east strip. The tree is built at the slow corner, with the
 SRAM clock pins and the port registers balanced against the rest, and the SDC is read again after
 the tree so that the port budgets count from the built clock arrival.
+
+Every clock cell comes from two lists that ``scripts/make_cell_lists.tcl`` writes from the kit,
+removing cells with a stated reason. The tree list (``flow/cells/clock_buffers.txt``) holds
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, since the smaller sizes give more than 150 ps of slew
+at tt into 30 fF, less than one leaf cluster's load. The delay list
+(``flow/cells/clock_delay_cells.txt``) holds ``clkbuf_2`` to ``clkbuf_16`` for the delay stages and
+the trim sizes, which drive one cell or a few nearby clock pins, and leaves out ``clkbuf_1`` (see
+the routed trim below). The flow picks a cell by the drive in its name, which the generator checks
+against each cell's output max_capacitance at tt: the strongest tree buffer at each root, the next
+one down for leaves and repeaters, and the weakest delay cell for the delay stages.
 
 As built (``flow/lib/clock.tcl``): the SRAM clock pins are taken off the tree while it is built and
 then hung on the nearest register leaf of their clock, each through a buffer of its own beside the
@@ -825,7 +839,7 @@ sizes are put back. A trial of the first round on run 19's ECO database, outside
 and the output groups within +0.05 to +0.19 ns as the trim measured them; on the round's own route
 and extraction the outputs read +0.074 to +0.187 ns, inside their band, but the inputs -0.283 to
 -0.082 ns, the groups whose delay cells had gone to ``clkbuf_1`` up to 0.13 ns later than
-measured. ``clkbuf_1`` is therefore out of the sizes (``clock_routed_trim_cells``: ``clkbuf_2`` to
+measured. ``clkbuf_1`` is therefore out of the sizes (the delay list, ``clkbuf_2`` to
 ``clkbuf_16``); the round as it now stands has not been routed.
 
 The tree builder's own leaf buffers are ``clkbuf_8`` (``cts_sink_buffer``), not the ``clkbuf_16``

@@ -131,7 +131,7 @@ and gate-level runs use the SRAM model in `tb/models/`.
 | `make clock-report` | insertion, spread and skew of each clock at each corner and mode, the SRAM and port register offsets and the hold-buffer count, failing above the release 1.1 targets |
 | `make diode-check`, `make final-drv` | diodes on the final database (total and most on one net, failing above the targets), and slew, load, fanout and antennas on its extraction |
 | `make power-groups` | workload power of the final database by net group and each channel's buses in two placements, after sign-off has written its activity |
-| `make check-floorplan` | utilization, aspect, keep-outs, pin sides, macro orientation, scan chains, routing layers and the met5 strap phase across the south joint |
+| `make check-floorplan` | the die and core fixed at RTL freeze, the netlist's utilization on that core, aspect, keep-outs, pin sides, macro orientation, scan chains, routing layers and the met5 strap phase across the south joint |
 | `make scan-sim`, `make xprop` | scan shift through every chain of a layout netlist, and a four-state run through both resets |
 | `make envelope-sweep` | the largest lossless delay depth for window lengths 16, 64, 200 and 512 with all eight channels on one trigger, on the RTL |
 | `make rc-fit`, `rc-check`, `stage-margins` | fit the RC table to an extraction, hold global route to it, and hold each stage's slack to the routed one |
