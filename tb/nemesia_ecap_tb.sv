@@ -1167,12 +1167,12 @@ module nemesia_ecap_tb;
   // resets: each reset alone, first accesses after them, rst_n mid-word, a sync as trig_busy falls
   // triggers: masks, enables and consecutive messages, sequence carry past 0xFFFF, counter wrap
   // random: random traffic, configuration and rec_ready, counters read during traffic
-  // depth: record shift by depth per channel, the clamp at 1000
+  // depth: record shift by depth per channel, the clamp at 1000, depth raised under open and waiting windows
   // sync: syncs forward, backward and near the wrap, triggers just before and after them
   // late: the late boundary and sign, every window in use, borrows across each 6-bit group
   // overlap: windows on one sample and overlapping windows
   // backpressure: random rec_ready, busy thresholds, long stalls, one with a backward sync
-  // envelope: its edge and past it, windows over 1,024 samples, uneven windows against BUSY_CFG.lag
+  // envelope: its edge and past it, windows over 1,024 samples, uneven windows and a source that honours trig_busy
   // ahb: every register, byte lanes, back-to-back and IDLE transfers, two writes crossing
   // reset_cdc: resets in mid-traffic and in each cycle of a configuration transfer
   // workload: sustained throughput at depth 256 with 512-sample windows
@@ -1572,8 +1572,42 @@ module nemesia_ecap_tb;
     drain();
     trigger_in(9, 16'hD004, 8'h40);
     drain();
+    depth_raised_while_open();
     check_counters();
     check_status_idle();
+  endtask
+
+  // CH_DEPTH written while windows of that channel are open or waiting applies to later windows
+  // only, so records of windows that opened at depth 0 stay intact
+  task automatic depth_raised_while_open();
+    longint opened;
+    set_all(0, 512);
+    settle();
+    wait_sampled(sync_cycles[sync_cycles.size() - 1] + DELAY_SAMPLES + 20);
+    model.forbid_loss = 1;
+
+    // all channels open, channel 1 raised to 1000 139 cycles after the opening
+    trigger_in(10, 16'hD101, 8'hFF);
+    opened = cyc + 10;
+    wait_sampled(opened + 135);
+    ahb_write(ADDR_CH_BASE + 12'h008, 32'd1000);
+    drain(6000);
+    note($sformatf("CH_DEPTH 1 written with 1000 %0d cycles after its window opened at depth 0",
+                   model.history_earliest[model.history_earliest.size() - 1] - opened));
+    ahb_write(ADDR_CH_BASE + 12'h008, 32'd0);
+    settle();
+
+    // channel 3 alone: its second window waits behind the first while the depth is raised
+    trigger_in(10, 16'hD102, 8'h08);
+    opened = cyc + 10;
+    wait_sampled(opened + 100);
+    trigger_in(10, 16'hD103, 8'h08);
+    wait_sampled(opened + 200);
+    ahb_write(ADDR_CH_BASE + 12'h018, 32'd1000);
+    drain(6000);
+    model.forbid_loss = 0;
+    ahb_write(ADDR_CH_BASE + 12'h018, 32'd0);
+    settle();
   endtask
 
   task automatic test_sync();
@@ -2018,6 +2052,7 @@ module nemesia_ecap_tb;
     set_all(256, 512);
     uneven_windows(1, 3);
     uneven_windows(0, 2);
+    busy_source(42, 4);
     ahb_write(ADDR_BUSY_CFG, BUSY_CFG_RESET);
     settle();
     check_counters();
@@ -2098,6 +2133,38 @@ module nemesia_ecap_tb;
                        busy_cycles[0], unjustified));
     end
     busy_trace = 0;
+    model.forbid_loss = 0;
+  endtask
+
+  // A source that triggers all channels only while trig_busy is low and at least 64 cycles after
+  // its previous trigger, with BUSY_CFG.lag at half the envelope's margin. Every record must be
+  // intact, and trig_busy must be high when the second trigger would be due.
+  task automatic busy_source(int depth, int triggers);
+    int lag;
+    longint previous;
+    longint sent;
+    lag = (DELAY_SAMPLES - depth - DELAY_LATENCY - 512 - 2 * blocks_for(512) - ENVELOPE_C) / 2;
+    set_all(depth, 512);
+    ahb_write(ADDR_BUSY_CFG, {6'd0, 10'(lag), 9'd0, 7'd16});
+    settle();
+    drain();
+    model.forbid_loss = 1;
+    previous = 0;
+    for (int k = 0; k < triggers; k++) begin
+      while (k > 0 && next_slot() < previous + 64)
+        @(cycle_done);
+      if (k == 1 && trig_busy !== 1'b1)
+        fail($sformatf("source on trig_busy, depth %0d, lag %0d: trig_busy is low 64 cycles after the first trigger", depth, lag));
+      while (trig_busy === 1'b1)
+        @(cycle_done);
+      sent = next_slot();
+      trigger_in(4, 16'hE200 + 16'(k), 8'hFF);
+      if (k > 0)
+        note($sformatf("source on trig_busy, depth %0d, lag %0d: trigger %0d sent %0d cycles after the one before",
+                       depth, lag, k + 1, sent - previous));
+      previous = sent;
+    end
+    drain(8000);
     model.forbid_loss = 0;
   endtask
 
