@@ -127,9 +127,11 @@ Second review
        start the second record about 488 cycles late, so over half of it is lost while the envelope
        reads safe and ``trig_busy`` stays low.
      - high
-     - The envelope counts the packer's backlog at the window's opening, and ``trig_busy`` rises when
-       a packer trails its output position by more than ``BUSY_CFG.lag``.
-     - ``envelope`` (uneven spacing with the lag threshold)
+     - The envelope counts each channel's backlog at the window's opening, the halfwords that its
+       packer still has to send for opened windows, and ``trig_busy`` rises when a backlog exceeds
+       ``BUSY_CFG.lag``, set to half the envelope's margin.
+     - ``envelope`` (uneven spacing with the lag threshold, and a source that honours
+       ``trig_busy`` at depth 42)
    * - 15
      - A trigger just ahead of a sync was still in the pipeline when the time base reloaded, so it
        escaped retirement and opened under the old tag, or never opened.

@@ -253,9 +253,15 @@ sample reaches the link intact when
 
 with C = 8, which the plan derives from the pipeline. A window of 512 samples is therefore lossless up
 to a depth of 466, and the workload's depth of 256 leaves 210 samples of margin. ``STATUS.envelope`` flags each channel whose depth and
-length break a conservative form of this bound. A packer that is still committing an earlier window
-when a window opens adds its backlog to the left-hand side, and ``trig_busy`` then rises when
-``BUSY_CFG.lag`` is set to match.
+length break a conservative form of this bound.
+
+A channel whose packer is still busy when a window opens starts that window's record late. With all
+eight channels busy a backlog of B halfwords (see `Trigger busy`_) delays it by 2B cycles, so 2B joins
+the left-hand side. With ``BUSY_CFG.lag`` set to half the margin,
+(1024 - D - 4 - L - 2 * ceil((L + 12) / 31) - 8) / 2, ``trig_busy`` is high whenever one more window
+on a busy channel could lose samples. A trigger source loses none if it sends only while
+``trig_busy`` is low and waits after each trigger until ``trig_busy`` can show its windows, 6 cycles
+after they open. For L = 512 the setting is 105 at D = 256 and 212 at D = 42.
 
 Trigger busy
 ------------
@@ -265,11 +271,16 @@ arrives while it is high, except during reset. It is high when any of these hold
 
 * the ``clk`` domain is in reset, or has not yet received its configuration after ``rst_n``;
 * fewer than ``BUSY_CFG.blocks`` blocks of the record buffer are free;
-* some channel's packer is more than ``BUSY_CFG.lag`` samples behind its delay line's output.
+* some channel's backlog is more than ``BUSY_CFG.lag``.
 
-A packer that is sending the lost tail of a record counts as 2047 samples behind until it has sent
-that record's last sample, so ``trig_busy`` stays high while any channel is losing samples, whatever
-the lag threshold.
+A channel's backlog is the number of halfwords that its packer has still to send for the windows
+that have opened. Each window adds 32 for every block of its record (labels, header, samples,
+trailer and padding) when it opens, and each halfword sent takes one off, so the backlog covers the
+rest of the record in progress and all of every record that waits for the packer. It is 0 when the
+channel is idle and saturates at 2047. A packer that is sending the lost tail of a record counts as
+2047 until it has sent that record's last sample, so ``trig_busy`` stays high while any channel is
+losing samples, whatever the threshold. ``trig_busy`` follows a change of the backlog within 6
+cycles.
 
 After ``rst_n`` the first cycle with ``trig_busy`` low is the first one in which a message is
 taken. The block is then still unsynced, so the trigger source must send a sync once
@@ -310,7 +321,7 @@ reads of unmapped addresses return 0. Bits not listed read as 0.
      - ``BUSY_CFG``
      - RW
      - 0x03FF0010
-     - 6:0 free-block threshold (0 to 64), 25:16 lag threshold
+     - 6:0 free-block threshold (0 to 64), 25:16 backlog threshold ``lag`` in halfwords
    * - 0x010
      - ``STATUS``
      - RO

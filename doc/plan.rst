@@ -55,14 +55,15 @@ Every unit is one module in one file under ``rtl/``.
    * - ``ecap_sample_in``
      - pairs two flagged samples into one 32-bit word
    * - ``ecap_delay_line``
-     - write pointer, output position, port-0 scheduling of the SRAM
+     - sample count (write position), output position, port-0 scheduling of the SRAM
    * - ``ecap_window``
      - one window: arm, 48-bit open compare, descriptor, overwrite watch on its start sample
    * - ``ecap_gate``
-     - window allocation, retirement at a sync, open order, oldest waiting descriptor to the packer
+     - window allocation, retirement at a sync, open order, oldest waiting descriptor to the packer,
+       record blocks of the windows that open
    * - ``ecap_packer``
      - reads the window's samples back, marks lost samples, builds labelled 64-bit words, CRC-32,
-       lag behind the output position
+       the channel's backlog
    * - ``ecap_commit``
      - round-robin grant over the packers, block allocation, record buffer write
    * - ``ecap_record_buffer``
@@ -104,8 +105,8 @@ Channel outputs to the commit arbiter, all from registers:
   consecutive cycles.
 
 Channel status outputs, all from registers: ``ev_no_window`` (one pulse per refused arm),
-``ev_retired[2:0]`` (windows retired in the cycle before) and ``lag[10:0]`` (samples by which the
-packer trails the output position, 0 when idle and 2047 while it sends a lost tail).
+``ev_retired[2:0]`` (windows retired in the cycle before) and ``lag[10:0]`` (the channel's backlog
+in halfwords, 0 when idle, saturating at 2047, and 2047 while the packer sends a lost tail).
 
 A window opens in the cycle in which ``now`` equals its open time. Its first sample is the one of
 pin cycle c - D - 4, which reached the channel in cycle c - D - 2.
@@ -116,9 +117,13 @@ Data flow
 Each channel writes its flagged samples into its delay line, two to a 32-bit word, so port 0 of the
 SRAM writes in every second cycle and serves the packer's reads in the other. Port 1 is tied off.
 Nothing is read out at the output position itself. The output position is an index, the sample that
-entered D + 4 cycles ago, and a window that opens there only records where its samples start. The
-packer then reads them back by address, up to two samples per read, so it can trail the output
-position by up to about 1024 - D - 4 samples before a sample is overwritten.
+entered D + 4 cycles ago, and a window that opens there only records where its start sample is. The
+packer then reads the samples back by address, up to two per read. A pair may be read from the cycle
+after the write cycle that stored it, and the next write to its word is its overwrite, 1,024 samples
+later. Both are judged from the sample count, never from the depth, so a depth written while a window
+is open or waiting changes nothing for that window. Its first sample is D + 4 samples old at the
+opening, so the packer can trail the opening by up to about 1024 - D - 4 samples before a sample is
+overwritten.
 
 Triggers and syncs pass one pipeline in bus order: a port register at the north edge, a central
 stage with the late check and the sequence count, and a distribution register for each group of
@@ -193,8 +198,8 @@ its place in the 1,024-sample delay line is written again, so the last sample bo
     D + 4 + L + 2 * ceil((L + 12) / 31) + C <= 1024
 
 The constant C covers the header, the read-ahead of the packer and the grant phase. Sweeping the
-depth with all eight channels triggered at once (``make envelope-sweep`` at commit 23cce81, RTL
-with Verilator, AHB seed 1) gives the smallest lossless C as 7 for L = 16, 5 for L = 64 and 200,
+depth with all eight channels triggered at once (``make envelope-sweep`` at commits 23cce81 and
+27841b4, which agree, RTL with Verilator, AHB seed 1) gives the smallest lossless C as 7 for L = 16, 5 for L = 64 and 200,
 and 7 for L = 512:
 
 =====  =======================  ===
@@ -212,13 +217,30 @@ the bench run ``envelope`` triggers all eight channels at that edge for L = 512 
 sample allowed to be lost. At the workload's L = 512 the edge is D = 466, and D = 600 loses the
 tail of every record, as the design review found.
 
-The bound assumes idle packers at the opening. A packer that still owes B samples of an earlier
-record when the window opens starts the new record late. With all eight channels busy it works at
-half the sample rate, so the delay is about 2B cycles and 2B joins the left-hand side (B alone when
-its channel is the only one active). ``trig_busy`` reports this through ``BUSY_CFG.lag``, which
-compares each packer's backlog with a threshold. Setting the threshold to half the envelope's
-margin, (1024 - D - 4 - L - 2 * ceil((L + 12) / 31) - C) / 2, makes ``trig_busy`` rise whenever one
-more window on a busy channel could lose samples.
+The bound assumes idle packers at the opening. A packer that still has B halfwords to send when a
+window opens starts the new record only after them. With all eight channels busy it sends one
+halfword every two cycles, so the delay is 2B cycles and 2B joins the left-hand side (B alone when its
+channel is the only one active). ``trig_busy`` compares each channel's backlog B with
+``BUSY_CFG.lag``. Setting the threshold to half the envelope's margin,
+(1024 - D - 4 - L - 2 * ceil((L + 12) / 31) - C) / 2, makes ``trig_busy`` rise whenever one more
+window on a busy channel could lose samples.
+
+The backlog counts halfwords still to be sent, not samples still to be read. The next record starts
+only after the last halfword of the one before, and that record's labels, trailer and padding delay
+it just as its samples do. A 512-sample record with 105 samples still unread has about 120 halfwords
+to go, 30 cycles more than a count of samples gives and more than the constant C covers. For the
+same reason a lost tail counts in full, because every lost sample is still sent as 0xC000 in its own
+slot. While a tail is being lost the channel is already outside its envelope, so ``lag`` then reads
+full scale and ``trig_busy`` stays high whatever the threshold.
+
+The backlog is one counter per channel in the packer. In the cycle after a window opens it gains 32
+halfwords for each block of the record, and it loses one for each halfword that the packer emits,
+lost samples and padding included, so it returns to exactly 0 when the last record is out. The gate
+registers the blocks of the configured length, ceil((L + 12) / 31) = floor((L + 42) / 31), beside
+the length itself. It divides by 31 without a divider: with x = L + 42, floor(x / 31) is
+x / 32 + s / 32 + (1 when (s / 32 + s mod 32) >= 31), where s = x / 32 + x mod 32 and every division
+is a shift. This is exact for every length up to 4,095. Windows that open in the same cycle add their
+blocks together.
 
 The status flag uses D + L + L / 16 + 40 > 1024, which is
 stricter than the bound for every length up to 4,095.
