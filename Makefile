@@ -133,11 +133,16 @@ $(eval $(call closing_round,4,closing3))
 # its own route left one antenna net and 8 slew pins, so a fourth round reads what the third left
 # (a round with nothing to mend saves the database unchanged, 255 s in run 18)
 CLOSING_LAST ?= closing4
+# antenna misses that the last round's own route leaves
+$(BUILD)/antennas.odb: $(BUILD)/$(CLOSING_LAST).odb $(FLOW)/antennas.tcl $(FLOW_LIB) scripts/route_retry.sh
+	scripts/route_retry.sh $(BUILD)/logs/antennas.log $(BUILD)/antennas.access_pins \
+	    $(TIME) env ANTENNAS_FROM=$(CLOSING_LAST) env STAGE_SCRIPT=$(FLOW)/antennas.tcl $(OPENROAD) -log $(BUILD)/logs/antennas.log flow/source.tcl
+
 # The final stage writes the database, its DEF and its netlist together. They are one grouped
 # target: as a rule of their own without a recipe, the DEF and netlist were never seen to change
 # when the database was rebuilt over an earlier one, so the stream was not made again (run 12).
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/$(CLOSING_LAST).odb $(FLOW)/route.tcl $(FLOW_LIB)
-	$(TIME) env ROUTE_STEP=final FINAL_FROM=$(CLOSING_LAST) env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/antennas.odb $(FLOW)/route.tcl $(FLOW_LIB)
+	$(TIME) env ROUTE_STEP=final FINAL_FROM=antennas env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
 
 $(BUILD)/reports/final.timing.txt: $(BUILD)/final.slow.spef
 	for mode in func shift; do \
@@ -163,10 +168,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt scripts/gds_pins.py
 	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	$(TIME) $(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/merged.gds $@ | tee -a $(BUILD)/logs/gds.log
 
-.PHONY: route eco closing final gds extract final-timing
+.PHONY: route eco closing antennas final gds extract final-timing
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 closing: $(BUILD)/$(CLOSING_LAST).odb
+antennas: $(BUILD)/antennas.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 extract: $(BUILD)/final.slow.spef
