@@ -84,6 +84,13 @@ set_false_path -hold -from [get_clocks hclk] -to $into_clk
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to $into_hclk
 # No hold check from clk to hclk either, for the same reason.
 set_false_path -hold -from [get_clocks clk] -to $into_hclk
+# In shift each reset is an input clocked 10 ns after its clock's mean arrival at the registers,
+# and its path into the other domain's copy of the running flag starts there, not at 0 as in func.
+# That path keeps the 10 ns budget plus one clk period, ahead of the two bounds above.
+set_max_delay 22.5 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_cells u_cfg_cdc.u_clk_up_sync.stage*]
+set_max_delay 22.5 -ignore_clock_latency -from [get_ports hresetn] \
+    -to [get_cells u_cfg_cdc.u_hclk_up_sync.stage*]
 
 # electrical
 # The SRAM view limits its address and mask pins to 0.04 ns, which no cell meets, and the flow
