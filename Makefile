@@ -138,11 +138,16 @@ $(BUILD)/antennas.odb: $(BUILD)/$(CLOSING_LAST).odb $(FLOW)/antennas.tcl $(FLOW_
 	scripts/route_retry.sh $(BUILD)/logs/antennas.log $(BUILD)/antennas.access_pins \
 	    $(TIME) env ANTENNAS_FROM=$(CLOSING_LAST) env STAGE_SCRIPT=$(FLOW)/antennas.tcl $(OPENROAD) -log $(BUILD)/logs/antennas.log flow/source.tcl
 
+# slew and load misses that the antenna stage's route leaves, on its extraction
+$(BUILD)/drivers.odb: $(BUILD)/antennas.odb $(BUILD)/antennas.slow.spef $(FLOW)/drivers.tcl $(FLOW_LIB) scripts/route_retry.sh
+	scripts/route_retry.sh $(BUILD)/logs/drivers.log $(BUILD)/drivers.access_pins \
+	    $(TIME) env DRIVERS_FROM=antennas env STAGE_SCRIPT=$(FLOW)/drivers.tcl $(OPENROAD) -log $(BUILD)/logs/drivers.log flow/source.tcl
+
 # The final stage writes the database, its DEF and its netlist together. They are one grouped
 # target: as a rule of their own without a recipe, the DEF and netlist were never seen to change
 # when the database was rebuilt over an earlier one, so the stream was not made again (run 12).
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/antennas.odb $(FLOW)/route.tcl $(FLOW_LIB)
-	$(TIME) env ROUTE_STEP=final FINAL_FROM=antennas env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/drivers.odb $(FLOW)/route.tcl $(FLOW_LIB)
+	$(TIME) env ROUTE_STEP=final FINAL_FROM=drivers env STAGE_SCRIPT=$(FLOW)/route.tcl $(OPENROAD) -log $(BUILD)/logs/final.log flow/source.tcl
 
 $(BUILD)/reports/final.timing.txt: $(BUILD)/final.slow.spef
 	for mode in func shift; do \
@@ -168,11 +173,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt scripts/gds_pins.py
 	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	$(TIME) $(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/merged.gds $@ | tee -a $(BUILD)/logs/gds.log
 
-.PHONY: route eco closing antennas final gds extract final-timing
+.PHONY: route eco closing antennas drivers final gds extract final-timing
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 closing: $(BUILD)/$(CLOSING_LAST).odb
 antennas: $(BUILD)/antennas.odb
+drivers: $(BUILD)/drivers.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 extract: $(BUILD)/final.slow.spef
