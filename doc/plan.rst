@@ -46,7 +46,9 @@ delivered, since AHB-Lite releases it synchronously and a master may start a tra
 cycle after it. Like ``rst_n`` it is constrained as an asynchronous input, bounded to 9.4 ns from
 the pin so that a release 10 ns after an ``hclk`` edge is taken at the next edge. In test mode the
 ``rst_n`` synchronizer is bypassed. The running flags need no bypass, since they gate only
-functional loads and scan reaches their flops.
+functional loads and scan reaches their flops. In shift each reset is timed as an input of its own
+clock, 10 ns after that clock's mean arrival at the registers, so its path into the other domain's
+copy of its running flag is bounded at 22.5 ns, the budget plus one ``clk`` period.
 
 Units
 -----
@@ -1241,6 +1243,22 @@ cells within 10 um of a pin on a changed net, keeping the other wires. Antenna m
 route leaves are repaired and routed again in the same session until none is left, at most three
 more times (``closing_antenna_passes``, since commit bb3af65): in trial F on run 11's database a
 single pass left one net 0.7% over the rule.
+
+Those passes route again every net around each cell on a violating net, and the new wires can
+break the rule on other long nets. In run 20 the first round's passes routed 3,993, 1,541 and 1,364
+nets again around their diodes and found 13, 6 and 5 nets over the rule in turn, leaving 2. The
+antenna stage after the last round (``make antennas``, ``flow/nemesia_ecap/antennas.tcl``) adds a
+diode beside each pin over the rule in the same way, but routes again only the violating nets and
+the nets of the cells within 10 um of each new diode, in at most four passes. In run 20 it took the
+2 nets to 1 and then to none, routing 242 and 88 nets again, in 1,574 s at 12 threads.
+
+Nothing in the antenna stage judges slew, and in run 20 its second pass laid ``net7054`` again with
+a diode on it, at 1.107 ns at ss. The driver stage (``make drivers``,
+``flow/nemesia_ecap/drivers.tcl``) therefore reads the antenna stage's extraction, mends each net
+over the SDC's own limit of 1.0 ns as a closing round does, and routes again only the changed
+cells' nets and their neighbours'. The limit itself is judged there, not the rounds' 0.95 ns, so
+that few nets move. In run 20 it took that net's ``buf_2`` driver to ``buf_4`` and routed 102 nets
+again, in 654 s. The final database is built from its output.
 
 Run 10 ran two rounds, of which the first still ran ``repair_design``, and a third round on its
 database cleared the slew and load pins that they left (trial E of ``runs/run10_closure.rst``).
