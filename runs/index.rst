@@ -238,3 +238,16 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72
+   * - `run20 <run20_run.rst>`_
+     - 22ae5a2, b405991, 13712e8; four calls in one clone
+     - the repaired RTL on the fixed outline: one closing round (4,823 s), then the new antenna
+       stage (2 nets to none); SIGNOFF FAIL (27 passed; ``electrical`` 8 pins of one net at up to
+       1.107 ns, laid by the antenna stage; goals open on power 140.05 mW and cell area 4.9822e+05
+       um2); ``clk`` spread 0.853 ns at ss, 1,669 hold buffers, 1,448 diodes (10 on one net);
+       direct-input band missed (-0.261 to -0.164 ns); the driver stage after it not yet signed off
+     - +0.833 / +1.004 (flow, final)
+     - 0
+     - +0.019
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.33%
