@@ -36,6 +36,11 @@ main() {
     signoff_pid=$!
 
     # own checks on the final database and netlist, which are taken as built
+    # With final.odb held old below, make keeps a wire file of an earlier final database, which the
+    # RC check then refuses: run 20's third and fourth calls failed rc_table and closure_cases so.
+    if [ "$build/rc/final.nets.txt" -ot "$build/final.odb" ]; then
+        rm -f "$build/rc/final.nets.txt"
+    fi
     built=""
     for file in synth.v groute.odb final.odb final.v reports/place.timing.txt reports/cts.timing.txt \
             reports/final.timing.txt; do
