@@ -139,8 +139,12 @@ net over the 1.0 ns slew limit at ss in both modes (worst ``_54658_/B`` at 1.107
 495,000), both pending in ``signoff/pending``. ``antenna`` and ``slack``, which failed in the second
 call, passed, and ``drc`` (3,412 s) and ``lvs`` passed as before. The own checks that failed are
 ``stage_margins`` (``hclk`` 0.689 ns off the routed slack at synthesis and 0.407 ns at placement,
-limit 0.3), ``clock_report`` (direct-input band, below) and ``final_drv`` (the same 8 pins). The
-other own checks passed.
+limit 0.3), ``clock_report`` (direct-input band, below), ``final_drv`` (the same 8 pins), and
+``rc_table`` and ``closure_cases``, which found the wire file of the second call's final database
+and refused it as older than the new one: the own checks hold ``final.odb`` old so that make builds
+no stage again, and that kept the file too. Commit c1f4383 removes such a file first. Run by hand
+on a fresh file of the fourth call's final database, both passed (wire capacitance +0.9% at ss,
+limit 10%). The other own checks passed.
 
 The 8 pins are the loads of ``net7054``, driven by ``place7054`` (``buf_2``), on which the antenna
 stage's second pass put a diode and which it routed again. The closing round had judged that net on

@@ -130,6 +130,10 @@ Open:
   closing round were laid out at 22ae5a2, whose `shift` constraints lack the two reset bounds.
 * `hresetn` has no removal check: its release is bounded by `set_max_delay` and its hold is false,
   so its release margin against `hclk` rests on the integration notes.
+* Own checks in `make signoff` on a build folder that already holds a final database: run 20's
+  third and fourth calls failed `rc_table` and `closure_cases` on the wire file of the earlier one.
+  Commit c1f4383 removes such a file first; run by hand on a fresh file of the fourth call's final
+  database, both passed. The script as changed has not run inside a `make signoff` call.
 * The flow's stage timing tables list the clock groups and asynchronous checks but not the
   `set_max_delay` group, which hid the `shift` reset recovery until sign-off.
 * The loads of a net whose driver is already the largest buffer are split (commit 0438250); that
