@@ -241,11 +241,11 @@ clock tree and propagated after it. A dash means the stage was not reached.
    * - `run20 <run20_run.rst>`_
      - 22ae5a2, b405991, 13712e8; four calls in one clone
      - the repaired RTL on the fixed outline: one closing round (4,823 s), then the new antenna
-       stage (2 nets to none); SIGNOFF FAIL (27 passed; ``electrical`` 8 pins of one net at up to
-       1.107 ns, laid by the antenna stage; goals open on power 140.05 mW and cell area 4.9822e+05
-       um2); ``clk`` spread 0.853 ns at ss, 1,669 hold buffers, 1,448 diodes (10 on one net);
-       direct-input band missed (-0.261 to -0.164 ns); the driver stage after it not yet signed off
-     - +0.833 / +1.004 (flow, final)
+       stage (2 nets to none) and driver stage (one driver, 8 slew pins to none); SIGNOFF OPEN (28
+       passed, none failed; goals open on power 140.05 mW and cell area 498,220 um2); ``clk`` spread
+       0.853 ns at ss, 1,669 hold buffers, 1,448 diodes (10 on one net); direct-input band missed
+       (-0.260 to -0.165 ns)
+     - +0.834 / +1.001 (flow, final)
      - 0
      - +0.019
      - 0

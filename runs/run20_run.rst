@@ -1,5 +1,5 @@
-Run 20: the repaired RTL laid out, sign-off failed on one net that the antenna stage laid again
-===============================================================================================
+Run 20: the repaired RTL laid out, SIGNOFF OPEN with the power and area goals pending
+=====================================================================================
 
 Run 20 is the first layout of the RTL with the repairs of commits 2f99ee8 (the packer judges its
 reads from the delay line's sample count, and ``trig_busy`` follows each channel's backlog) and
@@ -33,7 +33,7 @@ the checkout, all at 12 threads:
      - 13712e8
      - ``make drivers``, then ``make signoff`` as the third call
      - the driver stage on the antenna stage's extraction, then final database and sign-off again;
-       its sign-off had not ended when this record was committed
+       ``SIGNOFF OPEN``, 28 passed, none failed, goals open
 
 Commit 22ae5a2 has the same RTL, constraints and flow as commit 630e089, which added only tests and
 documents. Commit b405991 adds the antenna stage (a32c2b9), the shift bounds of the two reset
@@ -41,12 +41,15 @@ crossings (b096643) and the pending rows of the two goals (below). The ``-o`` ke
 building every stage again for the shift constraints, which the tree's shift stage reads for its
 hold repair: the stages up to ``closing1.odb`` were laid out with the shift constraints of 22ae5a2,
 whose only difference is the setup-side bound of the two paths that b096643 changes (both carry a
-false hold). ``make signoff`` from a clean checkout of b405991 builds every stage with the new file
-and four closing rounds; it has not been run.
+false hold). ``make signoff`` from a clean checkout of 13712e8 builds every stage with the new file,
+four closing rounds and both new stages; it has not been run.
 
 The second call's sign-off was ``SIGNOFF FAIL`` (26 passed; failed ``antenna``, ``slack`` and
 ``goals``). The third call's was ``SIGNOFF FAIL`` (27 passed; failed ``electrical``; goals open),
-and its ``runs/signoff.csv`` is the committed one.
+The fourth call's was ``SIGNOFF OPEN`` (28 passed, none failed; goals open on ``power_mw`` at 140.05
+mW and ``cell_area_um2`` at 498,220 um2, both pending), and its ``runs/signoff.csv`` is the
+committed one. The tables below are the third call's where they do not name the fourth; the fourth
+call's are in its own section.
 
 Stage times
 -----------
@@ -153,6 +156,21 @@ its own route, and nothing after the antenna stage judged slew. The driver stage
 net over the SDC's limit as a closing round does and routes again only the changed cells' nets and
 their neighbours'. On this run's antenna database it found the 8 pins, took ``place7054`` to
 ``buf_4``, routed 102 nets again and left no net over the antenna rule, in 654 s.
+
+Fourth call
+-----------
+
+The driver stage took ``place7054`` from ``buf_2`` to ``buf_4`` and routed 102 nets again, with no
+net over the antenna rule after it, and the final database built from it passed every sign-off
+check: ``electrical`` found no pin over a limit, and ``antenna``, ``slack``, ``drc`` and ``lvs``
+passed. The goals stay open at 140.05 mW and 498,220 um2. Its worst slack: ``func`` setup +0.845 ns at
+ss (+2.773 tt, +3.216 ff), hold +0.019 ns at ff (+0.054 tt, +0.129 ss); ``shift`` setup +10.690
+ns at ss, removal +0.005 ns at ff, the reset crossings +5.030 ns at ss. Its clock report: spread
+0.853 ns at ss (0.497 tt, 0.340 ff), SRAM clock pins -0.227 to -0.045 ns, direct inputs -0.260 to
+-0.165 ns (missed), outputs +0.060 to +0.191 ns, 1,669 hold buffers; 1,448 diodes (10 on one net).
+Stage margins: ``hclk`` 0.692 ns off at synthesis and 0.410 ns at placement (limit 0.3). The own
+checks that failed were, as in the third call but for ``final_drv``, ``stage_margins``, ``clock_report`` (direct-input band), and ``rc_table`` and ``closure_cases`` on
+the stale wire file, which passed when run by hand as above. Every other own check passed.
 
 Targets
 -------
@@ -277,9 +295,8 @@ packer's ``pk_truncated``. The reset crossings in ``shift`` now read +5.030 ns a
 Not run or still open
 ---------------------
 
-* ``electrical``: 8 pins of ``net7054`` at up to 1.107 ns in the third call. The driver stage mends
-  them on the antenna stage's database; the sign-off of the final database built from it has no result in this
-  record.
+* ``electrical``: 8 pins of ``net7054`` at up to 1.107 ns in the third call, mended by the driver
+  stage in the fourth.
 * ``make signoff`` from a clean checkout (every stage with the new shift constraints, four closing
   rounds, the antenna and the driver stage) has not been run, and closing rounds 2 to 4 did not run
   in this run.

@@ -77,51 +77,48 @@ the first round and failed sign-off on two antenna nets and on recovery of the t
 in `shift`. The third, at commit b405991, added the antenna stage and the `shift` reset bounds, with
 `make -o constraints/nemesia_ecap.shift.sdc` so that the earlier stages were not laid out again, and
 gave SIGNOFF FAIL with 27 passed: `electrical` failed on 8 pins of one net that the antenna stage
-had routed again (up to 1.107 ns at ss, limit 1.0), and the power and cell-area goals are open. Its
-`runs/signoff.csv` is the committed one, and the figures below are from it. A fourth call at commit
-13712e8 ran the new driver stage on the antenna stage's database (it took that net's driver from
-`buf_2` to `buf_4` and left no net over the antenna rule) and went on to the final database and
-sign-off; its result is not in these figures. `make signoff` from a clean checkout, which would lay
+had routed again (up to 1.107 ns at ss, limit 1.0). A fourth call at commit 13712e8 ran the new
+driver stage on the antenna stage's database, which took that net's driver from `buf_2` to `buf_4`,
+then built the final database and gave SIGNOFF OPEN: 28 passed and none failed, with the power and
+cell-area goals open (pending). Its `runs/signoff.csv` is the committed one, and the figures below
+are from it. `make signoff` from a clean checkout, which would lay
 out every stage with four closing rounds, has not been run on this RTL.
 
 | figure | release 1.0 (run 12, final database) | release 1.1 target | run 19, final database | run 20, final database |
 |---|---|---|---|---|
 | `power_mw` at the workload | 142.4 | <= 138.0 | 138.04: missed | 140.05: missed |
 | `cell_area_um2` | 520,911 | <= 495,000 | 4.7501e+05: met | 4.9822e+05: missed |
-| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 1.134 ns (0.628 tt, 0.404 ff): missed | 0.853 ns (0.497 tt, 0.339 ff): met |
+| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 1.134 ns (0.628 tt, 0.404 ff): missed | 0.853 ns (0.497 tt, 0.340 ff): met |
 | delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.265 to -0.067 ns: met | -0.227 to -0.045 ns: met |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.323 to -0.207 ns, outputs -0.003 to +0.231 ns: missed | inputs -0.261 to -0.164 ns: missed; outputs +0.060 to +0.190 ns: met |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.323 to -0.207 ns, outputs -0.003 to +0.231 ns: missed | inputs -0.260 to -0.165 ns: missed; outputs +0.060 to +0.191 ns: met |
 | hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,394: met | 1,669: met |
 | diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,627 (10): met | 1,448 (10): met |
 | `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no retry, three rounds that did work and left work: missed | four calls in one clone, one closing round, no retry: missed |
 
-Run 20's worst sign-off slack (third call): `func` setup +0.844 ns at ss (+2.773 tt, +3.216 ff),
-hold +0.019 ns at ff (+0.054 tt, +0.128 ss); `shift` setup +10.687 ns at ss, removal +0.005 ns at
+Run 20's worst sign-off slack (fourth call): `func` setup +0.845 ns at ss (+2.773 tt, +3.216 ff),
+hold +0.019 ns at ff (+0.054 tt, +0.129 ss); `shift` setup +10.690 ns at ss, removal +0.005 ns at
 ff, and the reset crossings +5.030 ns at ss.
 
 ## Closed and open
 
-Closed: the release 1.0 sign-off above. Closed since, and seen in run 20's sign-off: every sign-off
-check but `electrical` (8 pins of one net, below) and the two goals; the repairs of the packer's
-reads, `trig_busy` and the crossings, with a bench test for each that fails on the RTL before them;
-the fixed outline, held by `make check-floorplan`; the clock cells from the generated lists; the
-`clk` spread (0.853 ns at ss), the SRAM clock offsets and the output-register band; the hold-buffer
-count (1,669); the diode total and cap (1,448, at most 10 on a net); no net over the antenna rule.
+Closed: the release 1.0 sign-off above. Closed since, and seen in run 20's sign-off (SIGNOFF OPEN,
+not a pass): every sign-off check but the two goals; the repairs of the packer's reads, `trig_busy`
+and the crossings, with a bench test for each that fails on the RTL before them; the fixed outline,
+held by `make check-floorplan`; the clock cells from the generated lists; the `clk` spread (0.853 ns
+at ss), the SRAM clock offsets and the output-register band; the hold-buffer count (1,669); the
+diode total and cap (1,448, at most 10 on a net); no net over the antenna rule; no pin over a slew,
+load or fanout limit.
 
 Open:
 
-* Electrical: run 20's final database has 8 pins of `net7054` at up to 1.107 ns at ss (limit
-  1.0 ns), laid by the antenna stage's second pass. The driver stage (commit 13712e8) mends them on the
-  antenna stage's database; the sign-off of the final database built from it has no result at this
-  commit.
 * Power: run 20 reads 140.05 mW at the workload against the 138.0 mW target (pending in
   [signoff/pending](signoff/pending)); run 19, before the RTL repairs, read 138.04. The repairs'
   flip-flops and their clock account for 1.96 mW of the rise.
 * Cell area: run 20 reads 498,218 um2 against the 495,000 um2 target (pending); the repairs added
   2,669 synthesized cells, and no area recovery has been laid out on them.
-* Port bands: run 20's direct-input registers read -0.261 to -0.164 ns from the mean at ss, against
+* Port bands: run 20's direct-input registers read -0.260 to -0.165 ns from the mean at ss, against
   -0.30 to -0.20 ns.
-* Stage margins: `hclk` reads 0.689 ns off the routed slack at synthesis and 0.407 ns at placement
+* Stage margins: `hclk` reads 0.692 ns off the routed slack at synthesis and 0.410 ns at placement
   (limit 0.3 ns), on margins derived on run 17, before the RTL repairs.
 * Closing time: run 20's first closing round took 4,823 s, most of it in routing again the nets
   around the 65 port-trim cells and around each antenna pass's diodes; the first call was stopped
@@ -150,7 +147,7 @@ Open:
 CI (`bash .ci/run`) passed with an empty HOME on a clean clone of commit 630e089 in 1,322 s, beside
 run 20. It also passed on a clean clone of commit b405991 in 1,554 s, beside run 20's third call;
 commit 13712e8 after it changed only the stages after the closing rounds, which CI does not run.
-Figures here are from run 20's third call at commit b405991 unless they name another run.
+Figures here are from run 20's fourth call at commit 13712e8 unless they name another run.
 
 ## Tools
 
