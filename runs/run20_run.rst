@@ -45,7 +45,7 @@ false hold). ``make signoff`` from a clean checkout of 13712e8 builds every stag
 four closing rounds and both new stages; it has not been run.
 
 The second call's sign-off was ``SIGNOFF FAIL`` (26 passed; failed ``antenna``, ``slack`` and
-``goals``). The third call's was ``SIGNOFF FAIL`` (27 passed; failed ``electrical``; goals open),
+``goals``). The third call's was ``SIGNOFF FAIL`` (27 passed; failed ``electrical``; goals open).
 The fourth call's was ``SIGNOFF OPEN`` (28 passed, none failed; goals open on ``power_mw`` at 140.05
 mW and ``cell_area_um2`` at 498,220 um2, both pending), and its ``runs/signoff.csv`` is the
 committed one. The tables below are the third call's where they do not name the fourth; the fourth
