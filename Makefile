@@ -111,7 +111,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.slow.spef $(FLOW)/route.tcl 
 
 # Rounds of antenna and design-rule repair on the routed wires, each on the extraction of the
 # database before it, with the changed nets routed again. A round that finds nothing saves the
-# database unchanged; four rounds, since each can leave a few misses on the wires that it lays.
+# database unchanged.
 $(BUILD)/closing1.odb: $(BUILD)/eco.odb $(BUILD)/eco.slow.spef $(FLOW)/route.tcl $(FLOW_LIB) scripts/route_retry.sh
 	scripts/route_retry.sh $(BUILD)/logs/closing1.log $(BUILD)/closing1.access_pins \
 	    $(TIME) env ROUTE_STEP=closing CLOSING_FROM=eco CLOSING_TO=closing1 \
@@ -128,11 +128,11 @@ $(eval $(call closing_round,2,closing1))
 $(eval $(call closing_round,3,closing2))
 $(eval $(call closing_round,4,closing3))
 
-# run 10 ended after two rounds, and a third round with the code of commit d8ed47e cleared its
-# last slew and load pins in trial E (runs/run10_closure.rst); run 19's third round did work and
-# its own route left one antenna net and 8 slew pins, so a fourth round reads what the third left
-# (a round with nothing to mend saves the database unchanged, 255 s in run 18)
-CLOSING_LAST ?= closing4
+# One round: the antenna stage and the driver stage below take what its own route leaves, each
+# routing again only the nets around what it changes. Run 20 ended its layout so, after the first
+# round, and its sign-off failed nothing but the goals; rounds 2 to 4 stay available by
+# CLOSING_LAST (a round with nothing to mend saves the database unchanged).
+CLOSING_LAST ?= closing1
 # antenna misses that the last round's own route leaves
 $(BUILD)/antennas.odb: $(BUILD)/$(CLOSING_LAST).odb $(FLOW)/antennas.tcl $(FLOW_LIB) scripts/route_retry.sh
 	scripts/route_retry.sh $(BUILD)/logs/antennas.log $(BUILD)/antennas.access_pins \
@@ -191,12 +191,13 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/final.timing.txt $(BUILD)/reports/p
 	scripts/signoff.sh
 
 # CI: function checks with coverage and mutants, the flow through global placement with its
-# checks, then legalization, early sign-off and the floorplan and scan check on the placed database.
+# checks, then legalization, early sign-off and the floorplan and scan check on the placed database,
+# and the reset release check on the synthesized netlist.
 # Halos bind only at legalization, so the keep-out check needs the legalized database.
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j 8
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early check-floorplan xprop scan-sim
+ci: ci-function ci-flow ci-early check-floorplan xprop scan-sim reset-release reset-release-cases
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -59,7 +59,7 @@ set_false_path -hold -from [get_ports rst_n]
 
 # hclk: AHB-Lite
 set outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hready hwdata*}]
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
 set_input_delay {*}$outside -max 10.0 $ahb_inputs
 set_input_delay {*}$outside -min 0.0 $ahb_inputs
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
@@ -67,16 +67,16 @@ set_output_delay {*}$outside -max 10.0 $ahb_outputs
 set_output_delay {*}$outside -min 0.0 $ahb_outputs
 
 # hclk: reset
-# hresetn is asserted at any time, so like rst_n its arrival has no clock, and the delay of 0 only
-# marks the port as constrained for check_setup.
-set_input_delay 0.0 [get_ports hresetn]
-# The master releases hresetn at most 10 ns after an hclk edge, and the hclk flops take it as
-# delivered, so it must reach each of them within the 9.4 ns that the AHB budget leaves. The same
-# bound holds its assertion into the clk side's copy of the hclk running flag.
-set_max_delay 9.4 -ignore_clock_latency -from [get_ports hresetn]
-# The running flag's synchronizer takes the release at any alignment, and no hclk flop has a
-# removal check against an unclocked input.
-set_false_path -hold -from [get_ports hresetn]
+# The master releases hresetn synchronously, at most 10 ns after an hclk edge, as AHB-Lite
+# requires, so it takes the AHB budget above, and every hclk flop that it clears has its recovery
+# and removal checked against that release. Its assertion is asynchronous; the release is what
+# the flops must take at one edge.
+# hresetn also clears the clk side's copy of the hclk running flag, whose two stages take the
+# release at any clk alignment: that path keeps the 10 ns budget plus one clk period, with no
+# removal check, as in shift.
+set_max_delay 22.5 -ignore_clock_latency -from [get_ports hresetn] \
+    -to [get_cells u_cfg_cdc.u_hclk_up_sync.stage*]
+set_false_path -hold -from [get_ports hresetn] -to [get_cells u_cfg_cdc.u_hclk_up_sync.stage*]
 
 # test ports
 # scan_in is held low in use. The chain heads take their scan input whatever scan_en is, so

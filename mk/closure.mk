@@ -70,3 +70,14 @@ check-floorplan-cases:
 	    tests/cases/floorplan_moved_straps.sh
 	env CASE_DB=$(FLOORPLAN_CASE_DB) CASE_NETLIST=$(BUILD)/synth.v CASE_DIR=$(dir $(BUILD))floorplan_cases \
 	    OPENROAD="$(OPENROAD)" tests/cases/floorplan_moved_outline.sh
+
+# The release of hresetn: a recovery and a removal check at every pin that it clears, in both
+# modes, on the synthesized netlist; then the same fed constraints that drop them, expected to fail
+.PHONY: reset-release reset-release-cases
+
+reset-release: $(BUILD)/synth.v scripts/reset_release.tcl $(CONSTRAINTS) $(KIT_VIEWS)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(TIME) $(OPENROAD) -log $(BUILD)/logs/reset_release.log scripts/reset_release.tcl
+
+reset-release-cases: $(BUILD)/synth.v scripts/reset_release.tcl $(KIT_VIEWS)
+	env OPENROAD="$(OPENROAD)" tests/cases/reset_release_dropped_checks.sh

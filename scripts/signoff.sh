@@ -50,6 +50,8 @@ main() {
     own xprop make $built xprop XPROP_NETLIST=$build/final.v
     own floorplan make $built check-floorplan CHECK_DB=$build/final.odb
     own floorplan_cases make $built check-floorplan-cases
+    own reset_release make $built reset-release
+    own reset_release_cases make $built reset-release-cases
     own rc_table make $built rc-check
     own stage_margins make $built stage-margins
     own closure_cases make $built closure-cases

@@ -76,7 +76,7 @@ reason = "the clk domain reset clears the hclk copy of the clk running flag at o
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "hclk domain reset used as delivered: asserted at any time, released by the AHB-Lite master within 10 ns after an hclk edge, and bounded to 9.4 ns from the pin to every hclk flop"
+reason = "hclk domain reset used as delivered: asserted at any time, released synchronously by the AHB-Lite master within 10 ns after an hclk edge, and timed for recovery and removal at every hclk flop that it clears on the AHB-Lite input budget"
 
 [[crossing]]
 scheme = "synchroniser"

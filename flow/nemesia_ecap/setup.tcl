@@ -274,8 +274,10 @@ set eco_neighbour_distance 10.0
 set worker_box_gcells 7
 set worker_box_offsets {0 -2 -5 -6}
 # At most this many further passes of diodes and incremental route in a round for the misses that
-# the round's own route leaves.
-set closing_antenna_passes 3
+# the round's own route leaves. None: the antenna stage (antennas.tcl) takes them. In run 20 the
+# first round's three passes routed again 3,993, 1,541 and 1,364 nets around 13, 6 and 5 violating
+# nets in 3,150 s and left 2, while the antenna stage's narrower passes took 2 to 0 with one new miss.
+set closing_antenna_passes 0
 # Closing rounds judge slew against 0.95 ns in place of the 1.0 ns limit, so that a net close to the
 # limit gets its larger driver before the round's own route lays it again: in trial rounds on run
 # 09's database each round found pins that the round before had taken from 0.99 to 1.01 ns.
