@@ -631,10 +631,10 @@ written (Design review, row 42 onwards).
 RTL freeze
 ----------
 
-The RTL was frozen at commit ba65f07; the one change since is the SRAM clock gating above, which
-keeps every port's cycle behaviour and the netlist's utilization within a few gates. The outline comes from
-its netlist (``WINDOWS = 2``): 380,651 um2 of standard cells with every flop at its scan twin's
-area, plus 2,845,385 um2 of macros, at 46% utilization and 1.5:1 gives a die of 3,268.30 by
+The RTL was frozen at commit ba65f07. The SRAM clock gating above and the repairs that the README
+lists have changed it since, and its netlist stays within half a point of 46% on the fixed core.
+The outline comes from the frozen RTL's netlist (``WINDOWS = 2``): 380,651 um2 of standard cells
+with every flop at its scan twin's area, plus 2,845,385 um2 of macros, at 46% utilization and 1.5:1 gives a die of 3,268.30 by
 2,178.72 um (7.121 mm2) and a core of 3,248.06 by 2,156.96 um. The core's corner at (10.12, 10.88)
 um is the first site and row boundary at least 10 um inside the die. These figures are written into the
 flow settings (``die_outline`` and ``core_outline`` in ``flow/nemesia_ecap/setup.tcl``), and the
