@@ -66,8 +66,9 @@ First review
      - An ``hresetn`` synchronizer kept the slave in reset for two cycles while ``hreadyout`` was
        high, so a write in the first cycle after reset was lost and a read returned 0.
      - high
-     - ``hresetn`` is used as delivered, and its release reaches every ``hclk`` flop within 9.4 ns
-       of the pin, so a release 10 ns after an ``hclk`` edge is taken at the next edge.
+     - ``hresetn`` is used as delivered, and its release is timed as an AHB-Lite input, with
+       recovery and removal checked at every ``hclk`` flop that it clears, so a release 10 ns after
+       an ``hclk`` edge is taken at the next edge.
      - ``ahb``, ``resets``
    * - 8
      - After ``rst_n`` alone the sequence number never realigned with the twin block.

@@ -341,9 +341,11 @@ wires and 10% on the SRAMs.
      - at most 12.5 ns to the reset synchronizer, no removal check
      - asynchronous
    * - ``hresetn`` in
-     - none
-     - at most 9.4 ns to every flop that it clears, no removal check
-     - asynchronous
+     - ``hclk``
+     - 10.0, 0.0
+     - 10 ns to every ``hclk`` flop that it clears, with recovery and removal checked there; at
+       most 22.5 ns, with no removal check, to the ``clk`` side's copy of the ``hclk`` running
+       flag, whose two stages take the release at any alignment
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``hwdata`` in
      - ``hclk`` (20 ns)
      - 10.0, 0.0

@@ -43,12 +43,15 @@ clocks are aligned, and a transfer that had not begun to load is dropped.
 
 ``rst_n`` is asserted asynchronously and released through ``ecap_reset_sync``. ``hresetn`` is used as
 delivered, since AHB-Lite releases it synchronously and a master may start a transfer in the first
-cycle after it. Like ``rst_n`` it is constrained as an asynchronous input, bounded to 9.4 ns from
-the pin so that a release 10 ns after an ``hclk`` edge is taken at the next edge. In test mode the
-``rst_n`` synchronizer is bypassed. The running flags need no bypass, since they gate only
-functional loads and scan reaches their flops. In shift each reset is timed as an input of its own
-clock, 10 ns after that clock's mean arrival at the registers, so its path into the other domain's
-copy of its running flag is bounded at 22.5 ns, the budget plus one ``clk`` period.
+cycle after it. Its release is timed in both modes as an AHB-Lite input, 0 to 10 ns after the
+mean ``hclk`` arrival at the registers, so that every ``hclk`` flop that it clears has a recovery
+and a removal check against it and all of them leave reset at the same edge; ``make reset-release``
+requires both checks at each such pin. In test mode the ``rst_n`` synchronizer is bypassed. The
+running flags need no bypass, since they gate only functional loads and scan reaches their flops.
+The other domain's copy of each running flag takes its reset's release at any alignment, so that
+path has no removal check and is bounded at 22.5 ns, the 10 ns budget plus one ``clk`` period:
+``hresetn``'s in both modes, and ``rst_n``'s in shift, where each reset is an input of its own
+clock.
 
 Units
 -----
