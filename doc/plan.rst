@@ -1212,10 +1212,10 @@ step as written here, run again at 20% from the same database, gave that column'
 figures exactly. The antenna steps take about 320 s against 160 s before. Neither trial went on to the ECO
 or the closing rounds, so the final diode count and the number of rounds are not measured.
 
-Four closing rounds follow (``CLOSING_LAST`` in the Makefile, ``closing4`` by default since run
-19, whose third round did work and whose own route left one antenna net and 8 pins over the slew
-limit that no round read afterwards), the first
-on the ECO's extraction and each later one on the extraction of the round before it. A round
+One closing round follows by default (``CLOSING_LAST`` in the Makefile, ``closing1``), on the
+ECO's extraction; the antenna and driver stages below take what its own route leaves. Rounds 2 to
+4 remain, each on the extraction of the round before it, and run when ``CLOSING_LAST`` names them
+(four were the default from run 19 to commit 32fe24a). A round
 that reads no violation saves the database unchanged. Where antenna, slew, load or fanout
 violations remain, a round adds a diode beside each pin over the rule, then acts on the extracted slew and load
 violators itself, judged against 0.95 ns in place of the 1.0 ns limit so that a net close to the
@@ -1242,15 +1242,14 @@ it judges by wire-load models (EST-0027). In run 09's second round it found 4 of
 the extraction showed, and in a trial round on run 09's database (trial B of run 10) a repeater
 that it inserted drove 82.5 fF at 1.513 ns once routed. The round then repairs hold, legalizes
 only the new and resized cells, and routes again the nets of those cells and every net of the
-cells within 10 um of a pin on a changed net, keeping the other wires. Antenna misses that its
-route leaves are repaired and routed again in the same session until none is left, at most three
-more times (``closing_antenna_passes``, since commit bb3af65): in trial F on run 11's database a
-single pass left one net 0.7% over the rule.
+cells within 10 um of a pin on a changed net, keeping the other wires. A round can repair the
+antenna misses that its own route leaves and route again in the same session
+(``closing_antenna_passes``, since commit bb3af65), but makes no such pass since commit 32fe24a.
 
-Those passes route again every net around each cell on a violating net, and the new wires can
-break the rule on other long nets. In run 20 the first round's passes routed 3,993, 1,541 and 1,364
-nets again around their diodes and found 13, 6 and 5 nets over the rule in turn, leaving 2. The
-antenna stage after the last round (``make antennas``, ``flow/nemesia_ecap/antennas.tcl``) adds a
+Those passes routed again every net around each cell on a violating net, and the new wires could
+break the rule on other long nets. In run 20 the first round's three passes routed 3,993, 1,541 and
+1,364 nets again around their diodes and found 13, 6 and 5 nets over the rule in turn, leaving 2,
+in 3,150 s. The antenna stage after the last round (``make antennas``, ``flow/nemesia_ecap/antennas.tcl``) adds a
 diode beside each pin over the rule in the same way, but routes again only the violating nets and
 the nets of the cells within 10 um of each new diode, in at most four passes. In run 20 it took the
 2 nets to 1 and then to none, routing 242 and 88 nets again, in 1,574 s at 12 threads.
