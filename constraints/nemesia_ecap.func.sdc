@@ -73,10 +73,10 @@ set_output_delay {*}$outside -min 0.0 $ahb_outputs
 # the flops must take at one edge.
 # hresetn also clears the clk side's copy of the hclk running flag, whose two stages take the
 # release at any clk alignment: that path keeps the 10 ns budget plus one clk period, with no
-# removal check, as in shift.
-set_max_delay 22.5 -ignore_clock_latency -from [get_ports hresetn] \
-    -to [get_cells u_cfg_cdc.u_hclk_up_sync.stage*]
-set_false_path -hold -from [get_ports hresetn] -to [get_cells u_cfg_cdc.u_hclk_up_sync.stage*]
+# removal check, as in shift. Those two stages are the only clk registers that hresetn reaches, so
+# the exception names the clock, which the block's timing model also has.
+set_max_delay 22.5 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # test ports
 # scan_in is held low in use. The chain heads take their scan input whatever scan_en is, so

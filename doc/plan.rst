@@ -1104,6 +1104,15 @@ ns at ``func_slow``:
 
 These read zero on run 16 by construction, and the next run judges them out of sample.
 
+The margins in ``flow/nemesia_ecap/stage_margins.tcl`` are now derived in the same way on run 20,
+the first layout of the repaired RTL (commit 32fe24a): synthesis 1.440 and 4.873 ns, placement
+0.905 and 1.227, tree 0.124 and 0.676, for ``clk`` and ``hclk``. Run 21, laid out from the same
+netlist with the release of ``hresetn`` timed at the ``hclk`` flops and one closing round, tested
+them out of sample and missed at two rows: synthesis ``clk`` by -0.374 ns and tree ``hclk`` by
++0.501 ns, limit 0.3 (``runs/run21_run.rst``). Its routed ``clk`` slack rose from +0.834 to +1.208
+ns with the netlist unchanged, so the routed slack of one netlist moves between runs by more than
+the limit that synthesis is held to.
+
 Run 12's own check in ``make signoff`` read the extraction of its two-round database (met1 +30.8%),
 because ``scripts/signoff.sh`` calls ``make`` with the final database marked old (``-o``), which
 kept the net file of the second ``make`` call. The check now fails on a net file older than the
