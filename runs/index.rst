@@ -251,3 +251,17 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.33%
+   * - `run21 <run21_run.rst>`_
+     - 32fe24a, one call
+     - one ``make signoff`` call from a clean checkout, no DRT-1231 retry: ``hresetn`` timed at the
+       ``hclk`` flops it clears, one closing round (1,805 s) with no antenna passes, the antenna
+       stage (16 nets to 1 in four passes, 4,149 s) and the driver stage; SIGNOFF FAIL (27 passed; ``antenna`` on one net, ``net5006``; goals open on power 139.64 mW
+       and cell area 497,314 um2);
+       ``clk`` spread 0.881 ns at ss, 1,545 hold buffers, 1,537 diodes (10 on one net); direct-input band missed
+       (-0.320 to -0.211 ns); stage margins missed at two rows
+     - +1.208 / +0.876 (flow, final)
+     - 0
+     - +0.040
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.33%

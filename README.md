@@ -10,7 +10,7 @@ macros. The specification is `doc/plan.rst` with
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and chip integration is in
 `doc/integration.rst`.
 
-![final layout of run 20, the design as it stands](runs/run20_layout.png)
+![final layout of run 21, the design as it stands](runs/run21_layout.png)
 
 ## Releases
 
@@ -60,94 +60,102 @@ Since release 1.0 the RTL has had these changes ([doc/plan.rst](doc/plan.rst) an
 * `trig_busy` compares each channel's backlog, the halfwords still to be sent for its opened
   windows, with `BUSY_CFG.lag` (commit 2f99ee8);
 * each crossing's destination keeps a copy of the source's running flag that the source's reset
-  clears at once, so a reset at a launch edge never loads a mixed word, and `hresetn` is
-  constrained as an asynchronous input (commit 6d6cfd9).
+  clears at once, so a reset at a launch edge never loads a mixed word (commit 6d6cfd9).
 
 The flow builds the die and core fixed at RTL freeze (3,268.30 by 2,178.72 um), and the floorplan
-check holds the netlist's utilization on that core to 46% within half a point (46.33% in run 20).
+check holds the netlist's utilization on that core to 46% within half a point (46.33% in run 21).
 Every clock cell comes from the generated lists in `flow/cells`, delay and trim cells from
-`clock_delay_cells.txt`. After the last closing round an antenna stage routes again only the
-violating nets and the nets around each new diode (commit a32c2b9), and a driver stage mends the
-slew and load misses of its route on its extraction (commit 13712e8).
+`clock_delay_cells.txt`. The release of `hresetn` is timed as an AHB-Lite input, with recovery and
+removal at each of the 385 pins that it clears, and `make reset-release` requires both (commit
+32fe24a). One closing round runs by default and makes no antenna pass of its own; after it an
+antenna stage routes again only the violating nets and the nets around each new diode (commit
+a32c2b9), and a driver stage mends the slew and load misses of its route on its extraction (commit
+13712e8).
 
-Run 20 ([runs/run20_run.rst](runs/run20_run.rst)) is the first layout of this RTL, made by `make`
-calls in one clean clone at 12 threads. The first, at commit 22ae5a2, ran synthesis to the first
-closing round and was stopped for time during the second. The second built the final database from
-the first round and failed sign-off on two antenna nets and on recovery of the two reset crossings
-in `shift`. The third, at commit b405991, added the antenna stage and the `shift` reset bounds, with
-`make -o constraints/nemesia_ecap.shift.sdc` so that the earlier stages were not laid out again, and
-gave SIGNOFF FAIL with 27 passed: `electrical` failed on 8 pins of one net that the antenna stage
-had routed again (up to 1.107 ns at ss, limit 1.0). A fourth call at commit 13712e8 ran the new
-driver stage on the antenna stage's database, which took that net's driver from `buf_2` to `buf_4`,
-then built the final database and gave SIGNOFF OPEN: 28 passed and none failed, with the power and
-cell-area goals open (pending). Its `runs/signoff.csv` is the committed one, and the figures below
-are from it. `make signoff` from a clean checkout, which would lay
-out every stage with four closing rounds, has not been run on this RTL.
+Run 21 ([runs/run21_run.rst](runs/run21_run.rst)) is one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` call in a clean clone of commit 32fe24a, with nothing held back or
+overridden, in 17,789 s (4 h 56 min) and with no DRT-1231 retry. Its sign-off gave SIGNOFF FAIL, 27 passed: `antenna` failed on
+one net, `net5006`, which reaches an SRAM address pin on met4 at a ratio of 7,204.93 against
+3,999.68 and which four antenna passes, one diode each, did not mend. `slack`, `electrical`, `drc` and `lvs` passed with every other check, and the goals stayed open (pending). The own checks
+`stage_margins` (synthesis `clk` 0.374 ns and tree `hclk` 0.501 ns off the routed slack, limit 0.3)
+and `clock_report` (direct-input registers -0.320 to -0.211 ns at ss, band -0.30 to -0.20) failed;
+`final_drv` failed on the same antenna net, with no pin over a slew, load or fanout limit; and
+`views` failed (`liberty_vs_flat`, AHB inputs -10.522 ns), since the timing model has none of the
+cells that named the bound of `hresetn` into the `clk` side's copy of the `hclk` running flag.
+Commit 1f92bf7 names the `clk` clock in that bound instead, and `make views` at that commit on run
+21's final database passed outside the call, every interface within 0.025 ns. Every other own check
+passed. Its `runs/signoff.csv` is the committed one, and the figures below are from it. Run 20
+([runs/run20_run.rst](runs/run20_run.rst)), four calls in one clone at three commits, gave SIGNOFF
+OPEN with only the goals open.
 
-| figure | release 1.0 (run 12, final database) | release 1.1 target | run 19, final database | run 20, final database |
+| figure | release 1.0 (run 12, final database) | release 1.1 target | run 20, final database | run 21, final database |
 |---|---|---|---|---|
-| `power_mw` at the workload | 142.4 | <= 138.0 | 138.04: missed | 140.05: missed |
-| `cell_area_um2` | 520,911 | <= 495,000 | 4.7501e+05: met | 4.9822e+05: missed |
-| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 1.134 ns (0.628 tt, 0.404 ff): missed | 0.853 ns (0.497 tt, 0.340 ff): met |
-| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.265 to -0.067 ns: met | -0.227 to -0.045 ns: met |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.323 to -0.207 ns, outputs -0.003 to +0.231 ns: missed | inputs -0.260 to -0.165 ns: missed; outputs +0.060 to +0.191 ns: met |
-| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,394: met | 1,669: met |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,627 (10): met | 1,448 (10): met |
-| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no retry, three rounds that did work and left work: missed | four calls in one clone, one closing round, no retry: missed |
+| `power_mw` at the workload | 142.4 | <= 138.0 | 140.05: missed | 139.64: missed |
+| `cell_area_um2` | 520,911 | <= 495,000 | 4.9822e+05: missed | 4.9731e+05: missed |
+| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.853 ns (0.497 tt, 0.340 ff): met | 0.881 ns (0.516 tt, 0.360 ff): met |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.227 to -0.045 ns: met | -0.232 to -0.094 ns: met |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.260 to -0.165 ns: missed; outputs +0.060 to +0.191 ns: met | inputs -0.320 to -0.211 ns: missed; outputs +0.049 to +0.162 ns: met |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,669: met | 1,545: met |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,448 (10): met | 1,537 (10): met |
+| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | four calls in one clone, one closing round, no retry: missed | one call, no retry, one closing round: met |
 
-Run 20's worst sign-off slack (fourth call): `func` setup +0.845 ns at ss (+2.773 tt, +3.216 ff),
-hold +0.019 ns at ff (+0.054 tt, +0.129 ss); `shift` setup +10.690 ns at ss, removal +0.005 ns at
-ff, and the reset crossings +5.030 ns at ss.
+Run 21's worst sign-off slack: `func` setup +0.878 ns at ss (+2.750 tt, +3.198 ff),
+hold +0.040 ns at ff (+0.066 tt, +0.058 ss), removal of `hresetn` +0.172 ns at ff; `shift` setup
++10.780 ns at ss, removal +0.003 ns at ff, and the reset crossings +4.061 ns at ss.
 
 ## Closed and open
 
-Closed: the release 1.0 sign-off above. Closed since, and seen in run 20's sign-off (SIGNOFF OPEN,
-not a pass): every sign-off check but the two goals; the repairs of the packer's reads, `trig_busy`
-and the crossings, with a bench test for each that fails on the RTL before them; the fixed outline,
-held by `make check-floorplan`; the clock cells from the generated lists; the `clk` spread (0.853 ns
-at ss), the SRAM clock offsets and the output-register band; the hold-buffer count (1,669); the
-diode total and cap (1,448, at most 10 on a net); no net over the antenna rule; no pin over a slew,
-load or fanout limit.
+Closed: the release 1.0 sign-off above. Closed since, and seen in run 21's one `make signoff` call
+from a clean checkout (SIGNOFF FAIL, not a pass): every sign-off check but `antenna` and the two goals; the repairs of the packer's reads,
+`trig_busy` and the crossings, with a bench test for each that fails on the RTL before them; the
+release of `hresetn` timed at each pin that it clears, held by `make reset-release` and failing on
+the hold-free form in `tests/cases`; the fixed outline, held by `make check-floorplan`; the clock
+cells from the generated lists; the `clk` spread (0.881 ns at ss), the SRAM clock offsets and the
+output-register band; the hold-buffer count (1,545); the diode total and cap (1,537, at most 10 on a net); no pin over a slew, load or fanout
+limit; `rc_table` and `closure_cases` inside the call.
 
-Open:
+Open, each in [signoff/pending](signoff/pending) with its figure:
 
-* Power: run 20 reads 140.05 mW at the workload against the 138.0 mW target (pending in
-  [signoff/pending](signoff/pending)); run 19, before the RTL repairs, read 138.04. The repairs'
-  flip-flops and their clock account for 1.96 mW of the rise.
-* Cell area: run 20 reads 498,218 um2 against the 495,000 um2 target (pending); the repairs added
-  2,669 synthesized cells, and no area recovery has been laid out on them.
-* Port bands: run 20's direct-input registers read -0.260 to -0.165 ns from the mean at ss, against
-  -0.30 to -0.20 ns.
-* Stage margins: `hclk` reads 0.692 ns off the routed slack at synthesis and 0.410 ns at placement
-  (limit 0.3 ns), on margins derived on run 17, before the RTL repairs.
-* Closing time: run 20's first closing round took 4,823 s, most of it in routing again the nets
-  around the 65 port-trim cells and around each antenna pass's diodes; the first call was stopped
-  during the second round, so the default of four rounds has not run on this RTL.
-* `make signoff` from a clean checkout has not been run on this RTL; run 20's stages up to the first
-  closing round were laid out at 22ae5a2, whose `shift` constraints lack the two reset bounds.
-* `hresetn` has no removal check: its release is bounded by `set_max_delay` and its hold is false,
-  so its release margin against `hclk` rests on the integration notes.
-* Own checks in `make signoff` on a build folder that already holds a final database: run 20's
-  third and fourth calls failed `rc_table` and `closure_cases` on the wire file of the earlier one.
-  Commit c1f4383 removes such a file first; run by hand on a fresh file of the fourth call's final
-  database, both passed. The script as changed has not run inside a `make signoff` call.
+* Antenna: `net5006`, from a buffer to `addr0[0]` of channel 5's delay-line SRAM, is over the rule
+  on met4 (ratio 7,204.93 against 3,999.68 with a diode). The antenna stage puts one diode beside
+  each pin over the rule in each pass, and four passes did not mend a wire that needs a buffer near
+  the pin; the stage has no such step. The own check `final_drv` fails on the same net (its row in
+  the pending list). The block is not signed off.
+* Stage margins: derived on run 20 and tested on run 21, synthesis `clk` reads 0.374 ns and tree
+  `hclk` 0.501 ns off the routed slack (limit 0.3 ns). The routed `clk` slack of the same netlist
+  moved from +0.834 ns in run 20 to +1.208 ns in run 21. One attempt on the repaired RTL has been
+  made, not three.
+* Port bands: run 21's direct-input registers read -0.320 to -0.211 ns from the mean at ss, against
+  -0.30 to -0.20 ns (run 20: -0.260 to -0.165).
+* Power: run 21 reads 139.64 mW at the workload against the 138.0 mW target (run 20: 140.05). The repairs' flip-flops and their clock account for most of the rise over run
+  19 (138.04 mW).
+* Cell area: run 21 reads 497,314 um2 against the 495,000 um2 target (run 20: 498,220); the repairs added 2,669 synthesized cells, and no area recovery has been
+  laid out on them.
+
+Open, not in the pending list:
+
+* `views` at commit 1f92bf7 has passed only outside a `make signoff` call, on run 21's database.
+* The antenna stage's passes each take about 1,000 s whatever the number of nets routed again (4,149
+  s for four in run 21).
 * The flow's stage timing tables list the clock groups and asynchronous checks but not the
-  `set_max_delay` group, which hid the `shift` reset recovery until sign-off.
-* The loads of a net whose driver is already the largest buffer are split (commit 0438250); that
-  step has been judged by sign-off only in failing runs.
+  `set_max_delay` group. Each of its checks loads both corners in one process, so its fast-corner tables can read
+  slow delays: run 21's final `shift` table reads removal at -0.008 ns on the two `rst_n`
+  synchronizer stages, which read +0.003 ns with the fast corner alone, as sign-off times them.
+* The loads of a net whose driver is already the largest buffer are split (commit 0438250); run 21's
+  closing round split one net so, and its sign-off passed `electrical`.
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its
   SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in
   [doc/plan.rst](doc/plan.rst)) and is not in the flow.
-* The ECO routes every signal net again (1,571 s in run 20).
+* The ECO routes every signal net again (2,036 s in run 21).
 * The Liberty models take the wire-delay derate as a 5% change of wire resistance, which also slows
   the slew that a wire passes on.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first
   samples ([doc/interface.rst](doc/interface.rst)).
 
-CI (`bash .ci/run`) passed with an empty HOME on a clean clone of commit 630e089 in 1,322 s, beside
-run 20. It also passed on a clean clone of commit b405991 in 1,554 s, beside run 20's third call;
-commit 13712e8 after it changed only the stages after the closing rounds, which CI does not run.
-Figures here are from run 20's fourth call at commit 13712e8 unless they name another run.
+CI (`bash .ci/run`) passed with an empty HOME on a clean clone of commit 01658b3 in 1,608 s, beside
+run 21, and on a clean clone of commit 1f92bf7 in 1,604 s; the commits after it change documents,
+run records and `signoff/pending` only. Figures here are from run 21 at
+commit 32fe24a unless they name another run.
 
 ## Tools
 
@@ -163,9 +171,9 @@ and gate-level runs use the SRAM model in `tb/models/`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, `xprop` and `scan-sim` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check, `xprop`, `scan-sim` and the reset release check with its cases |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute` | flow stages to global route in `build/nemesia_ecap/` (`THREADS=8` for more threads) |
-| `make route`, `eco`, `closing`, `antennas`, `drivers`, `final`, `gds`, `extract`, `final-timing` | detailed route, ECO, closing rounds (`CLOSING_LAST`, default `closing4`), the antenna and driver stages, final database, GDS, extraction at three RC corners and timing of both modes at every corner ([doc/plan.rst](doc/plan.rst), Routing and repair) |
+| `make route`, `eco`, `closing`, `antennas`, `drivers`, `final`, `gds`, `extract`, `final-timing` | detailed route, ECO, closing rounds (`CLOSING_LAST`, default `closing1`), the antenna and driver stages, final database, GDS, extraction at three RC corners and timing of both modes at every corner ([doc/plan.rst](doc/plan.rst), Routing and repair) |
 | `make signoff` | the whole level to GDS, then `signoff run signoff/nemesia_ecap.toml`, the own checks, the clock-tree report and the views, with a summary in `build/nemesia_ecap/reports/signoff_summary.txt` |
 | `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/nemesia_ecap/views/`, each read back, and the Liberty model against flat timing |
 | `make clock-report` | insertion, spread and skew of each clock at each corner and mode, the SRAM and port register offsets and the hold-buffer count, failing above the release 1.1 targets |
@@ -175,7 +183,8 @@ and gate-level runs use the SRAM model in `tb/models/`.
 | `make scan-sim`, `make xprop` | scan shift through every chain of a layout netlist, and a four-state run through both resets |
 | `make envelope-sweep` | the largest lossless delay depth for window lengths 16, 64, 200 and 512 with all eight channels on one trigger, on the RTL |
 | `make rc-fit`, `rc-check`, `stage-margins` | fit the RC table to an extraction, hold global route to it, and hold each stage's slack to the routed one |
-| `make views-cases`, `clock-report-cases`, `closure-cases`, `diode-check-cases`, `final-drv-cases`, `power-groups-cases`, `check-floorplan-cases` | each project check fed a broken input, expected to fail |
+| `make reset-release` | a recovery and a removal check from `hresetn` at each of the reset and set pins that it clears, in `func` and `shift`, on the synthesized netlist |
+| `make reset-release-cases`, `make views-cases`, `clock-report-cases`, `closure-cases`, `diode-check-cases`, `final-drv-cases`, `power-groups-cases`, `check-floorplan-cases` | each project check fed a broken input, expected to fail |
 | `signoff run signoff/nemesia_ecap.toml --only bench` | the bench alone |
 
 `build/` may be a link to a cache folder, since everything in it is rebuilt from committed files.
