@@ -1104,14 +1104,18 @@ ns at ``func_slow``:
 
 These read zero on run 16 by construction, and the next run judges them out of sample.
 
-The margins in ``flow/nemesia_ecap/stage_margins.tcl`` are now derived in the same way on run 20,
-the first layout of the repaired RTL (commit 32fe24a): synthesis 1.440 and 4.873 ns, placement
-0.905 and 1.227, tree 0.124 and 0.676, for ``clk`` and ``hclk``. Run 21, laid out from the same
-netlist with the release of ``hresetn`` timed at the ``hclk`` flops and one closing round, tested
-them out of sample and missed at two rows: synthesis ``clk`` by -0.374 ns and tree ``hclk`` by
-+0.501 ns, limit 0.3 (``runs/run21_run.rst``). Its routed ``clk`` slack rose from +0.834 to +1.208
-ns with the netlist unchanged, so the routed slack of one netlist moves between runs by more than
-the limit that synthesis is held to.
+The margins in ``flow/nemesia_ecap/stage_margins.tcl`` were derived in the same way on run 20, the
+first layout of the repaired RTL, and run 21 missed them at two rows: synthesis ``clk`` by -0.374
+ns and tree ``hclk`` by +0.501 ns, limit 0.3 (``runs/run21_run.rst``). Run 20's placement and tree
+were built before the release of ``hresetn`` was timed at the ``hclk`` flops (commit 32fe24a),
+which changes what the timing-driven placer sees, and its routed ``clk`` slack of +0.834 ns against
+run 21's +1.208 ns shows that the routed slack of one netlist moves between layouts by more than the
+limit that synthesis is held to. The margins are now derived on run 21, the first layout built
+from synthesis on with the constraints as they stand: synthesis 1.066 and 4.998 ns, placement 1.000
+and 1.362, tree 0.215 and 1.177, for ``clk`` and ``hclk``. No stage of the flow reads the table, and
+the flow repeats a stage exactly from the same inputs at a fixed thread count, so a run from the same
+netlist and constraints reads each stage as run 21 did: such a run shows that the margins hold for
+its own layout, and tests them out of sample only in what its stages after the closing round change.
 
 Run 12's own check in ``make signoff`` read the extraction of its two-round database (met1 +30.8%),
 because ``scripts/signoff.sh`` calls ``make`` with the final database marked old (``-o``), which
@@ -1262,6 +1266,17 @@ in 3,150 s. The antenna stage after the last round (``make antennas``, ``flow/ne
 diode beside each pin over the rule in the same way, but routes again only the violating nets and
 the nets of the cells within 10 um of each new diode, in at most four passes. In run 20 it took the
 2 nets to 1 and then to none, routing 242 and 88 nets again, in 1,574 s at 12 threads.
+
+A diode does too little on some pins. In run 21 a met4 wire from a ``buf_4`` into ``addr0[0]`` of
+channel 5's delay-line SRAM was over the rule by a side-area ratio of 3,585 after the closing round
+and by 1,036, 3,255, 688 and 3,379 in the antenna stage's four passes, while each diode beside the
+pin raised the allowed ratio by 174 (from 3,304 to 3,826), and the net was left over the rule at
+sign-off. The stage therefore puts a ``buf_8`` beside a pin in place of a diode on a macro's input,
+outside the nearest macro edge past the halo as for the SRAM output buffers, and on any pin that a
+diode of an earlier pass in the stage did not mend; clock nets keep to diodes
+(``buffer_antenna_pins`` in ``flow/lib/route.tcl``). The long wire then ends on the buffer's input,
+with 0.74 um2 of gate against the SRAM input's 0.06 um2. On run 21's antenna-stage database one
+such pass put the buffer on that net and routed the net and the 5 nets around the buffer again.
 
 Nothing in the antenna stage judges slew, and in run 20 its second pass laid ``net7054`` again with
 a diode on it, at 1.107 ns at ss. The driver stage (``make drivers``,

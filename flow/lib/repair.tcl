@@ -35,6 +35,23 @@ proc remove_fill {} {
     puts "fill and decap cells removed: $removed"
 }
 
+# The point {x y} (database units) moved out of the nearest edge of the macro box, offset um past
+# the halo
+proc beyond_macro_edge {box x y offset} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set nearest [lsearch $gaps [lindex [lsort -integer $gaps] 0]]
+    set step [expr {round(($::macro_halo + $offset) * $dbu)}]
+    switch $nearest {
+        0 { set x [expr {[$box xMin] - $step}] }
+        1 { set x [expr {[$box xMax] + $step}] }
+        2 { set y [expr {[$box yMin] - $step}] }
+        3 { set y [expr {[$box yMax] + $step}] }
+    }
+    return [list $x $y]
+}
+
 # Each SRAM output gets a buffer just outside the macro's halo in front of its pin. The macro's view
 # gives its outputs no antenna diffusion and a 27.6 fF load limit, so a long wire from the pin
 # itself needs many diodes at its far end and breaks that limit (run 06 at detailed route: 18
@@ -56,18 +73,7 @@ proc buffer_macro_outputs {buffer offset} {
                 }
             }
             if {[llength $pins] == 0} continue
-            lassign [iterm_centre $iterm] x y
-            # out of the nearest macro edge, past the halo
-            set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
-                [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-            set nearest [lsearch $gaps [lindex [lsort -integer $gaps] 0]]
-            set step [expr {round(($::macro_halo + $offset) * $dbu)}]
-            switch $nearest {
-                0 { set x [expr {[$box xMin] - $step}] }
-                1 { set x [expr {[$box xMax] + $step}] }
-                2 { set y [expr {[$box yMin] - $step}] }
-                3 { set y [expr {[$box yMax] + $step}] }
-            }
+            lassign [beyond_macro_edge $box {*}[iterm_centre $iterm] $offset] x y
             incr added
             insert_buffer -buffer_cell $buffer -load_pins $pins \
                 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \

@@ -191,15 +191,9 @@ proc changed_cells {before} {
     return $changed
 }
 
-# Diodes for one round of antenna repair. The resizer leaves locked cells alone, so the lock holds
-# for the diodes' legalization only.
-# One diode beside each gate pin that check_antennas -verbose, captured in report, finds over the
-# rule on the routed wires, returning the number laid. repair_antennas judges the global route
-# instead, in which the jumpers laid at global route no longer stand, so on run 15's routed database
-# it put 2,369 diodes on 608 nets where the wires broke the rule on 73 nets at 95 pins. Every line
-# of the report must be read, or the step fails.
-proc insert_pin_diodes {report} {
-    set block [ord::get_db_block]
+# Gate pins that check_antennas -verbose, captured in report, finds over the rule on the routed
+# wires: a dict of pin name to net name. Every line of the report must be read, or the step fails.
+proc antenna_report_pins {report} {
     set file [open $report]
     set text [read $file]
     close $file
@@ -211,11 +205,11 @@ proc insert_pin_diodes {report} {
             set pin ""
         } elseif {[regexp {^  Pin: +(\S+) \(\S+\)$} $line -> pin]} {
             if {$net eq ""} {
-                error "insert_pin_diodes: $report: pin before any net: $line"
+                error "antenna_report_pins: $report: pin before any net: $line"
             }
         } elseif {[string match {*(VIOLATED)*} $line]} {
             if {$pin eq ""} {
-                error "insert_pin_diodes: $report: violation outside a pin: $line"
+                error "antenna_report_pins: $report: violation outside a pin: $line"
             }
             dict set violating $pin $net
         } elseif {[string trim $line] eq ""
@@ -225,18 +219,36 @@ proc insert_pin_diodes {report} {
                 || [regexp {^\[INFO ANT-000[12]\] Found [0-9]+ (net|pin) violations\.$} $line]} {
             continue
         } else {
-            error "insert_pin_diodes: $report: unread line: $line"
+            error "antenna_report_pins: $report: unread line: $line"
         }
     }
+    return $violating
+}
+
+# The instance of the pin named pin (instance/pin) and the net named net_name
+proc pin_instance_net {pin net_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "$pin on $net_name not found"
+    }
+    return [list $inst $net]
+}
+
+# Diodes for one round of antenna repair. The resizer leaves locked cells alone, so the lock holds
+# for the diodes' legalization only.
+# One diode beside each gate pin of the dict violating (pin name to net name, as antenna_report_pins
+# gives it), returning the number laid. repair_antennas judges the global route instead, in which
+# the jumpers laid at global route no longer stand, so on run 15's routed database it put 2,369
+# diodes on 608 nets where the wires broke the rule on 73 nets at 95 pins.
+proc insert_pin_diodes {violating} {
+    set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::diode_cell]
     set laid 0
     dict for {pin net_name} $violating {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net [$block findNet $net_name]
-        if {$inst eq "NULL" || $net eq "NULL"} {
-            error "insert_pin_diodes: $pin on $net_name not found"
-        }
+        lassign [pin_instance_net $pin $net_name] inst net
         incr ::pin_diode_count
         set diode [odb::dbInst_create $block $master "antenna_pin_${::stage}_$::pin_diode_count"]
         lassign [$inst getLocation] x y
@@ -250,6 +262,37 @@ proc insert_pin_diodes {report} {
     return $laid
 }
 set pin_diode_count 0
+
+# One buffer beside each gate pin of the dict pins (pin name to net name), so that the wire over
+# the rule ends on the buffer's input and only a short wire joins the buffer's output to the pin.
+# A macro's pin gets its buffer outside the nearest macro edge, past the halo; any other pin gets it
+# at its own cell, where the legalizer then puts it on the nearest free site. insert_buffer needs
+# the detailed placer to have placed once in the session. Returns the number of buffers.
+proc buffer_antenna_pins {pins buffer offset} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set added 0
+    dict for {pin_name net_name} $pins {
+        lassign [pin_instance_net $pin_name $net_name] inst net
+        set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+        set pin [sta::find_pin $pin_name]
+        if {$iterm eq "NULL" || $pin eq "NULL" || $pin eq ""} {
+            error "buffer_antenna_pins: no pin $pin_name"
+        }
+        lassign [iterm_centre $iterm] x y
+        if {[[$inst getMaster] isBlock]} {
+            lassign [beyond_macro_edge [$inst getBBox] $x $y $offset] x y
+        }
+        set index 0
+        while {[$block findInst antenna_pin_buffer_[incr index]] ne "NULL"} {}
+        insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name antenna_pin_buffer_$index -net_name antenna_pin_net_$index
+        puts "antennas: buffer antenna_pin_buffer_$index beside $pin_name, which $net_name drove"
+        incr added
+    }
+    return $added
+}
 
 # Pins grouped around the farthest first: each {distance iterm x y} joins the first group whose
 # seed lies within reach, or seeds a new one; returns {seed_x seed_y {{iterm x y} ...}} each

@@ -160,7 +160,7 @@ switch $step {
         # Diodes for the pins that the router left over the antenna rule, judged on its wires. The
         # nets keep their guides, so the second route lays most of them out as the first did.
         capture $report_dir/eco.antennas_before.txt {check_antennas -verbose} 0
-        insert_pin_diodes $report_dir/eco.antennas_before.txt
+        insert_pin_diodes [antenna_report_pins $report_dir/eco.antennas_before.txt]
         stage_step "antennas repaired"
 
         # Slew and load limits, then hold
