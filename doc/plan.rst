@@ -1275,8 +1275,9 @@ sign-off. The stage therefore puts a ``buf_8`` beside a pin in place of a diode 
 outside the nearest macro edge past the halo as for the SRAM output buffers, and on any pin that a
 diode of an earlier pass in the stage did not mend; clock nets keep to diodes
 (``buffer_antenna_pins`` in ``flow/lib/route.tcl``). The long wire then ends on the buffer's input,
-with 0.74 um2 of gate against the SRAM input's 0.06 um2. On run 21's antenna-stage database one
-such pass put the buffer on that net and routed the net and the 5 nets around the buffer again.
+with 0.74 um2 of gate against the SRAM input's 0.06 um2. On run 21's antenna-stage database, in a
+trial outside ``make`` at 4 threads, one such pass put the buffer on that net, routed the net and
+the 5 nets around the buffer again and left no net over the rule, in 984 s.
 
 Nothing in the antenna stage judges slew, and in run 20 its second pass laid ``net7054`` again with
 a diode on it, at 1.107 ns at ss. The driver stage (``make drivers``,
