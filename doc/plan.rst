@@ -1112,10 +1112,11 @@ which changes what the timing-driven placer sees, and its routed ``clk`` slack o
 run 21's +1.208 ns shows that the routed slack of one netlist moves between layouts by more than the
 limit that synthesis is held to. The margins are now derived on run 21, the first layout built
 from synthesis on with the constraints as they stand: synthesis 1.066 and 4.998 ns, placement 1.000
-and 1.362, tree 0.215 and 1.177, for ``clk`` and ``hclk``. No stage of the flow reads the table, and
-the flow repeats a stage exactly from the same inputs at a fixed thread count, so a run from the same
-netlist and constraints reads each stage as run 21 did: such a run shows that the margins hold for
-its own layout, and tests them out of sample only in what its stages after the closing round change.
+and 1.362, tree 0.215 and 1.177, for ``clk`` and ``hclk``. No stage of the flow reads the table.
+The layout does not repeat exactly from the same inputs at 12 threads: run 22, from the same
+netlist and constraints, left run 21's global placement at its 280th iteration (overflow 0.6008
+against 0.6012), and its global route found 2,693 clock nets against 2,626, so run 22 tests these
+margins on a placement, tree and route of its own.
 
 Run 12's own check in ``make signoff`` read the extraction of its two-round database (met1 +30.8%),
 because ``scripts/signoff.sh`` calls ``make`` with the final database marked old (``-o``), which
