@@ -769,7 +769,7 @@ proc repair_routed_design {{violators ""} {trim 0}} {
         puts "closing: [trim_port_groups_routed clk {input output}] cells of port clock groups resized or removed"
     }
     capture $::report_dir/$::stage.antenna_pins.txt {check_antennas -verbose} 0
-    insert_pin_diodes $::report_dir/$::stage.antenna_pins.txt
+    insert_pin_diodes [antenna_report_pins $::report_dir/$::stage.antenna_pins.txt]
     if {$violators ne ""} {
         puts "closing: [buffer_clock_violators $violators $::closing_clock_slew] clock wires buffered"
         puts "closing: [upsize_violating_drivers $violators] drivers of violating nets upsized or buffered"
@@ -793,7 +793,7 @@ proc repair_routed_design {{violators ""} {trim 0}} {
         remove_fill
         global_route -start_incremental
         capture $::report_dir/$::stage.antenna_pins.txt {check_antennas -verbose} 0
-        insert_pin_diodes $::report_dir/$::stage.antenna_pins.txt
+        insert_pin_diodes [antenna_report_pins $::report_dir/$::stage.antenna_pins.txt]
         legalize_changed $before
         route_changed $before
         stage_step "antennas repaired and routed again (pass $pass)"
