@@ -263,6 +263,84 @@ proc insert_pin_diodes {violating} {
 }
 set pin_diode_count 0
 
+# Passes of antenna repair on a routed database, until check_antennas, captured in
+# report_dir/name.txt, finds no net over the rule or passes have been made; returns the nets left.
+# Each pass puts one diode beside each pin over the rule, or a buffer where a diode does too
+# little: on a macro's input, whose view gives 0.06 um2 of gate, each diode raised the allowed
+# side-area ratio by about 174 in run 21, where a met4 wire into an SRAM address pin was 688 to
+# 3,585 over it through the closing round and four passes; and on a pin that a diode of an earlier
+# pass did not mend. A buffer's input has 0.74 um2 of gate. Clock nets keep to diodes. Only the
+# violating nets and the nets of the cells around each new cell lose their wires and are routed
+# again. Reports: name.pins.N.txt for pass N, name.drc.rpt, and name.txt after the last pass.
+proc antenna_passes {name passes} {
+    set block [ord::get_db_block]
+    set report_dir $::report_dir
+    set pass 0
+    set pins_with_diodes [dict create]
+    while {[set left [antenna_violations $report_dir/$name.txt]] > 0} {
+        if {[incr pass] > $passes} {
+            puts "antennas: $left nets over the rule left after $passes passes"
+            break
+        }
+        set before [cell_states]
+        remove_fill
+        global_route -start_incremental
+        capture $report_dir/$name.pins.$pass.txt {check_antennas -verbose} 0
+        set pins [antenna_report_pins $report_dir/$name.pins.$pass.txt]
+
+        set buffered [dict create]
+        set diodes [dict create]
+        dict for {pin net_name} $pins {
+            lassign [pin_instance_net $pin $net_name] inst net
+            if {[$net getSigType] ne "CLOCK"
+                    && ([[$inst getMaster] isBlock] || [dict exists $pins_with_diodes $pin])} {
+                dict set buffered $pin $net_name
+            } else {
+                dict set diodes $pin $net_name
+                dict set pins_with_diodes $pin 1
+            }
+        }
+        if {[dict size $buffered] > 0} {
+            # the detailed placer has to have placed once in the session before insert_buffer
+            legalize_changed [cell_states]
+            puts "antennas: pass $pass, [buffer_antenna_pins $buffered $::antenna_buffer\
+                $::macro_output_offset] buffers"
+        }
+        insert_pin_diodes $diodes
+        legalize_changed $before
+
+        set violating_nets [dict create]
+        set file [open $report_dir/$name.pins.$pass.txt]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+                set net [$block findNet $net_name]
+                if {$net eq "NULL"} {
+                    error "antenna_passes: net $net_name of the antenna report not found"
+                }
+                dict set violating_nets [$net getName] $net
+            }
+        }
+        close $file
+        dict for {net_name net} $violating_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set changed [changed_cells $before]
+        set neighbour_nets [destroy_instance_wires [instances_near $changed $::eco_neighbour_distance]]
+        puts "antennas: pass $pass, [llength $changed] new cells, [dict size $violating_nets] violating\
+            nets and $neighbour_nets nets around the new cells lose their wires"
+
+        global_route -end_incremental
+        filler_placement [cell_list fill_cells]
+        global_connect
+        route_detail $report_dir/$name.drc.rpt
+        stage_step "antennas repaired and routed again (pass $pass)"
+        capture $report_dir/$name.txt {check_antennas}
+    }
+    return $left
+}
+
 # One buffer beside each gate pin of the dict pins (pin name to net name), so that the wire over
 # the rule ends on the buffer's input and only a short wire joins the buffer's output to the pin.
 # A macro's pin gets its buffer outside the nearest macro edge, past the halo; any other pin gets it

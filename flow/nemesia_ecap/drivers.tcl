@@ -1,4 +1,5 @@
-# Nemesia-ECAP slew and load repair on the antenna stage's routed database and its extraction
+# Nemesia-ECAP slew and load repair on the antenna stage's routed database and its extraction, then
+# antenna repair on what its own route leaves
 source [file dirname [info script]]/setup.tcl
 foreach file [glob $root_dir/flow/lib/*.tcl] {
     source $file
@@ -39,5 +40,9 @@ if {$violations > 0} {
     route_detail $report_dir/drivers.drc.rpt
     stage_step "drivers repaired and routed again"
 }
+# The route above lays the wires of the nets around the changed cells again and can take one over
+# the antenna rule that the antenna stage left within it (run 23: a met3 wire at a ratio of 934.82
+# against 400), so the stage ends with the antenna stage's passes on what its route left.
 capture $report_dir/drivers.antennas.txt {check_antennas}
+antenna_passes drivers.antennas $antenna_eco_passes
 save_stage

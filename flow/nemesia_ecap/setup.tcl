@@ -278,6 +278,9 @@ set worker_box_offsets {0 -2 -5 -6}
 # first round's three passes routed again 3,993, 1,541 and 1,364 nets around 13, 6 and 5 violating
 # nets in 3,150 s and left 2, while the antenna stage's narrower passes took 2 to 0 with one new miss.
 set closing_antenna_passes 0
+# At most this many passes of the antenna stage (antenna_passes) on what the last closing round
+# leaves, and of the driver stage on what its own route leaves.
+set antenna_eco_passes 4
 # Closing rounds judge slew against 0.95 ns in place of the 1.0 ns limit, so that a net close to the
 # limit gets its larger driver before the round's own route lays it again: in trial rounds on run
 # 09's database each round found pins that the round before had taken from 0.99 to 1.01 ns.
