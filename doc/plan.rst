@@ -1115,8 +1115,13 @@ from synthesis on with the constraints as they stand: synthesis 1.066 and 4.998 
 and 1.362, tree 0.215 and 1.177, for ``clk`` and ``hclk``. No stage of the flow reads the table.
 The layout does not repeat exactly from the same inputs at 12 threads: run 22, from the same
 netlist and constraints, left run 21's global placement at its 280th iteration (overflow 0.6008
-against 0.6012), and its global route found 2,693 clock nets against 2,626, so run 22 tests these
-margins on a placement, tree and route of its own.
+against 0.6012), and its global route found 2,693 clock nets against 2,626. Run 23, the first test
+of these margins on a placement, tree and route of its own, missed them at two rows: synthesis
+``clk`` by +0.409 ns and tree ``hclk`` by -0.375 ns, limit 0.3 (``runs/run23_run.rst``), while the
+placement and tree ``clk`` rows held within 0.060 ns. The routed ``clk`` slack of the one
+synthesized netlist has read +0.834, +1.208 and +0.799 ns in runs 20, 21 and 23, a range of 0.409
+ns, so a margin derived on any one of these runs is off by more than 0.3 ns on another. The table
+is still the one derived on run 21, and the miss stands in ``signoff/pending``.
 
 Run 12's own check in ``make signoff`` read the extraction of its two-round database (met1 +30.8%),
 because ``scripts/signoff.sh`` calls ``make`` with the final database marked old (``-o``), which
@@ -1276,9 +1281,10 @@ sign-off. The stage therefore puts a ``buf_8`` beside a pin in place of a diode 
 outside the nearest macro edge past the halo as for the SRAM output buffers, and on any pin that a
 diode of an earlier pass in the stage did not mend; clock nets keep to diodes
 (``buffer_antenna_pins`` in ``flow/lib/route.tcl``). The long wire then ends on the buffer's input,
-with 0.74 um2 of gate against the SRAM input's 0.06 um2. On run 21's antenna-stage database, in a
-trial outside ``make`` at 4 threads, one such pass put the buffer on that net, routed the net and
-the 5 nets around the buffer again and left no net over the rule, in 984 s.
+with 0.74 um2 of gate against the SRAM input's 0.06 um2. In run 23 the stage's first pass put 25
+diodes beside 25 pins on the 15 nets that the closing round left over the rule and left one, a
+wire into the D pin of ``channel_slice[2].sample_data[8]``; its second pass put a buffer beside that
+pin and left none, in 816 s at 12 threads.
 
 Nothing in the antenna stage judges slew, and in run 20 its second pass laid ``net7054`` again with
 a diode on it, at 1.107 ns at ss. The driver stage (``make drivers``,
@@ -1286,7 +1292,11 @@ a diode on it, at 1.107 ns at ss. The driver stage (``make drivers``,
 over the SDC's own limit of 1.0 ns as a closing round does, and routes again only the changed
 cells' nets and their neighbours'. The limit itself is judged there, not the rounds' 0.95 ns, so
 that few nets move. In run 20 it took that net's ``buf_2`` driver to ``buf_4`` and routed 102 nets
-again, in 654 s. The final database is built from its output.
+again, in 654 s. Its own route can take a net over the antenna rule: in run 23 the 194 nets that it
+laid again around two changed drivers left ``net6099`` on met3 at a ratio of 934.82 against 400, and
+sign-off failed ``antenna`` on it. The stage therefore ends with the antenna stage's passes
+(``antenna_passes`` in ``flow/lib/route.tcl``, at most four) on what its route left, and reports them
+as ``drivers.antennas.*``. The final database is built from its output.
 
 Run 10 ran two rounds, of which the first still ran ``repair_design``, and a third round on its
 database cleared the slew and load pins that they left (trial E of ``runs/run10_closure.rst``).

@@ -265,3 +265,28 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.33%
+   * - run22 (no record file)
+     - f4b496e, one call
+     - one ``make signoff`` call from a clean checkout, stopped at closing round 1 with ``missing value
+       to go with key``: the round's callers passed ``insert_pin_diodes`` a report path where it
+       takes a dict of pins (mended in commit cb91018); no sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3268.30 x 2178.72, 46.33%
+   * - `run23 <run23_run.rst>`_
+     - cb91018, one call
+     - one ``make signoff`` call from a clean checkout, no DRT-1231 retry: the antenna stage (15
+       nets to none in two passes, one buffer beside a flop pin) and the driver stage, whose route
+       left one net over the antenna rule; SIGNOFF FAIL (27 passed; ``antenna`` on ``net6099``;
+       goals open on power 140.02 mW and cell area 497,849 um2); ``clk`` spread 0.818 ns at ss,
+       port bands met, 1,631 hold buffers, 1,516 diodes (10 on one net); stage margins missed at
+       two rows
+     - +0.799 / +0.875 (flow, final)
+     - 0
+     - +0.035
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.33%
