@@ -290,3 +290,16 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.33%
+   * - `run24 <run24_run.rst>`_
+     - 10424a6, one call
+     - one ``make signoff`` call from a clean checkout, no DRT-1231 retry: the antenna stage (11 nets
+       to none in two passes), the driver stage with no antenna net after its route; SIGNOFF OPEN
+       (28 passed, none failed; goals open on power 140.03 mW and cell area 497,865 um2); ``clk``
+       spread 0.893 ns at ss, 1,615 hold buffers, 1,495 diodes (10 on one net); port bands missed
+       (inputs -0.283 to -0.191 ns, outputs -0.016 to +0.163 ns); stage margins missed at two rows
+     - +0.866 / +0.925 (flow, final)
+     - 0
+     - +0.043
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.33%

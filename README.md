@@ -10,7 +10,7 @@ macros. The specification is `doc/plan.rst` with
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and chip integration is in
 `doc/integration.rst`.
 
-![final layout of run 21, the design as it stands](runs/run21_layout.png)
+![final layout of run 24, the design as it stands](runs/run24_layout.png)
 
 ## Releases
 
@@ -63,99 +63,98 @@ Since release 1.0 the RTL has had these changes ([doc/plan.rst](doc/plan.rst) an
   clears at once, so a reset at a launch edge never loads a mixed word (commit 6d6cfd9).
 
 The flow builds the die and core fixed at RTL freeze (3,268.30 by 2,178.72 um), and the floorplan
-check holds the netlist's utilization on that core to 46% within half a point (46.33% in run 21).
+check holds the netlist's utilization on that core to 46% within half a point (46.33% in run 24).
 Every clock cell comes from the generated lists in `flow/cells`, delay and trim cells from
 `clock_delay_cells.txt`. The release of `hresetn` is timed as an AHB-Lite input, with recovery and
 removal at each of the 385 pins that it clears, and `make reset-release` requires both (commit
 32fe24a). One closing round runs by default and makes no antenna pass of its own; after it an
-antenna stage routes again only the violating nets and the nets around each new diode (commit
-a32c2b9), and a driver stage mends the slew and load misses of its route on its extraction (commit
-13712e8).
+antenna stage routes again only the violating nets and the nets around each new cell (commit
+a32c2b9). It puts a diode beside each pin over the rule, or a `buf_8` beside a macro input or a pin
+that an earlier diode did not mend (commit 31735c3). A driver stage then mends the slew and load
+misses on the antenna stage's extraction (commit 13712e8) and ends with the antenna stage's passes on
+what its own route leaves (commit 10424a6).
 
-Run 21 ([runs/run21_run.rst](runs/run21_run.rst)) is one `make signoff THREADS=12
-SIGNOFF_ARGS=--record` call in a clean clone of commit 32fe24a, with nothing held back or
-overridden, in 17,789 s (4 h 56 min) and with no DRT-1231 retry. Its sign-off gave SIGNOFF FAIL, 27 passed: `antenna` failed on
-one net, `net5006`, which reaches an SRAM address pin on met4 at a ratio of 7,204.93 against
-3,999.68 and which four antenna passes, one diode each, did not mend. `slack`, `electrical`, `drc` and `lvs` passed with every other check, and the goals stayed open (pending). The own checks
-`stage_margins` (synthesis `clk` 0.374 ns and tree `hclk` 0.501 ns off the routed slack, limit 0.3)
-and `clock_report` (direct-input registers -0.320 to -0.211 ns at ss, band -0.30 to -0.20) failed;
-`final_drv` failed on the same antenna net, with no pin over a slew, load or fanout limit; and
-`views` failed (`liberty_vs_flat`, AHB inputs -10.522 ns), since the timing model has none of the
-cells that named the bound of `hresetn` into the `clk` side's copy of the `hclk` running flag.
-Commit 1f92bf7 names the `clk` clock in that bound instead, and `make views` at that commit on run
-21's final database passed outside the call, every interface within 0.025 ns. Every other own check
-passed. Its `runs/signoff.csv` is the committed one, and the figures below are from it. Run 20
-([runs/run20_run.rst](runs/run20_run.rst)), four calls in one clone at three commits, gave SIGNOFF
-OPEN with only the goals open.
+Run 24 ([runs/run24_run.rst](runs/run24_run.rst)) is one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` call in a clean clone of commit 10424a6, with nothing held back or
+overridden, in 7,816 s (2 h 10 min) on this machine and with no DRT-1231 retry. Its sign-off gave
+SIGNOFF OPEN, 28 passed and none failed, with only the two goals open (pending). Two own checks
+failed, so `make signoff` exited with status 2: `stage_margins` (synthesis `clk` +0.342 ns and tree
+`hclk` -0.425 ns off the routed slack, limit 0.3) and `clock_report` (direct-input registers -0.283
+to -0.191 ns at ss against -0.30 to -0.20, output registers -0.016 to +0.163 ns against 0 to +0.20).
+Every other own check passed, `final_drv` and `views` among them. Its `runs/signoff.csv` is the
+committed one, and the figures below are from it.
 
-| figure | release 1.0 (run 12, final database) | release 1.1 target | run 20, final database | run 21, final database |
+Run 23 ([runs/run23_run.rst](runs/run23_run.rst)), one call at commit cb91018, gave SIGNOFF FAIL
+on one antenna net that the driver stage's route left after the antenna stage had left none, which
+commit 10424a6 mends. It met both port bands on the same netlist. Run 22, one call at commit
+f4b496e, stopped in the first closing round on a Tcl error that commit cb91018 mends.
+
+| figure | release 1.0 (run 12, final database) | release 1.1 target | run 23, final database | run 24, final database |
 |---|---|---|---|---|
-| `power_mw` at the workload | 142.4 | <= 138.0 | 140.05: missed | 139.64: missed |
-| `cell_area_um2` | 520,911 | <= 495,000 | 4.9822e+05: missed | 4.9731e+05: missed |
-| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.853 ns (0.497 tt, 0.340 ff): met | 0.881 ns (0.516 tt, 0.360 ff): met |
-| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.227 to -0.045 ns: met | -0.232 to -0.094 ns: met |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.260 to -0.165 ns: missed; outputs +0.060 to +0.191 ns: met | inputs -0.320 to -0.211 ns: missed; outputs +0.049 to +0.162 ns: met |
-| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,669: met | 1,545: met |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,448 (10): met | 1,537 (10): met |
-| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | four calls in one clone, one closing round, no retry: missed | one call, no retry, one closing round: met |
+| `power_mw` at the workload | 142.4 | <= 138.0 | 140.02: missed | 140.03: missed |
+| `cell_area_um2` | 520,911 | <= 495,000 | 4.9785e+05: missed | 4.9786e+05: missed |
+| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.818 ns (0.470 tt, 0.318 ff): met | 0.893 ns (0.483 tt, 0.316 ff): met |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.239 to -0.038 ns: met | -0.240 to -0.027 ns: met |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.273 to -0.203 ns, outputs +0.025 to +0.131 ns: met | inputs -0.283 to -0.191 ns, outputs -0.016 to +0.163 ns: missed |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,631: met | 1,615: met |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,516 (10): met | 1,495 (10): met |
+| `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no retry, one closing round: met | one call, no retry, one closing round: met |
 
-Run 21's worst sign-off slack: `func` setup +0.878 ns at ss (+2.750 tt, +3.198 ff),
-hold +0.040 ns at ff (+0.066 tt, +0.058 ss), removal of `hresetn` +0.172 ns at ff; `shift` setup
-+10.780 ns at ss, removal +0.003 ns at ff, and the reset crossings +4.061 ns at ss.
+Run 24's worst sign-off slack: `func` setup +0.859 ns at ss (+2.732 tt, +3.188 ff), hold +0.032 ns
+at tt (+0.042 ff, +0.037 ss), removal of `hresetn` +0.092 ns at ff, recovery +1.220 ns at ss;
+`shift` setup +10.675 ns at ss and the reset crossings +4.075 ns at ss. Static IR drop is 0.367% on
+`VDD` and 0.344% on `VSS`.
 
 ## Closed and open
 
-Closed: the release 1.0 sign-off above. Closed since, and seen in run 21's one `make signoff` call
-from a clean checkout (SIGNOFF FAIL, not a pass): every sign-off check but `antenna` and the two goals; the repairs of the packer's reads,
-`trig_busy` and the crossings, with a bench test for each that fails on the RTL before them; the
-release of `hresetn` timed at each pin that it clears, held by `make reset-release` and failing on
-the hold-free form in `tests/cases`; the fixed outline, held by `make check-floorplan`; the clock
-cells from the generated lists; the `clk` spread (0.881 ns at ss), the SRAM clock offsets and the
-output-register band; the hold-buffer count (1,545); the diode total and cap (1,537, at most 10 on a net); no pin over a slew, load or fanout
-limit; `rc_table` and `closure_cases` inside the call.
+Closed: the release 1.0 sign-off above. Closed since, and seen in run 24's one `make signoff` call
+from a clean checkout (SIGNOFF OPEN, not a pass): every sign-off check, with only the two goals
+open; the repairs of the packer's reads, `trig_busy` and the crossings, with a bench test for each
+that fails on the RTL before them; the release of `hresetn` timed at each pin that it clears, held
+by `make reset-release` and failing on the hold-free form in `tests/cases`; the fixed outline, held
+by `make check-floorplan`; the clock cells from the generated lists; the `clk` spread (0.893 ns at
+ss) and the SRAM clock offsets; the hold-buffer count (1,615); the diode total and cap (1,495, at
+most 10 on a net); no pin over a slew, load, fanout or antenna limit (`final_drv`); the hand-off
+views (`views`); `rc_table` and `closure_cases` inside the call.
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Open, each in [signoff/pending](signoff/pending) with its figure. The block is not signed off.
 
-* Antenna: `net5006`, from a buffer to `addr0[0]` of channel 5's delay-line SRAM, is over the rule
-  on met4 (ratio 7,204.93 against 3,999.68 with a diode). The antenna stage puts one diode beside
-  each pin over the rule in each pass, and four passes did not mend a wire that needs a buffer near
-  the pin; the stage has no such step. The own check `final_drv` fails on the same net (its row in
-  the pending list). The block is not signed off.
-* Stage margins: derived on run 20 and tested on run 21, synthesis `clk` reads 0.374 ns and tree
-  `hclk` 0.501 ns off the routed slack (limit 0.3 ns). The routed `clk` slack of the same netlist
-  moved from +0.834 ns in run 20 to +1.208 ns in run 21. One attempt on the repaired RTL has been
-  made, not three.
-* Port bands: run 21's direct-input registers read -0.320 to -0.211 ns from the mean at ss, against
-  -0.30 to -0.20 ns (run 20: -0.260 to -0.165).
-* Power: run 21 reads 139.64 mW at the workload against the 138.0 mW target (run 20: 140.05). The repairs' flip-flops and their clock account for most of the rise over run
-  19 (138.04 mW).
-* Cell area: run 21 reads 497,314 um2 against the 495,000 um2 target (run 20: 498,220); the repairs added 2,669 synthesized cells, and no area recovery has been
-  laid out on them.
+* Stage margins: derived on run 21 and tested on runs 23 and 24, synthesis `clk` reads +0.409 and
+  +0.342 ns and tree `hclk` -0.375 and -0.425 ns off the routed slack (limit 0.3 ns). The routed
+  `clk` slack of the one synthesized netlist has read +0.834, +1.208, +0.799 and +0.866 ns in runs
+  20, 21, 23 and 24, so a margin derived on one run is off by more than 0.3 ns on another. Two
+  derivations by one method have been tested, not three different attempts.
+* Port bands: run 24's direct-input registers read -0.283 to -0.191 ns from the mean at ss against
+  -0.30 to -0.20 ns, and its output registers -0.016 to +0.163 ns against 0 to +0.20 ns. Run 23 met
+  both on the same netlist, so the bands move between layouts by about as much as their margin.
+* Power: run 24 reads 140.03 mW at the workload against the 138.0 mW target (run 23: 140.02). The
+  repairs' flip-flops and their clock account for most of the rise over run 19 (138.04 mW).
+* Cell area: run 24 reads 497,865 um2 against the 495,000 um2 target (run 23: 497,849); the repairs
+  added 2,669 synthesized cells, and no area recovery has been laid out on them.
 
 Open, not in the pending list:
 
-* `views` at commit 1f92bf7 has passed only outside a `make signoff` call, on run 21's database.
-* The antenna stage's passes each take about 1,000 s whatever the number of nets routed again (4,149
-  s for four in run 21).
+* The antenna stage's time does not follow the number of nets that it routes again: run 24's two
+  passes took 290 s for 968 nets and 443 s for 174.
+* The driver stage's antenna passes were exercised only outside `make`, on run 23's antenna-stage
+  database (one diode, no net left); in run 24 its route left no net over the rule.
 * The flow's stage timing tables list the clock groups and asynchronous checks but not the
-  `set_max_delay` group. Each of its checks loads both corners in one process, so its fast-corner tables can read
-  slow delays: run 21's final `shift` table reads removal at -0.008 ns on the two `rst_n`
-  synchronizer stages, which read +0.003 ns with the fast corner alone, as sign-off times them.
-* The loads of a net whose driver is already the largest buffer are split (commit 0438250); run 21's
-  closing round split one net so, and its sign-off passed `electrical`.
+  `set_max_delay` group. Each of its checks loads both corners in one process, so its fast-corner
+  tables can read slow delays (run 21's final `shift` table read removal at -0.008 ns on the two
+  `rst_n` synchronizer stages, which read +0.003 ns with the fast corner alone, as sign-off times
+  them).
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its
   SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in
   [doc/plan.rst](doc/plan.rst)) and is not in the flow.
-* The ECO routes every signal net again (2,036 s in run 21).
+* The ECO routes every signal net again (1,166 s in run 24).
 * The Liberty models take the wire-delay derate as a 5% change of wire resistance, which also slows
   the slew that a wire passes on.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first
   samples ([doc/interface.rst](doc/interface.rst)).
 
-CI (`bash .ci/run`) passed with an empty HOME on a clean clone of commit 01658b3 in 1,608 s, beside
-run 21, and on a clean clone of commit 1f92bf7 in 1,604 s; the commits after it change documents,
-run records and `signoff/pending` only. Figures here are from run 21 at
-commit 32fe24a unless they name another run.
+CI (`bash .ci/run`) passed with an empty HOME on a clean clone of commit 10424a6 in 925 s, beside
+run 24; the commits after it change documents, run records and `signoff/pending` only. Figures here
+are from run 24 at commit 10424a6 unless they name another run.
 
 ## Tools
 
