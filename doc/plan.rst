@@ -970,7 +970,7 @@ a layer's share of it is the layer's routed wire times the capacitance per um th
 least-squares fit of the extracted nets gives the layer. The table's capacitance on the layer is
 that share over the layer's global-route wire. Resistance is scaled the same way, which takes met1
 from 1.68 to 1.09 ohm/um at ss and met2 from 1.67 to 1.73 ohm/um, and the vias keep the routed fit.
-The table now in the flow is fitted on run 12's final database (after three closing rounds) and
+The table of release 1.0 was fitted on run 12's final database (after three closing rounds) and
 its ``groute.odb``. ``make rc-check`` gives at ss, in percent of the extracted capacitance:
 
 .. list-table::
@@ -1015,113 +1015,67 @@ by the table's own capacitance, which gave met1 +30.7% on the same data. Net by 
 global-route estimate stays rough, because short nets read high on wire between gcell centres.
 Over nets above 10 um the median error is 25.2% at ss, against 26.0% with one scale.
 
-The placement and tree margins in ``flow/nemesia_ecap/stage_margins.tcl`` were first moved by the
-run 08 differences, which did not foresee run 09: its routed ``hclk`` slack fell to +0.737 ns on an
-``hrdata`` output path, and four of six rows missed by 0.36 to 1.04 ns. The margins then became each
-stage's worst slack less the routed slack of run 09, the first run with the table at every stage
-(synthesis 1.28 and 5.14 ns, placement 1.02 and 1.44, tree 0.13 and 0.96, for ``clk`` and
-``hclk``), and runs 10 to 12, whose stages before routing repeat run 09's, landed within 0.137 ns
-of their own routed slack (run 11 on ``hclk``). With the table fitted per layer, the margins are
-derived the same way on run 12, whose final database reads +1.069 ns on ``clk`` and +0.774 ns on
-``hclk``. Its placed and tree databases were timed again with the new table, which takes up to
-0.016 ns from them through the small change of ``set_wire_rc``. Synthesis has no wires, so it
-reads the same with both tables. Setup WNS at ``func_slow`` and the margins, in ns:
+The table now in the flow is fitted on run 16's final database and its ``groute.odb`` (commit
+6ba92bf). Run 16's global route lays 1,332.6 mm of met1 where the detailed router laid 895.1 mm,
+and 758.1 mm of met2 against 779.7 mm, so one scale would read met1 +26.9% and met2 -17.2% at ss.
+
+The margins in ``flow/nemesia_ecap/stage_margins.tcl`` are each stage's worst setup slack at
+``func_slow`` less the routed and extracted worst slack, as the mean over the three clean layouts
+of the netlist and constraints as they stand: runs 23, 24 and 25, one ``make signoff`` call each
+from a clean checkout of commits cb91018, 10424a6 and f397d9f, which differ only after routing.
+Runs 23 and 24 ran at 12 threads on this machine and have records in ``runs``; run 25 ran at 8
+threads on an 8-core machine, and its figures are those of its stage-margin report, since its
+database is not on this machine. No stage of the flow reads the table. ``make stage-margins``, an
+own check of ``make signoff``, holds each stage's slack less its margin within 0.3 ns of the routed
+slack. In ns:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - ``clk``, run 06 table
-     - ``clk``, run 12 table
+     - ``clk`` slack, runs 23 to 25
      - ``clk`` margin
-     - ``hclk``, run 06 table
-     - ``hclk``, run 12 table
+     - ``hclk`` slack, runs 23 to 25
      - ``hclk`` margin
    * - synthesis
      - 2.274
-     - 2.274
-     - 1.205
+     - 1.434
      - 5.874
-     - 5.874
-     - 5.100
+     - 4.891
    * - placement
-     - 2.010
-     - 2.005
-     - 0.936
-     - 2.172
-     - 2.156
-     - 1.382
+     - 1.739
+     - 0.899
+     - 2.228
+     - 1.245
    * - clock tree
-     - 1.123
-     - 1.117
-     - 0.048
-     - 1.694
-     - 1.679
-     - 0.905
+     - 0.957 to 0.960
+     - 0.119
+     - 1.677
+     - 0.694
+   * - routed
+     - 0.799, 0.866, 0.854
+     -
+     - 0.875, 0.925, 1.150
+     -
 
-``make stage-margins`` holds each row within 0.3 ns of the routed slack. The new margins read
-within 0.016 ns on run 12 as it was built, within 0.009 ns on run 10 and within 0.095 ns on run
-11, whose ``hclk`` path closed at +0.869 ns.
+The stages before routing give the same slack in the three runs, but for 0.003 ns on the tree
+``clk`` row, so what the margins have to absorb is the routed slack's spread: 0.067 ns on ``clk``
+and 0.275 ns on ``hclk``. The routed ``hclk`` worst path is the register bank to ``hrdata[9]``
+(``channel_register[1].depth[5]``), and in run 24 the next path reads 0.555 ns more. In runs 23
+and 24 that path carries a ``buf_8`` of the antenna stage (0.383 and 0.373 ns) and a repeater on
+the ``hrdata[9]`` wire that the tree's path lacks, and the path loses 0.802 and 0.752 ns from the
+tree to the final database; run 25's path was not read here. In sample, every row reads within
+0.042 ns on ``clk`` and within 0.167 ns on ``hclk`` (run 25).
 
-The new table also moves the global-route stage. Timed with each table, run 12's ``groute.odb``
-reads +1.110 and +1.140 ns of setup on ``clk``, +1.325 and +1.310 ns on ``hclk``, and +0.063 and
-+0.031 ns of ``clk`` hold at ``func_fast`` (routed: +0.045 ns). No run has yet been built with the
-new table from synthesis on. The release 1.1 run fits it again on its own extraction with
-``make rc-fit RC_SOURCE="run NN"``, which keeps the net files that it extracted, and the margins
-are then derived again from that run's reports.
-
-Runs 15 and 16 were built with the run 12 table from synthesis on. Run 16's routed ``hclk`` slack
-of +1.290 ns lay 0.37 to 0.72 ns above what the run 12 margins predicted at every stage, since the
-release 1.1 placement keeps the register bank's ``hrdata`` paths short. The table and margins are
-now fitted on run 16 in the same way (commit 6ba92bf). Its global route lays 1,332.6 mm of met1
-where the detailed router laid 895.1 mm, and 758.1 mm of met2 against 779.7 mm, so one scale would
-read met1 +26.9% and met2 -17.2% at ss. Run 16's stages timed again under its own table give, in
-ns at ``func_slow``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - ``clk``
-     - ``clk`` margin
-     - ``hclk``
-     - ``hclk`` margin
-   * - synthesis
-     - 2.274
-     - 0.961
-     - 5.874
-     - 4.584
-   * - placement
-     - 2.070
-     - 0.757
-     - 1.959
-     - 0.669
-   * - clock tree
-     - 1.316
-     - 0.003
-     - 1.823
-     - 0.533
-
-These read zero on run 16 by construction, and the next run judges them out of sample.
-
-The margins in ``flow/nemesia_ecap/stage_margins.tcl`` were derived in the same way on run 20, the
-first layout of the repaired RTL, and run 21 missed them at two rows: synthesis ``clk`` by -0.374
-ns and tree ``hclk`` by +0.501 ns, limit 0.3 (``runs/run21_run.rst``). Run 20's placement and tree
-were built before the release of ``hresetn`` was timed at the ``hclk`` flops (commit 32fe24a),
-which changes what the timing-driven placer sees, and its routed ``clk`` slack of +0.834 ns against
-run 21's +1.208 ns shows that the routed slack of one netlist moves between layouts by more than the
-limit that synthesis is held to. The margins are now derived on run 21, the first layout built
-from synthesis on with the constraints as they stand: synthesis 1.066 and 4.998 ns, placement 1.000
-and 1.362, tree 0.215 and 1.177, for ``clk`` and ``hclk``. No stage of the flow reads the table.
-The layout does not repeat exactly from the same inputs at 12 threads: run 22, from the same
-netlist and constraints, left run 21's global placement at its 280th iteration (overflow 0.6008
-against 0.6012), and its global route found 2,693 clock nets against 2,626. Run 23, the first test
-of these margins on a placement, tree and route of its own, missed them at two rows: synthesis
-``clk`` by +0.409 ns and tree ``hclk`` by -0.375 ns, limit 0.3 (``runs/run23_run.rst``), while the
-placement and tree ``clk`` rows held within 0.060 ns. The routed ``clk`` slack of the one
-synthesized netlist has read +0.834, +1.208 and +0.799 ns in runs 20, 21 and 23, a range of 0.409
-ns, so a margin derived on any one of these runs is off by more than 0.3 ns on another. The table
-is still the one derived on run 21, and the miss stands in ``signoff/pending``.
+A table derived on a layout of other constraints does not carry over. Run 21 was laid out under the
+functional constraints of commit 32fe24a, before commit 1f92bf7 bounded ``hresetn``'s path into the
+``clk`` side's copy of the ``hclk`` running flag by the ``clk`` clock in place of the copy's cells.
+That is the only change to the inputs of placement since run 21, and runs 23 and 24 give the same
+placement database byte for byte, so run 21's placement and tree slack (2.208 and 1.423 ns on
+``clk``, 2.238 and 2.053 ns on ``hclk``) is not what the inputs as they stand give. A table derived
+on run 21 missed runs 23, 24 and 25 by up to 0.409, 0.425 and 0.650 ns. Run 26, one ``make
+signoff`` call from a clean checkout of the commit that brings the table above, tests it out of
+sample.
 
 Run 12's own check in ``make signoff`` read the extraction of its two-round database (met1 +30.8%),
 because ``scripts/signoff.sh`` calls ``make`` with the final database marked old (``-o``), which

@@ -303,3 +303,16 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - 0
      - pass
      - 3268.30 x 2178.72, 46.33%
+   * - run25 (no record file)
+     - f397d9f, one call
+     - one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` call from a clean checkout on an 8-core
+       machine, 8,418 s, no DRT-1231 retry; SIGNOFF OPEN (28 passed, goals open); its database is not
+       on this machine, and the figures here are those of its stage-margin report: stage slack at
+       ``func_slow`` synthesis 2.274 / 5.874, placement 1.739 / 2.228, tree 0.957 / 1.677 ns; the
+       run 21 margins missed at two rows (synthesis ``clk`` +0.354, tree ``hclk`` -0.650 ns)
+     - +0.854 / +1.150 (flow, final)
+     - not read
+     - not read
+     - not read
+     - pass
+     - 3268.30 x 2178.72, 46.33%
