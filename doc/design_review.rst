@@ -272,10 +272,11 @@ whose run has not yet been made says so.
      - The RC table and stage margins, refitted on the release run itself, read zero by
        construction.
      - medium
-     - The release run is built with a table fitted on an earlier run and reports both figures out
-       of sample. The table and margins were fitted on run 12, then again on run 16 (commit 6ba92bf),
-       after run 16's margins had failed on ``hclk`` by up to 0.720 ns.
-     - runs 13 and 16; the run after commit 6ba92bf judges the refit
+     - The run of record is built with a table and margins derived on earlier runs and reports
+       both figures out of sample. The RC table is fitted on run 16 (commit 6ba92bf); the stage
+       margins are the mean over runs 23, 24 and 25 (commit e56d379), and run 26 read them within
+       0.170 ns of its routed slack.
+     - plan, Wire estimates and stage margins; runs 16 and 26
    * - 30
      - Fewer closing rounds had no mechanism, and the last round's route was not read.
      - medium

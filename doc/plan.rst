@@ -1020,8 +1020,8 @@ The table now in the flow is fitted on run 16's final database and its ``groute.
 and 758.1 mm of met2 against 779.7 mm, so one scale would read met1 +26.9% and met2 -17.2% at ss.
 
 The margins in ``flow/nemesia_ecap/stage_margins.tcl`` are each stage's worst setup slack at
-``func_slow`` less the routed and extracted worst slack, as the mean over the three clean layouts
-of the netlist and constraints as they stand: runs 23, 24 and 25, one ``make signoff`` call each
+``func_slow`` less the routed and extracted worst slack, as the mean over three clean layouts of
+the netlist and constraints as they stand: runs 23, 24 and 25, one ``make signoff`` call each
 from a clean checkout of commits cb91018, 10424a6 and f397d9f, which differ only after routing.
 Runs 23 and 24 ran at 12 threads on this machine and have records in ``runs``; run 25 ran at 8
 threads on an 8-core machine, and its figures are those of its stage-margin report, since its
@@ -1059,23 +1059,34 @@ slack. In ns:
      -
 
 The stages before routing give the same slack in the three runs, but for 0.003 ns on the tree
-``clk`` row, so what the margins have to absorb is the routed slack's spread: 0.067 ns on ``clk``
-and 0.275 ns on ``hclk``. The routed ``hclk`` worst path is the register bank to ``hrdata[9]``
-(``channel_register[1].depth[5]``), and in run 24 the next path reads 0.555 ns more. In runs 23
-and 24 that path carries a ``buf_8`` of the antenna stage (0.383 and 0.373 ns) and a repeater on
-the ``hrdata[9]`` wire that the tree's path lacks, and the path loses 0.802 and 0.752 ns from the
-tree to the final database; run 25's path was not read here. In sample, every row reads within
-0.042 ns on ``clk`` and within 0.167 ns on ``hclk`` (run 25).
+``clk`` row, so what the margins have to absorb is the routed slack's spread. At 12 threads the
+databases repeat byte for byte up to placement, and from the clock tree on they differ between runs
+of the same inputs, though the tree's worst slack reads the same. The routed ``hclk`` worst path is
+one path, the register bank to ``hrdata[9]`` (``channel_register[1].depth[5]``), with the next at
+least 0.55 ns better in runs 24 and 26. Its two long nets, driven by ``place6516`` and
+``place4094``, carry more load routed than the tree stage's estimate, and what the global route and
+the repairs after it do on them differs between layouts: in runs 23 and 24 ``place4094``'s net was
+split by a ``buf_8`` that the global-route stage puts on a net in place of more diodes than a net
+may carry, and ``place4094`` ended as a ``buf_4``; in run 26 it stayed a ``buf_2`` that drives 0.121
+pF at a 0.919 ns slew. So the path loses 0.752 to 0.864 ns from the tree to the final database. The
+routed ``clk`` worst path (``rec_ready`` into ``block_complete[56]``) moves far less.
+
+In sample, every row reads within 0.042 ns on ``clk`` and within 0.167 ns on ``hclk`` (run 25).
+Run 26, one ``make signoff`` call from a clean checkout of commit e56d379 that the table never saw,
+reads within 0.019 ns on ``clk`` and 0.170 ns on ``hclk`` (routed +0.859 and +0.813 ns), and
+``stage_margins`` passed inside that call (``runs/run26_run.rst``). Over runs 23 to 26 the routed
+``hclk`` slack lies between +0.813 and +1.150 ns, a range of 0.337 ns, more than the 0.3 ns limit,
+so a margin holds every such layout only while it sits near the middle of that range, as the mean
+of runs 23 to 25 does (+0.983 ns). A layout whose ``hclk`` path lands below +0.683 or above +1.283
+ns would miss.
 
 A table derived on a layout of other constraints does not carry over. Run 21 was laid out under the
 functional constraints of commit 32fe24a, before commit 1f92bf7 bounded ``hresetn``'s path into the
 ``clk`` side's copy of the ``hclk`` running flag by the ``clk`` clock in place of the copy's cells.
-That is the only change to the inputs of placement since run 21, and runs 23 and 24 give the same
-placement database byte for byte, so run 21's placement and tree slack (2.208 and 1.423 ns on
-``clk``, 2.238 and 2.053 ns on ``hclk``) is not what the inputs as they stand give. A table derived
-on run 21 missed runs 23, 24 and 25 by up to 0.409, 0.425 and 0.650 ns. Run 26, one ``make
-signoff`` call from a clean checkout of the commit that brings the table above, tests it out of
-sample.
+That is the only change to the inputs of placement since run 21, and runs 23, 24 and 26 give the
+same placement database, so run 21's placement and tree slack (2.208 and 1.423 ns on ``clk``, 2.238
+and 2.053 ns on ``hclk``) is not what the inputs as they stand give. A table derived on run 21
+missed runs 23, 24 and 25 by up to 0.409, 0.425 and 0.650 ns.
 
 Run 12's own check in ``make signoff`` read the extraction of its two-round database (met1 +30.8%),
 because ``scripts/signoff.sh`` calls ``make`` with the final database marked old (``-o``), which

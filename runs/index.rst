@@ -316,3 +316,17 @@ clock tree and propagated after it. A dash means the stage was not reached.
      - not read
      - pass
      - 3268.30 x 2178.72, 46.33%
+   * - `run26 <run26_run.rst>`_
+     - e56d379, one call
+     - one ``make signoff`` call from a clean checkout, no DRT-1231 retry, 9,602 s: the antenna
+       stage (16 nets to none in three passes, two buffers beside flop pins), the driver stage with
+       one antenna pass inside ``make`` (one diode, none left); SIGNOFF OPEN (28 passed, none failed;
+       goals open on power 140.01 mW and cell area 498,030 um2); stage margins of runs 23 to 25 met
+       out of sample (within 0.170 ns); ``clk`` spread 0.862 ns at ss, 1,642 hold buffers, 1,516
+       diodes (10 on one net); direct-input band missed (-0.264 to -0.167 ns)
+     - +0.859 / +0.813 (flow, final)
+     - 0
+     - +0.037
+     - 0
+     - pass
+     - 3268.30 x 2178.72, 46.33%

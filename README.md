@@ -10,7 +10,7 @@ macros. The specification is `doc/plan.rst` with
 `doc/interface.rst`, the review table is `doc/design_review.rst`, and chip integration is in
 `doc/integration.rst`.
 
-![final layout of run 24, the design as it stands](runs/run24_layout.png)
+![final layout of run 26, the design as it stands](runs/run26_layout.png)
 
 ## Releases
 
@@ -63,7 +63,7 @@ Since release 1.0 the RTL has had these changes ([doc/plan.rst](doc/plan.rst) an
   clears at once, so a reset at a launch edge never loads a mixed word (commit 6d6cfd9).
 
 The flow builds the die and core fixed at RTL freeze (3,268.30 by 2,178.72 um), and the floorplan
-check holds the netlist's utilization on that core to 46% within half a point (46.33% in run 24).
+check holds the netlist's utilization on that core to 46% within half a point (46.33% in run 26).
 Every clock cell comes from the generated lists in `flow/cells`, delay and trim cells from
 `clock_delay_cells.txt`. The release of `hresetn` is timed as an AHB-Lite input, with recovery and
 removal at each of the 385 pins that it clears, and `make reset-release` requires both (commit
@@ -74,70 +74,75 @@ that an earlier diode did not mend (commit 31735c3). A driver stage then mends t
 misses on the antenna stage's extraction (commit 13712e8) and ends with the antenna stage's passes on
 what its own route leaves (commit 10424a6).
 
-Run 24 ([runs/run24_run.rst](runs/run24_run.rst)) is one `make signoff THREADS=12
-SIGNOFF_ARGS=--record` call in a clean clone of commit 10424a6, with nothing held back or
-overridden, in 7,816 s (2 h 10 min) on this machine and with no DRT-1231 retry. Its sign-off gave
-SIGNOFF OPEN, 28 passed and none failed, with only the two goals open (pending). Two own checks
-failed, so `make signoff` exited with status 2: `stage_margins` (synthesis `clk` +0.342 ns and tree
-`hclk` -0.425 ns off the routed slack, limit 0.3) and `clock_report` (direct-input registers -0.283
-to -0.191 ns at ss against -0.30 to -0.20, output registers -0.016 to +0.163 ns against 0 to +0.20).
-Every other own check passed, `final_drv` and `views` among them. Its `runs/signoff.csv` is the
-committed one, and the figures below are from it.
+Run 26 ([runs/run26_run.rst](runs/run26_run.rst)) is one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` call in a clean clone of commit e56d379, with nothing held back or
+overridden, in 9,602 s (2 h 40 min) on this machine and with no DRT-1231 retry. Its sign-off gave
+SIGNOFF OPEN, 28 passed and none failed, with only the two goals open (pending). One own check
+failed, so `make signoff` exited with status 2: `clock_report`, on the direct-input band (-0.264 to
+-0.167 ns at ss against -0.30 to -0.20). Every other own check passed, `stage_margins` among them,
+out of sample. Its `runs/signoff.csv` is the committed one, and the figures below are from it.
 
-Run 23 ([runs/run23_run.rst](runs/run23_run.rst)), one call at commit cb91018, gave SIGNOFF FAIL
-on one antenna net that the driver stage's route left after the antenna stage had left none, which
-commit 10424a6 mends. It met both port bands on the same netlist. Run 22, one call at commit
-f4b496e, stopped in the first closing round on a Tcl error that commit cb91018 mends.
+Run 24 ([runs/run24_run.rst](runs/run24_run.rst)), one call at commit 10424a6, gave SIGNOFF OPEN as
+well and failed `stage_margins` on the table derived on run 21 and `clock_report` on both port
+bands. Run 23 ([runs/run23_run.rst](runs/run23_run.rst)), one call at commit cb91018, gave SIGNOFF
+FAIL on one antenna net that the driver stage's route left, which commit 10424a6 mends. Run 25, one
+call at commit f397d9f at 8 threads on an 8-core machine, gave SIGNOFF OPEN; it has no record here,
+and its stage-margin figures are in [runs/index.rst](runs/index.rst).
 
-| figure | release 1.0 (run 12, final database) | release 1.1 target | run 23, final database | run 24, final database |
+| figure | release 1.0 (run 12, final database) | release 1.1 target | run 24, final database | run 26, final database |
 |---|---|---|---|---|
-| `power_mw` at the workload | 142.4 | <= 138.0 | 140.02: missed | 140.03: missed |
-| `cell_area_um2` | 520,911 | <= 495,000 | 4.9785e+05: missed | 4.9786e+05: missed |
-| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.818 ns (0.470 tt, 0.318 ff): met | 0.893 ns (0.483 tt, 0.316 ff): met |
-| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.239 to -0.038 ns: met | -0.240 to -0.027 ns: met |
-| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.273 to -0.203 ns, outputs +0.025 to +0.131 ns: met | inputs -0.283 to -0.191 ns, outputs -0.016 to +0.163 ns: missed |
-| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,631: met | 1,615: met |
-| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,516 (10): met | 1,495 (10): met |
+| `power_mw` at the workload | 142.4 | <= 138.0 | 140.03: missed | 140.01: missed |
+| `cell_area_um2` | 520,911 | <= 495,000 | 4.9786e+05: missed | 4.9803e+05: missed |
+| `clk` spread at ss in `func`, registers and SRAM clock pins | 2.089 ns (1.146 tt, 0.745 ff) | <= 1.0 ns, with tt and ff reported | 0.893 ns (0.483 tt, 0.316 ff): met | 0.862 ns (0.485 tt, 0.348 ff): met |
+| delay-line SRAM clock pins from the register mean at ss | +0.078 to +0.750 ns | -0.30 to 0 ns | -0.240 to -0.027 ns: met | -0.192 to -0.087 ns: met |
+| port registers from the mean at ss | -0.309 to +0.261 ns | direct inputs 0.2 to 0.3 ns early, outputs 0 to +0.2 ns, all inside 0.5 ns | inputs -0.283 to -0.191 ns, outputs -0.016 to +0.163 ns: missed | inputs -0.264 to -0.167 ns: missed; outputs +0.024 to +0.167 ns: met |
+| hold buffers, final database, by the hold-cell list | 3,741 (3,870 named `hold<N>`) | <= 2,000 | 1,615: met | 1,642: met |
+| diodes, final database (most on one net) | 8,277 (66) | <= 3,000 (<= 10) | 1,495 (10): met | 1,516 (10): met |
 | `make signoff` from a clean checkout | four calls in run 12 | one, no DRT-1231 retry, fewer closing rounds | one call, no retry, one closing round: met | one call, no retry, one closing round: met |
+| stage slack less margin against the routed worst slack, each stage and clock | within 0.079 ns | within 0.3 ns (requirement, not a release 1.1 target) | table of run 21: synthesis `clk` +0.342, tree `hclk` -0.425 ns: missed | table of runs 23 to 25, out of sample: within 0.170 ns: met |
 
-Run 24's worst sign-off slack: `func` setup +0.859 ns at ss (+2.732 tt, +3.188 ff), hold +0.032 ns
-at tt (+0.042 ff, +0.037 ss), removal of `hresetn` +0.092 ns at ff, recovery +1.220 ns at ss;
-`shift` setup +10.675 ns at ss and the reset crossings +4.075 ns at ss. Static IR drop is 0.367% on
-`VDD` and 0.344% on `VSS`.
+Run 26's worst sign-off slack: `func` setup +0.829 ns at ss on `hrdata[9]` and +0.870 ns on
+registers (+2.782 tt, +3.221 ff), hold +0.038 ns at ff (+0.086 tt, +0.157 ss), removal of `hresetn`
++0.107 ns at ff, recovery +1.185 ns at ss; `shift` setup +10.627 ns at ss and the reset crossings
++4.159 ns at ss. Static IR drop is 0.367% on `VDD` and 0.344% on `VSS`.
 
 ## Closed and open
 
-Closed: the release 1.0 sign-off above. Closed since, and seen in run 24's one `make signoff` call
+Closed: the release 1.0 sign-off above. Closed since, and seen in run 26's one `make signoff` call
 from a clean checkout (SIGNOFF OPEN, not a pass): every sign-off check, with only the two goals
 open; the repairs of the packer's reads, `trig_busy` and the crossings, with a bench test for each
 that fails on the RTL before them; the release of `hresetn` timed at each pin that it clears, held
 by `make reset-release` and failing on the hold-free form in `tests/cases`; the fixed outline, held
-by `make check-floorplan`; the clock cells from the generated lists; the `clk` spread (0.893 ns at
-ss) and the SRAM clock offsets; the hold-buffer count (1,615); the diode total and cap (1,495, at
-most 10 on a net); no pin over a slew, load, fanout or antenna limit (`final_drv`); the hand-off
-views (`views`); `rc_table` and `closure_cases` inside the call.
+by `make check-floorplan`; the clock cells from the generated lists; the `clk` spread (0.862 ns at
+ss), the SRAM clock offsets and the output-register band; the hold-buffer count (1,642); the diode
+total and cap (1,516, at most 10 on a net); no pin over a slew, load, fanout or antenna limit
+(`final_drv`), with the driver stage's antenna pass run inside the call (one diode, no net left);
+the hand-off views (`views`); `rc_table` and `closure_cases` inside the call; and the stage
+margins (`stage_margins`): derived on runs 23, 24 and 25, three clean layouts of the netlist and
+constraints as they stand, and within 0.170 ns of run 26's routed slack at every stage for both
+clocks, out of sample (limit 0.3 ns). The routed `hclk` slack over runs 23 to 26 lies between
++0.813 and +1.150 ns, a range of 0.337 ns, since what the global route and the repairs after it do
+on the two long nets of the one `hrdata[9]` path differs between layouts; the table holds while a
+layout lands between +0.683 and +1.283 ns ([doc/plan.rst](doc/plan.rst), Wire estimates and stage
+margins).
 
 Open, each in [signoff/pending](signoff/pending) with its figure. The block is not signed off.
 
-* Stage margins: run 24 missed the table derived on run 21 (synthesis `clk` +0.342 ns, tree `hclk`
-  -0.425 ns, limit 0.3), which was laid out under the functional constraints before commit 1f92bf7.
-  The table is now the mean over runs 23, 24 and 25, the clean layouts of the netlist and
-  constraints as they stand, and reads within 0.042 ns on `clk` and 0.167 ns on `hclk` in sample;
-  no run has yet tested it out of sample.
-* Port bands: run 24's direct-input registers read -0.283 to -0.191 ns from the mean at ss against
-  -0.30 to -0.20 ns, and its output registers -0.016 to +0.163 ns against 0 to +0.20 ns. Run 23 met
-  both on the same netlist, so the bands move between layouts by about as much as their margin.
-* Power: run 24 reads 140.03 mW at the workload against the 138.0 mW target (run 23: 140.02). The
+* Port bands: run 26's direct-input registers read -0.264 to -0.167 ns from the mean at ss against
+  -0.30 to -0.20 ns (run 24: -0.283 to -0.191, both bands missed; run 23 met both). The three runs
+  share one placement database, and the clock tree differs between runs from it, so the bands move
+  between layouts by about as much as their margin.
+* Power: run 26 reads 140.01 mW at the workload against the 138.0 mW target (run 24: 140.03). The
   repairs' flip-flops and their clock account for most of the rise over run 19 (138.04 mW).
-* Cell area: run 24 reads 497,865 um2 against the 495,000 um2 target (run 23: 497,849); the repairs
+* Cell area: run 26 reads 498,030 um2 against the 495,000 um2 target (run 24: 497,865); the repairs
   added 2,669 synthesized cells, and no area recovery has been laid out on them.
 
 Open, not in the pending list:
 
-* The antenna stage's time does not follow the number of nets that it routes again: run 24's two
-  passes took 290 s for 968 nets and 443 s for 174.
-* The driver stage's antenna passes were exercised only outside `make`, on run 23's antenna-stage
-  database (one diode, no net left); in run 24 its route left no net over the rule.
+* The antenna stage's time does not follow the number of nets that it routes again: run 26's three
+  passes took about 350 s for 1,190 nets, 540 s for 166 and 610 s for 464.
+* The antenna stage's log names each buffer that it adds by the name that it asked for
+  (`antenna_pin_buffer_1` twice in run 26), not the one that the database gives it.
 * The flow's stage timing tables list the clock groups and asynchronous checks but not the
   `set_max_delay` group. Each of its checks loads both corners in one process, so its fast-corner
   tables can read slow delays (run 21's final `shift` table read removal at -0.008 ns on the two
@@ -146,15 +151,16 @@ Open, not in the pending list:
 * Each channel's logic is still placed in one cluster in the band; placing it as a whole beside its
   SRAM is worth about 1.2 mW by floorplan arithmetic (Power by net group in
   [doc/plan.rst](doc/plan.rst)) and is not in the flow.
-* The ECO routes every signal net again (1,166 s in run 24).
+* The ECO routes every signal net again (1,072 s in run 26).
 * The Liberty models take the wire-delay derate as a 5% change of wire resistance, which also slows
   the slew that a wire passes on.
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first
   samples ([doc/interface.rst](doc/interface.rst)).
 
 CI (`bash .ci/run`) passed with an empty HOME on a clean clone of commit 10424a6 in 925 s, beside
-run 24; the commits after it change documents, run records and `signoff/pending` only. Figures here
-are from run 24 at commit 10424a6 unless they name another run.
+run 24; commit e56d379 and the commits after it change the stage-margin table, documents, run
+records and `signoff/pending` only. Figures here are from run 26 at commit e56d379 unless they name
+another run.
 
 ## Tools
 
