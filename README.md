@@ -157,10 +157,10 @@ Open, not in the pending list:
 * A window that opens within D + 6 cycles after `rst_n` records undefined values in its first
   samples ([doc/interface.rst](doc/interface.rst)).
 
-CI (`bash .ci/run`) passed with an empty HOME on a clean clone of commit 10424a6 in 925 s, beside
-run 24; commit e56d379 and the commits after it change the stage-margin table, documents, run
-records and `signoff/pending` only. Figures here are from run 26 at commit e56d379 unless they name
-another run.
+CI (`bash .ci/run`) passed with an empty HOME on a clean clone of commit eb27488 in 824 s, after
+run 26; the commit after it changes this paragraph only. Run 26 was built from commit e56d379, and
+eb27488 changes documents, run records and `signoff/pending` only. Figures here are from run 26 at
+commit e56d379 unless they name another run.
 
 ## Tools
 
